@@ -1,0 +1,19 @@
+// Reset synchronizer with synchronous assertion and release.
+module reset_sync #(
+    parameter STAGES = 2
+) (
+    input  wire clk,
+    input  wire rst_in_n,
+    output wire rst_out_n
+);
+
+reg [STAGES-1:0] stage;
+
+// Scan flops have no asynchronous reset, so the raw reset is sampled like any other input
+always @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], rst_in_n};
+end
+
+assign rst_out_n = stage[STAGES-1];
+
+endmodule
