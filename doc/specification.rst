@@ -469,7 +469,7 @@ as the locked limits expect. Times are in ps and loads in fF, the units of the A
   400 ps on clk_core and ``irq`` 980 ps on clk_cfg. The lane's south-edge ports start at 400 ps on each side,
   because both sides are registered at their pins, and are replaced by figures taken from the placed top.
 - Every input is driven by a ``BUFx4f_ASAP7_75t_R``, clocks included. Outputs are loaded with 4 fF at the
-  lane and 10 fF at the top.
+  lane and on the DFI ports of the top, and with 10 fF on the other ports of the top.
 - Each crossing between clk_dfi and clk_core (buffer entries, Gray pointers, reset synchronizers, the
   ``WRLAT`` handshake) is bounded with ``set_max_delay -ignore_clock_latency`` at 800 ps, below one core period,
   and has ``set_false_path -hold`` in ``func``. The reset inputs are bounded the same way into their
