@@ -466,14 +466,16 @@ as the locked limits expect. Times are in ps and loads in fF, the units of the A
   typical view.
 - Port budgets are counted from the mean clock arrival at the port registers: DFI ports 450 ps at each lane's
   north edge (both levels), ``ctl*`` and ``scr_*`` 400 ps and ``axi_*`` 980 ps at the top. ``cfg_phase`` is given
-  400 ps on clk_core and ``irq`` 980 ps on clk_cfg. The lane's south-edge ports start at 400 ps on each side,
-  because both sides are registered at their pins, and are replaced by figures taken from the placed top.
+  400 ps on clk_core and ``irq`` 980 ps on clk_cfg. The lane's south-edge ports start at half the core
+  period (444.4 ps) on each side, because both sides are registered at their pins, and are replaced by
+  figures taken from the placed top.
 - Every input is driven by a ``BUFx4f_ASAP7_75t_R``, clocks included. Outputs are loaded with 4 fF at the
   lane and on the DFI ports of the top, and with 10 fF on the other ports of the top.
 - Each crossing between clk_dfi and clk_core (buffer entries, Gray pointers, reset synchronizers, the
-  ``WRLAT`` handshake) is bounded with ``set_max_delay -ignore_clock_latency`` at 800 ps, below one core period,
-  and has ``set_false_path -hold`` in ``func``. The reset inputs are bounded the same way into their
-  synchronizers. No crossing is cut by a full false path or a clock group.
+  ``WRLAT`` handshake) is bounded with ``set_max_delay -ignore_clock_latency`` at one core period (888.9 ps)
+  and has ``set_false_path -hold`` in ``func``. The bound keeps the bits of a Gray pointer within one sampling
+  cycle of each other and lets a buffer word settle before its pointer is seen. The reset inputs are bounded
+  into their synchronizers in the same way. No crossing is cut by a full false path or a clock group.
 - In ``shift`` the same crossing paths run between the DFI and core trees of one clock, whose latencies differ.
   A scan flop in shift takes ``SI``, not ``D``, so the ``D`` paths of those crossings get the same bound and the
   same hold exception as in ``func``, with that reason written beside them. The scan shift simulation and the
