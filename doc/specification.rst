@@ -221,9 +221,9 @@ the top's lock and scrub RTL are written. ``make model`` runs both models. It is
    The lane's cache pipeline and issue logic cycle by cycle, with the top's multiplexer and lock compare in
    front, the read slots and the stall on a full write buffer, and only the stalls and bypasses given here.
 
-Both check ownership, data, order and freedom from deadlock. The models have not been run yet. Their results,
-the decisions their writer had to make and what each model leaves out will be added to this section, and each
-counterexample becomes a testbench case.
+Both check ownership, data, order and freedom from deadlock. Neither has been run yet. Their results, the
+decisions their writer had to make and what each model leaves out are recorded here once they have run, and
+each counterexample becomes a testbench case.
 
 Resets and channel state
 ------------------------
@@ -420,7 +420,8 @@ double-spacing rule. It has matched taps at each lane's ``clk_core`` pin and at 
 The western taps are padded to the eastern delay, so all eight lane pins see the clock at the same time. The
 tree builder then builds only the nets below the taps.
 
-The path to lane 7's pin is about 970 um. A lane pin at 260 ps needs the trunk at 0.27 ps/um or better. The
+The path to lane 7's pin is about 970 um (79 um north to the seam, then about 890 um east). A lane pin at
+260 ps needs the trunk at 0.27 ps/um or better. The
 earlier estimate for wide upper metal was 0.30 to 0.35 ps/um, which would put the lane pins at 290 to 340 ps.
 The first clock tree run decides which holds. If the pins come out late, we first shorten the lane tree so
 that the lane flops still end by 390 ps. Where that is not enough, the trunk and the pin order are
