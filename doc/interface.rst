@@ -148,7 +148,7 @@ port              dir width description
 ``scan_en``       in  1     shift enable
 ``scan_cap_en``   in  2     capture enables: bit 0 pulses the core-domain trees, bit 1 the DFI trees
 ``scan_in``       in  136   chain inputs: bits 16n to 16n+15 feed lane n, bits 128 to 135 the top
-``scan_out``      out 136   chain outputs, in the same order
+``scan_out``      out 136   chain outputs, in the same order; a port with no chain behind it reads low
 ================= === ===== ==========================================================================
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_cap_en`` are low, ``scan_in`` is ignored and
@@ -169,7 +169,8 @@ half first.
 
 The block may add commands of its own to the stream of a channel:
 
-- a check-line read (a fill) directly ahead of a read or write whose check line is not cached,
+- a check-line read (a fill) directly ahead of a read whose check line is not cached (a write allocates its
+  check line without reading it),
 - a masked check-line write (an eviction or a clean) directly ahead of the request that caused it,
 - the reads and writes of the patrol scrub, interleaved with foreground traffic.
 
@@ -190,8 +191,9 @@ Address lock and patrol scrub
 -----------------------------
 
 A scrub command covers ``scr_req_lines`` data lines of one channel from ``scr_req_addr``. The block splits it
-into windows of up to 56 lines (seven groups), starting a new window at every multiple of 56 lines from the
-command's start. At most one command per channel is active; ``scr_req_ready`` is low while the addressed
+into windows that end on group boundaries: a window runs from the command's next unscrubbed line to the end
+of the seventh group that it touches, or to the command's last line, so it covers at most seven groups and 56
+lines. At most one command per channel is active; ``scr_req_ready`` is low while the addressed
 channel has one. A window holds one of the eight address locks while its lines are read, decoded and written
 back. When ``CTRL.PATROL_EN`` is set, a channel with no command walks its own data lines from 0 to
 ``PATROL_LINES - 1`` and wraps, in the same windows; patrol windows report no ``scr_done``.
@@ -237,7 +239,8 @@ controller link to its idle state. ``rst_dfi<n>_n`` resets the DFI-domain logic 
 
 Check bytes held dirty in a lane's cache are lost by a reset. Before a planned reset, software sets
 ``CTRL.CLEAN`` and waits for ``STATUS.CLEAN_DONE``. After any reset ``CHAN_READY`` is clear, and every read of a
-channel whose bit is clear is answered with ERROR (writes are carried out). Software sets the bit once the
+channel whose bit is clear is answered with ERROR, in order with the channel's other reads (writes are carried
+out). Whether such a read also issues its DRAM read is free, and its data is never used. Software sets the bit once the
 channel's check bytes are known good: at once after a planned reset, or after it has rewritten the channel's
 memory after any other reset.
 
@@ -278,7 +281,7 @@ offset    name            access reset        fields
 ========= =============== ====== ============ ==============================================================
 0x000     ID              RO     0x5045_0001  constant
 0x004     CTRL            RW     0            [0] PATROL_EN, [1] CLEAN (write back every dirty check line)
-0x008     STATUS          RO     --           [7:0] CLEAN_DONE, [15:8] CHAN_BUSY (reset or drain),
+0x008     STATUS          RO     none         [7:0] CLEAN_DONE, [15:8] CHAN_BUSY (reset or drain),
                                               [23:16] SCRUB_ACTIVE
 0x00C     CHAN_READY      RW     0            [7:0] check bytes of channel n are good; cleared by
                                               hardware on a DFI reset of the channel
