@@ -243,8 +243,8 @@ The outcome of each reset alone is given under "Resets" in "Pinto-ECC interface"
 
 Dirty check bytes in a lane's cache are lost by any reset. Before a planned reset, software sets
 ``CTRL.CLEAN`` and waits for ``STATUS.CLEAN_DONE``. ``CHAN_READY`` (the lane's ``cfg_ready``) is cleared by any
-reset of the channel. A read accepted while it is clear issues no DRAM command and is answered with status
-ERROR in its turn among the channel's responses. Writes are carried out as usual. The software procedures are
+reset of the channel. A read accepted while it is clear is answered with status ERROR in its turn among the
+channel's responses, and its data is never used; whether it issues its DRAM read is left to the lane. Writes are carried out as usual. The software procedures are
 given in "Pinto-ECC integration notes".
 
 Scan capture control
