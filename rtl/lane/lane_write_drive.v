@@ -1,0 +1,87 @@
+// DFI write drive: answers each dfi_wrcmd with two cycles of write data WRLAT cycles later.
+module lane_write_drive (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         run,
+    input  wire         wrcmd,
+    input  wire [3:0]   wrlat,
+    input  wire         claimable,
+    output wire         claim,
+    output wire         pop,
+    input  wire [287:0] line,           // {mask, data} of the oldest claimed line
+    output wire         idle,
+    output wire [127:0] wrdata,
+    output reg          wrdata_en,
+    output reg  [15:0]  wrdata_mask,
+    input  wire         scan_en
+);
+
+reg          wrcmd_q;
+reg  [15:1]  command_delay;     // bit k: a write command sampled k cycles ago
+reg  [15:1]  line_delay;        // bit k: that command carries a line
+wire         data_clock;
+reg  [127:0] data_q;
+
+wire [15:0] command_tap = {command_delay, wrcmd_q};
+wire [15:0] line_tap = {line_delay, claim};
+wire        first_half = command_tap[wrlat - 4'd1];
+wire        first_line = line_tap[wrlat - 4'd1] & run;
+wire        second_half = command_tap[wrlat];
+wire        second_line = line_tap[wrlat] & run;
+wire        drive = first_half | second_half;
+
+assign claim = wrcmd_q & run & claimable;
+assign pop = second_half & second_line;
+assign idle = ~wrcmd_q & ~(|command_delay);
+
+// COMMAND DELAY LINE
+always @(posedge clk) begin
+    if (!rst_n) begin
+        wrcmd_q <= 1'b0;
+        command_delay <= 15'd0;
+        line_delay <= 15'd0;
+    end else begin
+        wrcmd_q <= wrcmd;
+        command_delay <= {command_delay[14:1], wrcmd_q};
+        line_delay <= {line_delay[14:1], claim} & {15{run}};
+    end
+end
+
+// OUTPUT REGISTERS
+// A command with no line behind it, or during drain, gets fully masked data.
+always @(posedge clk) begin
+    if (!rst_n) begin
+        wrdata_en <= 1'b0;
+        wrdata_mask <= 16'hffff;
+    end else begin
+        wrdata_en <= drive;
+        if (first_half) begin
+            wrdata_mask <= first_line ? line[271:256] : 16'hffff;
+        end else if (second_half) begin
+            wrdata_mask <= second_line ? line[287:272] : 16'hffff;
+        end else begin
+            wrdata_mask <= 16'hffff;
+        end
+    end
+end
+
+clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (drive),
+    .test_enable (scan_en),
+    .gclk        (data_clock)
+);
+
+always @(posedge data_clock) begin
+    if (first_line) begin
+        data_q <= line[127:0];
+    end else if (second_line) begin
+        data_q <= line[255:128];
+    end else begin
+        data_q <= 128'd0;
+    end
+end
+
+assign wrdata = data_q;
+
+endmodule
