@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import filecmp
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = "tests/cases"
+BUILD = "build/checks"
+
+LANE = ["scripts/check_floorplan.py", "--level", "ecc_lane", "--settings", f"{CASES}/lane_settings.mk", "--def"]
+TOP = ["scripts/check_floorplan.py", "--level", "pinto_ecc", "--lef", f"{CASES}/ecc_lane_stub.lef",
+       "--utilization", "10.6", "--tolerance", "1", "--settings", f"{CASES}/lane_settings.mk",
+       "--macro-facing", "u_bank0_ram0=W", "--macro-facing", "u_bank0_ram1=E"]
+MIX = ["scripts/cell_mix.py", "--level"]
+
+# name, command, exit code, text the output must hold
+RUNS = [
+    ("floorplan lane good", LANE + [f"{CASES}/lane_good.def"], 0, "check_floorplan ecc_lane: PASS"),
+    ("floorplan utilization", LANE + [f"{CASES}/lane_bad_utilization.def"], 1, "utilization: FAIL 45.0%"),
+    ("floorplan aspect", LANE + [f"{CASES}/lane_bad_aspect.def"], 1, "aspect: FAIL"),
+    ("floorplan pin side", LANE + [f"{CASES}/lane_bad_pin_side.def"], 1, "pins: FAIL dfi_wrdata_en is on S, not N"),
+    ("floorplan pin layer", LANE + [f"{CASES}/lane_bad_pin_layer.def"], 1, "pins: FAIL clk_dfi is on M4"),
+    ("floorplan wire layer", LANE + [f"{CASES}/lane_bad_routing.def"], 1,
+     "routing: FAIL net req_valid has a wire or via on M6, above M5"),
+    ("floorplan settings layer", ["scripts/check_floorplan.py", "--level", "ecc_lane", "--settings",
+                                  f"{CASES}/lane_bad_settings.mk", "--def", f"{CASES}/lane_good.def"], 1,
+     "lane_bad_settings.mk:1 routes up to M6, above M5"),
+    ("floorplan not stitched", LANE + [f"{CASES}/lane_unstitched.def"], 1, "chains: FAIL not stitched"),
+    ("floorplan not stitched, pending", LANE + [f"{CASES}/lane_unstitched.def", "--pending",
+                                                f"{CASES}/pending_chains"], 0, "check_floorplan ecc_lane: OPEN"),
+    ("floorplan stale pending row", LANE + [f"{CASES}/lane_good.def", "--pending", f"{CASES}/pending_chains"], 1,
+     "is listed but nothing under it fails"),
+    ("floorplan chain trees", LANE + [f"{CASES}/lane_bad_chain_trees.def"], 1, "scan_in[1] spans clock trees"),
+    ("floorplan chain end", LANE + [f"{CASES}/lane_bad_chain_end.def"], 1,
+     "ends on u_wrlat_sync_0, a synchronizer's first stage"),
+    ("floorplan chain orphan", LANE + [f"{CASES}/lane_bad_chain_orphan.def"], 1,
+     "1 of 9 scan flops are on no chain, such as u_rsp_valid_q"),
+    ("floorplan scan enable", LANE + [f"{CASES}/lane_bad_scan_enable.def"], 1, "u_rddata_q SE is not driven from scan_en"),
+    ("floorplan plain flop", LANE + [f"{CASES}/lane_bad_plain_flop.def"], 1, "1 flops are not scan flops"),
+    ("floorplan chain length", LANE + [f"{CASES}/lane_bad_chain_long.def.gz"], 1, "holds 2005 flops, more than 2000"),
+    ("floorplan truncated DEF", LANE + [f"{CASES}/lane_truncated.def"], 2, "no END DESIGN"),
+    ("floorplan missing DEF", LANE + [f"{CASES}/no_such_file.def"], 2, "no such file"),
+    ("floorplan top good", TOP + ["--halo", "2", "--def", f"{CASES}/top_good.def"], 0, "check_floorplan pinto_ecc: PASS"),
+    ("floorplan top no halo", TOP + ["--def", f"{CASES}/top_good.def"], 1, "4 macros but no --halo given"),
+    ("floorplan top keep-out", TOP + ["--halo", "2", "--def", f"{CASES}/top_bad_keepout.def"], 1,
+     "u_irq_q (SDFHx1_ASAP7_75t_R) lies inside the 2.0 um halo of u_bank0_ram0"),
+    ("floorplan top orientation", TOP + ["--halo", "2", "--def", f"{CASES}/top_bad_orientation.def"], 1,
+     "u_bank0_ram1 (N) has its pins facing W, not E"),
+    ("floorplan top no facing rule", ["scripts/check_floorplan.py", "--level", "pinto_ecc", "--lef",
+                                      f"{CASES}/ecc_lane_stub.lef", "--utilization", "10.6", "--halo", "2",
+                                      "--settings", f"{CASES}/lane_settings.mk", "--def", f"{CASES}/top_good.def"], 1,
+     "u_bank0_ram0 (fakeregfile_128x64) has no orientation or facing rule"),
+    ("floorplan top column", TOP + ["--halo", "2", "--def", f"{CASES}/top_bad_column.def"], 1,
+     "ctl1_req_ready at x 30.00 is outside the column of u_lane1"),
+    ("floorplan top corner", TOP + ["--halo", "2", "--def", f"{CASES}/top_bad_corner.def"], 1,
+     "clk_core at (59.99, 0.00) is not within 15.0 um of the southwest corner"),
+    ("cell mix lane", MIX + ["ecc_lane", "--def", f"{CASES}/lane_hold.def", "--report", f"{BUILD}/lane_hold.tsv"], 0,
+     "cell_mix ecc_lane: PASS"),
+    ("cell mix top", MIX + ["pinto_ecc", "--lef", f"{CASES}/ecc_lane_stub.lef", "--def", f"{CASES}/top_hold.def",
+                            "--report", f"{BUILD}/top_hold.tsv"], 0, "cell_mix pinto_ecc: PASS"),
+    ("cell mix hold budget", MIX + ["ecc_lane", "--def", f"{CASES}/lane_bad_hold.def"], 1,
+     "hold: FAIL hold cells 11.56% of standard-cell area (limit 8%)"),
+    ("cell mix slvt", MIX + ["ecc_lane", "--def", f"{CASES}/lane_bad_slvt.def"], 1, "slvt: FAIL SLVT 47.6%"),
+    ("cell mix netlist", MIX + ["ecc_lane", "--verilog", f"{CASES}/mix_netlist.v", "--report",
+                                f"{BUILD}/mix_netlist.tsv"], 0, "cell_mix ecc_lane: PASS"),
+    ("cell mix hierarchy slvt", MIX + ["ecc_lane", "--verilog", f"{CASES}/mix_bad_hierarchy.v"], 1,
+     "slvt: FAIL SLVT 85.7% of cells"),
+    ("cell mix unknown cell", MIX + ["ecc_lane", "--verilog", f"{CASES}/mix_bad_unknown.v"], 2,
+     "cells of unknown kind or threshold flavour: NAND2_FOREIGN"),
+    ("cell mix truncated DEF", MIX + ["ecc_lane", "--def", f"{CASES}/lane_truncated.def"], 2, "no END DESIGN"),
+]
+
+# report, instance, cause
+CLASSES = [
+    (f"{BUILD}/lane_hold.tsv", "hold1", "scan"),
+    (f"{BUILD}/lane_hold.tsv", "hold2", "cross-domain"),
+    (f"{BUILD}/lane_hold.tsv", "hold3", "same-domain"),
+    (f"{BUILD}/top_hold.tsv", "hold1", "macro"),
+    (f"{BUILD}/top_hold.tsv", "hold2", "macro"),
+    (f"{BUILD}/mix_netlist.tsv", "hold1", "cross-domain"),
+    (f"{BUILD}/mix_netlist.tsv", "hold2", "scan"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="usage: test_checks.py  (runs the floorplan, scan and cell mix checks on every case in "
+                    "tests/cases and expects each bad case to fail for its own reason)")
+    parser.parse_args()
+    os.chdir(ROOT)
+    os.makedirs(BUILD, exist_ok=True)
+    problems = []
+
+    # generated cases match their generator
+    fresh = os.path.join(BUILD, "cases")
+    os.makedirs(fresh, exist_ok=True)
+    result = subprocess.run([sys.executable, f"{CASES}/make_cases.py", "--out", fresh], capture_output=True, text=True)
+    if result.returncode != 0:
+        problems.append(f"make_cases.py failed: {result.stderr.strip()[-300:]}")
+    else:
+        for name in sorted(os.listdir(fresh)):
+            committed = os.path.join(CASES, name)
+            if not os.path.exists(committed) or not filecmp.cmp(committed, os.path.join(fresh, name), shallow=False):
+                problems.append(f"{committed} differs from what make_cases.py writes")
+
+    for name, command, code, text in RUNS:
+        result = subprocess.run([sys.executable] + command, capture_output=True, text=True, timeout=600)
+        output = result.stdout + result.stderr
+        if result.returncode != code or text not in output:
+            problems.append(f"{name}: expected exit {code} and '{text}', got exit {result.returncode}")
+            print(f"FAIL {name}")
+            print("     " + "\n     ".join(output.strip().splitlines()[-8:]))
+        else:
+            print(f"ok   {name}")
+
+    for report, instance, cause in CLASSES:
+        try:
+            with open(report) as handle:
+                rows = {row["instance"]: row for row in csv.DictReader(handle, delimiter="\t")}
+        except OSError as error:
+            problems.append(f"{report}: {error}")
+            continue
+        got = rows.get(instance, {}).get("cause")
+        if got != cause:
+            problems.append(f"{report}: {instance} classed {got}, expected {cause}")
+            print(f"FAIL {instance} in {os.path.basename(report)} is {got}, not {cause}")
+        else:
+            print(f"ok   {instance} in {os.path.basename(report)} is {cause}")
+
+    for problem in problems:
+        print(f"  {problem}")
+    total = len(RUNS) + len(CLASSES)
+    if problems:
+        print(f"test_checks: FAIL ({len(problems)} of {total} cases)")
+        return 1
+    print(f"test_checks: PASS ({total} cases)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
