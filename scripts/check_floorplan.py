@@ -63,6 +63,7 @@ LEVELS = {
 }
 
 EDGE_EPS_UM = 0.01
+SYNC_FIRST_STAGE = r"(^|[./])stage(_reg)?\[0\]"
 SCAN_IN = re.compile(r"scan_in\[(\d+)\]")
 SCAN_OUT = re.compile(r"scan_out\[(\d+)\]")
 
@@ -374,7 +375,7 @@ def check_routing(report, design, lef, top_layer, settings_files):
                 bad.append(f"pin {name} is on {layer}, above {top_layer}")
     via_layers = dict(lef.vias)
     via_layers.update(design.vias)
-    wired = 0
+    wired = {"net": 0, "supply net": 0}
     for special, layers_by_net, vias_by_net in (("net", design.wire_layers, design.wire_vias),
                                                 ("supply net", design.special_layers, design.special_vias)):
         for net, layers in layers_by_net.items():
@@ -386,13 +387,13 @@ def check_routing(report, design, lef, top_layer, settings_files):
                     continue
                 used |= {layer for layer in via_layers[via] if lef.layers.get(layer, {}).get("type") == "ROUTING"}
             if used:
-                wired += 1
+                wired[special] += 1
             for layer in used:
                 if layer not in lef.layers:
                     bad.append(f"{special} {net} has a wire on {layer}, which the LEF does not define")
                 elif lef.layers[layer]["type"] == "ROUTING" and lef.routing_index(layer) > limit:
                     bad.append(f"{special} {net} has a wire or via on {layer}, above {top_layer}")
-    if not settings_files and wired == 0:
+    if not settings_files and wired["net"] == 0:
         bad.append("no settings file given and no routed wires in the DEF, so nothing shows the layers")
     for line in bad[:20]:
         report.fail(check, line)
@@ -400,7 +401,8 @@ def check_routing(report, design, lef, top_layer, settings_files):
         report.fail(check, f"and {len(bad) - 20} more layer violations")
     if not bad:
         sources = ", ".join(evidence) if evidence else "no settings file"
-        report.ok(check, f"nothing above {top_layer} ({sources}; {wired} nets with wires; pins)")
+        report.ok(check, f"nothing above {top_layer} ({sources}; pins; wires of {wired['net']} signal "
+                         f"and {wired['supply net']} supply nets)")
 
 
 # SCAN CHAINS
@@ -426,7 +428,7 @@ def chain_endpoints(netlist, net, settings):
 
 def first_stage(netlist, trees, instance, settings, sync_pattern):
     if sync_pattern and re.search(sync_pattern, instance):
-        return f"its name matches {sync_pattern}"
+        return "its name is that of a synchronizer's first register"
     net = netlist.pin_net.get((instance, "D"))
     driver = lefdef.trace_back_through_buffers(netlist, net)
     if driver is None:
@@ -604,8 +606,10 @@ def main():
     parser.add_argument("--macro-facing", action="append", default=[], metavar="REGEX=SIDE",
                         help="macros whose instance name matches REGEX have their pins facing SIDE (N, S, E or W)")
     parser.add_argument("--max-chain", type=int, help="most flops on one chain")
-    parser.add_argument("--sync-pattern", help="regular expression for synchronizer first stages by name, "
-                                               "in addition to those found from their D input")
+    parser.add_argument("--sync-pattern", default=SYNC_FIRST_STAGE,
+                        help="regular expression for synchronizer first stages by name, in addition to those "
+                             "found from their D input (default: the first register of the sync_bit, sync_gray "
+                             "and reset_sync wrappers, " + SYNC_FIRST_STAGE.replace("%", "%%") + ")")
     parser.add_argument("--pending", help="pending list; failures of a listed check key are reported as pending")
     args = parser.parse_args()
 

@@ -36,6 +36,8 @@ RUNS = [
     ("floorplan chain trees", LANE + [f"{CASES}/lane_bad_chain_trees.def"], 1, "scan_in[1] spans clock trees"),
     ("floorplan chain end", LANE + [f"{CASES}/lane_bad_chain_end.def"], 1,
      "ends on u_wrlat_sync_0, a synchronizer's first stage"),
+    ("floorplan chain end by name", LANE + [f"{CASES}/lane_bad_chain_end_name.def"], 1,
+     "ends on u_go_sync.stage[0], a synchronizer's first stage"),
     ("floorplan chain orphan", LANE + [f"{CASES}/lane_bad_chain_orphan.def"], 1,
      "1 of 9 scan flops are on no chain, such as u_rsp_valid_q"),
     ("floorplan scan enable", LANE + [f"{CASES}/lane_bad_scan_enable.def"], 1, "u_rddata_q SE is not driven from scan_en"),

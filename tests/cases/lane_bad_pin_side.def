@@ -154,7 +154,7 @@ END PINS
 NETS 36 ;
     - clk_dfi ( PIN clk_dfi ) ( u_dfi_mux A1 ) + USE SIGNAL ;
     - rst_dfi_n ( PIN rst_dfi_n ) ( u_rst_dfi_sync_0 D ) + USE SIGNAL ;
-    - dfi_rddata[0] ( PIN dfi_rddata[0] ) ( u_rddata_q D ) + USE SIGNAL ;
+    - dfi_rddata\[0\] ( PIN dfi_rddata[0] ) ( u_rddata_q D ) + USE SIGNAL ;
     - dfi_wrcmd ( PIN dfi_wrcmd ) ( u_wrdata_en_q D ) + USE SIGNAL ;
     - dfi_wrdata_en ( PIN dfi_wrdata_en ) ( u_wrdata_en_q QN ) ( u_scan_out_1_buffer A ) + USE SIGNAL ;
     - clk_core ( PIN clk_core ) ( u_core_gate CLK ) ( u_dfi_mux B1 ) + USE SIGNAL ;
@@ -164,17 +164,17 @@ NETS 36 ;
     - rsp_ready ( PIN rsp_ready ) + USE SIGNAL ;
     - scan_mode ( PIN scan_mode ) ( u_dfi_select_n A ) ( u_dfi_mux B2 ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_core_gate SE ) ( u_dfi_gate SE ) ( u_scan_en_buffer A ) ( u_req_valid_q SE ) ( u_rst_dfi_sync_0 SE ) ( u_rsp_valid_q SE ) ( u_wrlat_sync_0 SE ) ( u_wrlat_sync_1 SE ) ( u_rddata_q SE ) ( u_wrdata_en_q SE ) + USE SIGNAL ;
-    - scan_cap_en[0] ( PIN scan_cap_en[0] ) ( u_core_gate ENA ) + USE SIGNAL ;
-    - scan_cap_en[1] ( PIN scan_cap_en[1] ) ( u_dfi_gate ENA ) + USE SIGNAL ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_req_valid_q SI ) + USE SIGNAL ;
-    - scan_in[1] ( PIN scan_in[1] ) ( u_wrlat_sync_0 SI ) + USE SIGNAL ;
+    - scan_cap_en\[0\] ( PIN scan_cap_en[0] ) ( u_core_gate ENA ) + USE SIGNAL ;
+    - scan_cap_en\[1\] ( PIN scan_cap_en[1] ) ( u_dfi_gate ENA ) + USE SIGNAL ;
+    - scan_in\[0\] ( PIN scan_in[0] ) ( u_req_valid_q SI ) + USE SIGNAL ;
+    - scan_in\[1\] ( PIN scan_in[1] ) ( u_wrlat_sync_0 SI ) + USE SIGNAL ;
     - req_ready ( PIN req_ready ) ( u_idle_0 Y ) + USE SIGNAL ;
     - rsp_valid ( PIN rsp_valid ) ( u_rsp_valid_q QN ) ( u_cmd_valid_q D ) ( u_cmd_valid_q SI ) + USE SIGNAL ;
     - cmd_valid ( PIN cmd_valid ) ( u_cmd_valid_q QN ) ( u_scan_out_0_buffer A ) ( u_wrlat_sync_0 D ) + USE SIGNAL ;
     - evt_valid ( PIN evt_valid ) ( u_idle_1 Y ) + USE SIGNAL ;
     - sts_busy ( PIN sts_busy ) ( u_idle_2 Y ) + USE SIGNAL ;
-    - scan_out[0] ( PIN scan_out[0] ) ( u_scan_out_0_buffer Y ) + USE SIGNAL ;
-    - scan_out[1] ( PIN scan_out[1] ) ( u_scan_out_1_buffer Y ) + USE SIGNAL ;
+    - scan_out\[0\] ( PIN scan_out[0] ) ( u_scan_out_0_buffer Y ) + USE SIGNAL ;
+    - scan_out\[1\] ( PIN scan_out[1] ) ( u_scan_out_1_buffer Y ) + USE SIGNAL ;
     - core_clock ( u_core_gate GCLK ) ( u_req_valid_q CLK ) ( u_rst_dfi_sync_0 CLK ) ( u_rst_dfi_sync_1 CLK ) ( u_rsp_valid_q CLK ) ( u_cmd_valid_q CLK ) + USE SIGNAL ;
     - dfi_select_n ( u_dfi_select_n Y ) ( u_dfi_mux A2 ) + USE SIGNAL ;
     - dfi_mux_clock ( u_dfi_mux Y ) ( u_dfi_gate CLK ) + USE SIGNAL ;

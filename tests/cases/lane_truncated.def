@@ -108,4 +108,4 @@ PINS 23 ;
         + PLACED ( 836 0 ) N ;
     - scan_cap_en[0] + NET scan_cap_en[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER
+        + LAYER M5 ( -

@@ -253,7 +253,7 @@ def dbu(value):
 
 
 def escape(name):
-    return name.replace("/", "\\/")
+    return name.replace("/", "\\/").replace("[", "\\[").replace("]", "\\]")
 
 
 def write_def(design, path, positions=None):
@@ -360,6 +360,10 @@ def ends_on_synchronizer(design):
     design.connect("u_scan_out_1_buffer", "A", "wrlat_sync_0_n")
 
 
+def ends_on_named_stage(design):
+    design.cells["u_go_sync.stage[0]"] = design.cells.pop("u_cmd_valid_q")
+
+
 def orphan(design):
     design.connect("u_rsp_valid_q", "SI", "zero")
     design.connect("u_cmd_valid_q", "SI", "hold_net_1")
@@ -459,6 +463,7 @@ def main():
     lane_case("lane_unstitched.def", edit=unstitched)
     lane_case("lane_bad_chain_trees.def", edit=mixed_trees)
     lane_case("lane_bad_chain_end.def", edit=ends_on_synchronizer)
+    lane_case("lane_bad_chain_end_name.def", edit=ends_on_named_stage)
     lane_case("lane_bad_chain_orphan.def", edit=orphan)
     lane_case("lane_bad_scan_enable.def", edit=enable_tied)
     lane_case("lane_bad_plain_flop.def", edit=plain_flop)

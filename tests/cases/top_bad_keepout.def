@@ -313,24 +313,24 @@ PINS 23 ;
 END PINS
 NETS 26 ;
     - clk_dfi0 ( PIN clk_dfi0 ) ( u_lane0 clk_dfi ) + USE SIGNAL ;
-    - dfi0_rddata[0] ( PIN dfi0_rddata[0] ) ( u_lane0 dfi_rddata[0] ) + USE SIGNAL ;
+    - dfi0_rddata\[0\] ( PIN dfi0_rddata[0] ) ( u_lane0 dfi_rddata[0] ) + USE SIGNAL ;
     - ctl0_req_valid ( PIN ctl0_req_valid ) ( u_lane0 req_valid ) ( u_ready_q D ) + USE SIGNAL ;
     - ctl0_req_ready ( PIN ctl0_req_ready ) ( u_ready_buffer_0 Y ) + USE SIGNAL ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_lane0 scan_in[0] ) + USE SIGNAL ;
-    - scan_out[0] ( PIN scan_out[0] ) ( u_lane0 scan_out[0] ) + USE SIGNAL ;
+    - scan_in\[0\] ( PIN scan_in[0] ) ( u_lane0 scan_in[0] ) + USE SIGNAL ;
+    - scan_out\[0\] ( PIN scan_out[0] ) ( u_lane0 scan_out[0] ) + USE SIGNAL ;
     - clk_dfi1 ( PIN clk_dfi1 ) ( u_lane1 clk_dfi ) + USE SIGNAL ;
-    - dfi1_rddata[0] ( PIN dfi1_rddata[0] ) ( u_lane1 dfi_rddata[0] ) + USE SIGNAL ;
+    - dfi1_rddata\[0\] ( PIN dfi1_rddata[0] ) ( u_lane1 dfi_rddata[0] ) + USE SIGNAL ;
     - ctl1_req_valid ( PIN ctl1_req_valid ) ( u_lane1 req_valid ) + USE SIGNAL ;
     - ctl1_req_ready ( PIN ctl1_req_ready ) ( u_ready_buffer_1 Y ) + USE SIGNAL ;
-    - scan_in[16] ( PIN scan_in[16] ) ( u_lane1 scan_in[0] ) + USE SIGNAL ;
-    - scan_out[16] ( PIN scan_out[16] ) ( u_lane1 scan_out[0] ) + USE SIGNAL ;
+    - scan_in\[16\] ( PIN scan_in[16] ) ( u_lane1 scan_in[0] ) + USE SIGNAL ;
+    - scan_out\[16\] ( PIN scan_out[16] ) ( u_lane1 scan_out[0] ) + USE SIGNAL ;
     - scr_req_valid ( PIN scr_req_valid ) + USE SIGNAL ;
     - scan_clk ( PIN scan_clk ) ( u_core_mux B1 ) + USE SIGNAL ;
     - scan_mode ( PIN scan_mode ) ( u_scan_select_n A ) ( u_core_mux B2 ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_lane0 scan_en ) ( u_lane1 scan_en ) ( u_cfg_phase_q SE ) ( u_irq_q SE ) ( u_ready_q SE ) + USE SIGNAL ;
-    - scan_in[128] ( PIN scan_in[128] ) ( u_cfg_phase_q SI ) + USE SIGNAL ;
+    - scan_in\[128\] ( PIN scan_in[128] ) ( u_cfg_phase_q SI ) + USE SIGNAL ;
     - axi_awvalid ( PIN axi_awvalid ) ( u_cfg_phase_q D ) + USE SIGNAL ;
-    - scan_out[128] ( PIN scan_out[128] ) ( u_scan_out_128_buffer Y ) + USE SIGNAL ;
+    - scan_out\[128\] ( PIN scan_out[128] ) ( u_scan_out_128_buffer Y ) + USE SIGNAL ;
     - irq ( PIN irq ) ( u_irq_q QN ) ( u_ready_q SI ) + USE SIGNAL ;
     - cfg_phase ( PIN cfg_phase ) ( u_cfg_phase_q QN ) ( u_irq_q D ) ( u_irq_q SI ) + USE SIGNAL ;
     - clk_core ( PIN clk_core ) ( u_core_mux A1 ) + USE SIGNAL ;
