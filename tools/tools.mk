@@ -1,0 +1,17 @@
+# Team tools: synthesis, place and route, simulation, equivalence. The rest of the build names only these variables.
+THREADS ?= 4
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -exit
+SIM := poppy
+EQUIV := eqcheck
+
+# Lane synthesis: $(call synth_lane,OUT_DIR,SDC,CACHE_ENTRIES,RTL_FILES)
+synth_lane = $(SYNTH) tools/synth_lane.tcl $(1) $(2) $(3) $(4)
+
+# Reference for the equivalence check, without the scan outputs that stitching adds
+reference_lane = $(SYNTH) ref --top ecc_lane -I rtl/common \
+	--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib -G CACHE_ENTRIES=$(2) --remove-port scan_out \
+	--threads $(THREADS) --findings $(1).findings -o $(1) $(3)
+
+# Equivalence job, run in its own real folder with the inputs in in/ below it
+equiv_lane = cd $(1) && $(EQUIV) --config job.yaml
