@@ -1,0 +1,90 @@
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+-include flow/top.mk
+-include tb/bench.mk
+
+.PHONY: all lane lane-synth lane-gpl lane-place lane-views lane-image lane-equiv lane-early model
+
+all: lane
+
+model:
+	$(MAKE) -C model
+
+# ECC LANE
+LANE := build/ecc_lane
+CACHE_ENTRIES ?= 4
+LANE_RTL := $(sort $(wildcard rtl/common/*.v rtl/lane/*.v))
+LANE_HEADERS := $(wildcard rtl/common/*.vh)
+LANE_FUNC_SDC := constraints/ecc_lane.func.sdc
+LANE_SHIFT_SDC := constraints/ecc_lane.shift.sdc
+FLOW_COMMON := flow/common/setup.tcl flow/common/parasitics.tcl
+LANE_ENV := LANE_OUT=$(LANE) LANE_NETLIST=$(LANE)/synth.v LANE_SDC=$(LANE_FUNC_SDC)
+
+lane: lane-place lane-views lane-image
+lane-synth: $(LANE)/synth.v
+lane-gpl: $(LANE)/5_global_place.odb
+lane-place: $(LANE)/6_detail_place.odb
+lane-views: $(LANE)/views/ecc_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/ecc_lane_$(corner).lib)
+lane-image: $(LANE)/6_detail_place.png
+lane-equiv: $(LANE)/equiv/pass
+
+$(LANE)/synth.v: $(LANE_RTL) $(LANE_HEADERS) $(LANE_FUNC_SDC) tools/synth_lane.tcl
+	@mkdir -p $(LANE)/reports $(LANE)/logs $(LANE)/eq
+	rm -rf $(LANE)/stages
+	$(call synth_lane,$(LANE),$(LANE_FUNC_SDC),$(CACHE_ENTRIES),$(LANE_RTL)) > $(LANE)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(LANE)/logs/1_synth.log; exit 1; }
+	cat $(LANE)/reports/synth_summary.rpt
+
+# One script per stage; each writes the database and a DEF of the same state.
+$(LANE)/2_floorplan.odb $(LANE)/2_floorplan.def &: $(LANE)/synth.v $(LANE_FUNC_SDC) flow/lane/floorplan.tcl $(FLOW_COMMON)
+	$(LANE_ENV) $(PNR) flow/lane/floorplan.tcl > $(LANE)/logs/2_floorplan.log 2>&1 || { tail -20 $(LANE)/logs/2_floorplan.log; exit 1; }
+
+$(LANE)/3_power_grid.odb $(LANE)/3_power_grid.def &: $(LANE)/2_floorplan.odb flow/lane/power_grid.tcl $(FLOW_COMMON)
+	$(LANE_ENV) $(PNR) flow/lane/power_grid.tcl > $(LANE)/logs/3_power_grid.log 2>&1 || { tail -20 $(LANE)/logs/3_power_grid.log; exit 1; }
+
+$(LANE)/4_scan_swap.odb $(LANE)/4_scan_swap.def &: $(LANE)/3_power_grid.odb flow/lane/scan_swap.tcl flow/common/scan_swap.tcl $(FLOW_COMMON)
+	$(LANE_ENV) $(PNR) flow/lane/scan_swap.tcl > $(LANE)/logs/4_scan_swap.log 2>&1 || { tail -20 $(LANE)/logs/4_scan_swap.log; exit 1; }
+
+$(LANE)/5_global_place.odb $(LANE)/5_global_place.def $(LANE)/5_global_place.v &: $(LANE)/4_scan_swap.odb $(LANE_FUNC_SDC) \
+		flow/lane/global_place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl flow/common/report.tcl $(FLOW_COMMON)
+	$(LANE_ENV) $(PNR) flow/lane/global_place.tcl > $(LANE)/logs/5_global_place.log 2>&1 || { tail -20 $(LANE)/logs/5_global_place.log; exit 1; }
+
+$(LANE)/6_detail_place.odb $(LANE)/6_detail_place.def $(LANE)/6_detail_place.v &: $(LANE)/5_global_place.odb $(LANE_FUNC_SDC) \
+		flow/lane/detail_place.tcl flow/common/checks.tcl flow/common/report.tcl $(FLOW_COMMON)
+	$(LANE_ENV) $(PNR) flow/lane/detail_place.tcl > $(LANE)/logs/6_detail_place.log 2>&1 || { tail -20 $(LANE)/logs/6_detail_place.log; exit 1; }
+
+# The picture comes from OpenROAD's own viewer, read from the DEF.
+$(LANE)/%.png: $(LANE)/%.def flow/common/image.tcl $(FLOW_COMMON)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_init -exit flow/common/image.tcl > $(LANE)/logs/image.log 2>&1 \
+		|| { tail -20 $(LANE)/logs/image.log; exit 1; }
+
+# VIEWS
+# Liberty from an SDC without driving cells, one corner per session.
+$(LANE)/views/ecc_lane.views.sdc: $(LANE_FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE)/views/ecc_lane_%.lib: $(LANE)/6_detail_place.odb $(LANE)/views/ecc_lane.views.sdc flow/lane/views.tcl $(FLOW_COMMON)
+	$(LANE_ENV) VIEW_CORNER=$* VIEW_SDC=$(LANE)/views/ecc_lane.views.sdc $(PNR) flow/lane/views.tcl > $(LANE)/logs/views_$*.log 2>&1 \
+		|| { tail -20 $(LANE)/logs/views_$*.log; exit 1; }
+
+$(LANE)/views/ecc_lane.lef: $(LANE)/6_detail_place.odb flow/lane/abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(LANE_ENV) $(PNR) flow/lane/abstract.tcl > $(LANE)/logs/abstract.log 2>&1 || { tail -20 $(LANE)/logs/abstract.log; exit 1; }
+
+# EQUIVALENCE
+# The netlist after global placement (scan stitched, repaired) against the RTL, with the scan outputs off both.
+$(LANE)/equiv/pass: $(LANE)/5_global_place.odb $(LANE_RTL) $(LANE_HEADERS) tools/equiv_lane.yaml flow/common/strip_scan_outputs.tcl
+	rm -rf $(LANE)/equiv && mkdir -p $(LANE)/equiv/in
+	$(call reference_lane,$(LANE)/equiv/in/reference.v,$(CACHE_ENTRIES),$(LANE_RTL)) > $(LANE)/equiv/reference.log 2>&1 \
+		|| { tail -20 $(LANE)/equiv/reference.log; exit 1; }
+	STRIP_DB=$(LANE)/5_global_place.odb STRIP_NETLIST=$(LANE)/equiv/in/netlist.v $(PNR) flow/common/strip_scan_outputs.tcl \
+		> $(LANE)/equiv/strip.log 2>&1 || { tail -20 $(LANE)/equiv/strip.log; exit 1; }
+	sed 's|@LIB_DIR@|$(FLOW_HOME)/platforms/asap7/lib/NLDM|g' tools/equiv_lane.yaml > $(LANE)/equiv/job.yaml
+	$(call equiv_lane,$$(realpath $(LANE)/equiv)) > $(LANE)/equiv/equiv.log 2>&1 || { tail -30 $(LANE)/equiv/equiv.log; exit 1; }
+	touch $@
+
+# EARLY SIGN-OFF ON THE PLACED LANE
+lane-early: $(LANE)/6_detail_place.def
+	signoff run signoff/ecc_lane.toml --early $<
