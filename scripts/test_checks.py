@@ -75,6 +75,13 @@ RUNS = [
     ("cell mix truncated DEF", MIX + ["ecc_lane", "--def", f"{CASES}/lane_truncated.def"], 2, "no END DESIGN"),
 ]
 
+FOUR_STATE = [
+    ("four-state RTL", ["tools/four_state.sh"], 0, "four_state: PASS"),
+    ("four-state stuck synchronizer", ["tools/four_state.sh", "--replace",
+                                       f"rtl/common/reset_sync.v={CASES}/four_state_reset_sync_stuck.v"], 1,
+     "ctl0_req_ready is x"),
+]
+
 # report, instance, cause
 CLASSES = [
     (f"{BUILD}/lane_hold.tsv", "hold1", "scan"),
@@ -89,9 +96,14 @@ CLASSES = [
 
 def main():
     parser = argparse.ArgumentParser(
-        description="usage: test_checks.py  (runs the floorplan, scan and cell mix checks on every case in "
-                    "tests/cases and expects each bad case to fail for its own reason)")
-    parser.parse_args()
+        description="usage: test_checks.py [--four-state]  (runs the floorplan, scan and cell mix checks on every "
+                    "case in tests/cases and expects each bad case to fail for its own reason)")
+    parser.add_argument("--four-state", action="store_true",
+                        help="also run the four-state reset check on the RTL and on its stuck synchronizer case")
+    args = parser.parse_args()
+    runs = list(RUNS)
+    if args.four_state:
+        runs += FOUR_STATE
     os.chdir(ROOT)
     os.makedirs(BUILD, exist_ok=True)
     problems = []
@@ -108,8 +120,10 @@ def main():
             if not os.path.exists(committed) or not filecmp.cmp(committed, os.path.join(fresh, name), shallow=False):
                 problems.append(f"{committed} differs from what make_cases.py writes")
 
-    for name, command, code, text in RUNS:
-        result = subprocess.run([sys.executable] + command, capture_output=True, text=True, timeout=600)
+    for name, command, code, text in runs:
+        if command[0].endswith(".py"):
+            command = [sys.executable] + command
+        result = subprocess.run(command, capture_output=True, text=True, timeout=600)
         output = result.stdout + result.stderr
         if result.returncode != code or text not in output:
             problems.append(f"{name}: expected exit {code} and '{text}', got exit {result.returncode}")
@@ -134,7 +148,7 @@ def main():
 
     for problem in problems:
         print(f"  {problem}")
-    total = len(RUNS) + len(CLASSES)
+    total = len(runs) + len(CLASSES)
     if problems:
         print(f"test_checks: FAIL ({len(problems)} of {total} cases)")
         return 1
