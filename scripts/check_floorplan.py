@@ -111,7 +111,24 @@ def box_overlap(first, second):
 
 # UTILIZATION AND OUTLINE
 
-def check_utilization(report, design, lef, target, tolerance):
+def check_placement(report, design, lef, stage):
+    check = "placement"
+    unplaced = []
+    for component in design.components.values():
+        if component.status in ("PLACED", "FIXED", "COVER"):
+            continue
+        if stage == "floorplan" and lefdef.cell_kind(lef.macros[component.master]) != "macro":
+            continue
+        unplaced.append(component.name)
+    if unplaced:
+        report.fail(check, f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
+    elif stage == "floorplan":
+        report.ok(check, "every macro placed (standard cells are not judged at the floorplan)")
+    else:
+        report.ok(check, f"all {len(design.components)} instances placed")
+
+
+def check_utilization(report, design, lef, target, tolerance, stage):
     check = "utilization"
     try:
         core = design.core_box(lef)
@@ -121,21 +138,22 @@ def check_utilization(report, design, lef, target, tolerance):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     macro_area = 0.0
-    unplaced = []
     for component in design.components.values():
         macro = lef.macros[component.master]
         kind = lefdef.cell_kind(macro)
-        if component.status not in ("PLACED", "FIXED", "COVER"):
-            unplaced.append(component.name)
         if kind == "macro":
             macro_area += macro.area
         elif not macro.cls.upper().startswith("CORE SPACER"):
             cell_area += macro.area
-    if unplaced:
-        report.fail(check, f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    text = (f"{utilization:.1f}% (target {target:.1f} +- {tolerance:.1f}), cells {cell_area:,.1f} um2, "
-            f"macros {macro_area:,.1f} um2, core {core_area:,.1f} um2")
+    areas = f"cells {cell_area:,.1f} um2, macros {macro_area:,.1f} um2, core {core_area:,.1f} um2"
+    if target is None:
+        if stage == "floorplan":
+            report.fail(check, f"{utilization:.1f}% but no target for this level; give --utilization ({areas})")
+        else:
+            report.ok(check, f"{utilization:.1f}%, not judged: the target holds at the floorplan ({areas})")
+        return
+    text = f"{utilization:.1f}% (target {target:.1f} +- {tolerance:.1f}), {areas}"
     if abs(utilization - target) > tolerance:
         report.fail(check, text)
     else:
@@ -589,7 +607,7 @@ def check_chains(report, design, lef, settings, sync_pattern, max_flops):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="usage: check_floorplan.py --level ecc_lane --def build/ecc_lane/3_place.def "
+        description="usage: check_floorplan.py --level ecc_lane [--stage floorplan] --def build/ecc_lane/5_global_place.def "
                     "--settings FLOW_SETTINGS  (holds a placed DEF to its level's floorplan and scan targets)",
         epilog=EPILOG, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
@@ -599,7 +617,12 @@ def main():
                              "fakeregfile LEFs are always read")
     parser.add_argument("--settings", action="append", default=[],
                         help="flow settings file that sets the routing layers (make or Tcl)")
-    parser.add_argument("--utilization", type=float, help="target in percent (default: the level's)")
+    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed",
+                        help="floorplan: standard cells may be unplaced, the level's utilization target applies "
+                             "and chains are not judged; placed (default): every check, and utilization only "
+                             "against an explicit --utilization")
+    parser.add_argument("--utilization", type=float,
+                        help="target in percent (default at the floorplan: the level's; 58 for the lane)")
     parser.add_argument("--tolerance", type=float, help="utilization tolerance in points")
     parser.add_argument("--aspect-tolerance", type=float, help="aspect tolerance as a share, such as 0.1")
     parser.add_argument("--halo", type=float, help="macro keep-out in um")
@@ -636,20 +659,23 @@ def main():
                 raise lefdef.ReadError(f"--macro-facing {rule}: expected REGEX=SIDE")
             facing.append((pattern, side))
 
-        target = args.utilization if args.utilization is not None else settings["utilization_pct"]
+        target = args.utilization
+        if target is None and args.stage == "floorplan":
+            target = settings["utilization_pct"]
         tolerance = args.tolerance if args.tolerance is not None else settings["utilization_tolerance_pct"]
-        if target is None:
-            report.fail("utilization", f"no target for {args.level}; give --utilization")
-        else:
-            check_utilization(report, design, lef, target, tolerance)
+        check_placement(report, design, lef, args.stage)
+        check_utilization(report, design, lef, target, tolerance, args.stage)
         check_aspect(report, design, settings["aspect"],
                      args.aspect_tolerance if args.aspect_tolerance is not None else settings["aspect_tolerance"])
         check_pins(report, design, lef, settings)
         check_keepouts(report, design, lef, args.halo)
         check_macros(report, design, lef, settings, facing)
         check_routing(report, design, lef, settings["top_layer"], args.settings)
-        check_chains(report, design, lef, settings, args.sync_pattern,
-                     args.max_chain or settings["max_chain_flops"])
+        if args.stage == "floorplan":
+            print("  chains: not judged at the floorplan, before the chains are stitched")
+        else:
+            check_chains(report, design, lef, settings, args.sync_pattern,
+                         args.max_chain or settings["max_chain_flops"])
     except lefdef.ReadError as error:
         print(f"  read: FAIL {error}")
         print(f"check_floorplan {args.level}: FAIL (input unreadable)")

@@ -19,7 +19,16 @@ MIX = ["scripts/cell_mix.py", "--level"]
 # name, command, exit code, text the output must hold
 RUNS = [
     ("floorplan lane good", LANE + [f"{CASES}/lane_good.def"], 0, "check_floorplan ecc_lane: PASS"),
-    ("floorplan utilization", LANE + [f"{CASES}/lane_bad_utilization.def"], 1, "utilization: FAIL 45.0%"),
+    ("floorplan lane good, floorplan stage", LANE + [f"{CASES}/lane_good.def", "--stage", "floorplan"], 0,
+     "utilization: ok 57.7% (target 58.0 +- 3.0)"),
+    ("floorplan lane floorplan", LANE + [f"{CASES}/lane_floorplan.def", "--stage", "floorplan"], 0,
+     "check_floorplan ecc_lane: PASS"),
+    ("floorplan lane floorplan, placed", LANE + [f"{CASES}/lane_floorplan.def"], 1,
+     "placement: FAIL 21 instances are not placed"),
+    ("floorplan utilization", LANE + [f"{CASES}/lane_bad_utilization.def", "--stage", "floorplan"], 1,
+     "utilization: FAIL 45.0%"),
+    ("floorplan utilization given", LANE + [f"{CASES}/lane_bad_utilization.def", "--utilization", "58"], 1,
+     "utilization: FAIL 45.0%"),
     ("floorplan aspect", LANE + [f"{CASES}/lane_bad_aspect.def"], 1, "aspect: FAIL"),
     ("floorplan pin side", LANE + [f"{CASES}/lane_bad_pin_side.def"], 1, "pins: FAIL dfi_wrdata_en is on S, not N"),
     ("floorplan pin layer", LANE + [f"{CASES}/lane_bad_pin_layer.def"], 1, "pins: FAIL clk_dfi is on M4"),

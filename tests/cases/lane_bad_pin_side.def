@@ -39,8 +39,8 @@ COMPONENTS 23 ;
     - u_dfi_gate ICGx1_ASAP7_75t_R + PLACED ( 0 270 ) FS ;
     - u_scan_en_buffer BUFx2_ASAP7_75t_R + PLACED ( 972 270 ) FS ;
     - u_tie_low TIELOx1_ASAP7_75t_R + PLACED ( 1242 270 ) FS ;
-    - u_tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 1404 270 ) FS ;
-    - u_tap_1 TAPCELL_ASAP7_75t_R + PLACED ( 1512 270 ) FS ;
+    - u_tap_0 TAPCELL_ASAP7_75t_R + FIXED ( 1404 270 ) FS ;
+    - u_tap_1 TAPCELL_ASAP7_75t_R + FIXED ( 1512 270 ) FS ;
     - u_req_valid_q SDFHx1_ASAP7_75t_R + PLACED ( 0 540 ) N ;
     - u_rst_dfi_sync_0 SDFHx1_ASAP7_75t_R + PLACED ( 0 810 ) FS ;
     - u_rst_dfi_sync_1 SDFHx1_ASAP7_75t_R + PLACED ( 0 1080 ) N ;

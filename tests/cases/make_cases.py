@@ -33,6 +33,7 @@ class Design:
         self.placement = {}    # instance -> (x, y, orient) in um, for macros and moved cells
         self.die = None
         self.rows = None
+        self.unplaced = False
 
     def cell(self, name, master, **pins):
         self.cells[name] = [master, dict(pins)]
@@ -273,7 +274,11 @@ def write_def(design, path, positions=None):
     lines.append(f"COMPONENTS {len(design.cells)} ;")
     for name, (master, _pins) in design.cells.items():
         x, y, orient = design.placement[name]
-        status = "FIXED" if lefdef.cell_kind(LEF.macros[master]) == "macro" else "PLACED"
+        kind = lefdef.cell_kind(LEF.macros[master])
+        if design.unplaced and kind not in ("macro", "physical"):
+            lines.append(f"    - {escape(name)} {master} ;")
+            continue
+        status = "FIXED" if kind in ("macro", "physical") else "PLACED"
         lines.append(f"    - {escape(name)} {master} + {status} ( {dbu(x)} {dbu(y)} ) {orient} ;")
     lines.append("END COMPONENTS")
     lines.append(f"PINS {len(design.ports)} ;")
@@ -362,6 +367,11 @@ def ends_on_synchronizer(design):
 
 def ends_on_named_stage(design):
     design.cells["u_go_sync.stage[0]"] = design.cells.pop("u_cmd_valid_q")
+
+
+def floorplan_only(design):
+    unstitched(design)
+    design.unplaced = True
 
 
 def orphan(design):
@@ -457,6 +467,7 @@ def main():
     lane_case("lane_good.def")
     lane_case("lane_bad_utilization.def", utilization=0.45)
     lane_case("lane_bad_aspect.def", aspect=1.0)
+    lane_case("lane_floorplan.def", edit=floorplan_only)
     lane_case("lane_bad_pin_side.def", positions_edit=move_to_south)
     lane_case("lane_bad_pin_layer.def", edit=pin_layer("M4"))
     lane_case("lane_bad_routing.def", edit=wire_above)

@@ -215,7 +215,7 @@ COMPONENTS 13 ;
     - u_ready_q SDFHx1_ASAP7_75t_R + PLACED ( 5618 2995 ) N ;
     - u_ready_buffer_0 BUFx4f_ASAP7_75t_R + PLACED ( 6968 2995 ) N ;
     - u_ready_buffer_1 BUFx4f_ASAP7_75t_R + PLACED ( 7400 2995 ) N ;
-    - u_tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 7832 2995 ) N ;
+    - u_tap_0 TAPCELL_ASAP7_75t_R + FIXED ( 7832 2995 ) N ;
 END COMPONENTS
 PINS 23 ;
     - clk_dfi0 + NET clk_dfi0 + DIRECTION INPUT + USE SIGNAL
