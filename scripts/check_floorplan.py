@@ -205,11 +205,11 @@ def check_pins(report, design, lef, settings):
         counted += 1
         rule = next((side for pattern, side in settings["pin_sides"] if re.fullmatch(pattern, name)), None)
         if rule is None:
-            bad.append(f"{name} matches no side rule")
+            bad.append(("rule", f"{name} matches no side rule"))
             continue
         shapes = pin.placed_shapes()
         if not shapes:
-            bad.append(f"{name} is not placed")
+            bad.append(("placement", f"{name} is not placed"))
             continue
         for shape in shapes:
             rect = tuple(value / design.dbu for value in shape["rect"])
@@ -220,38 +220,43 @@ def check_pins(report, design, lef, settings):
                 near_south = "S" in touched and rect[0] - die[0] <= reach
                 near_west = "W" in touched and rect[1] - die[1] <= reach
                 if not (near_south or near_west):
-                    bad.append(f"{name} at ({rect[0]:.2f}, {rect[1]:.2f}) is not within {reach} um of the southwest corner")
+                    bad.append(("corner", f"{name} at ({rect[0]:.2f}, {rect[1]:.2f}) is not within {reach} um "
+                                          "of the southwest corner"))
                     continue
                 side = "S" if near_south else "W"
             else:
                 if rule not in touched:
                     where = ",".join(sorted(touched)) or "no edge"
-                    bad.append(f"{name} is on {where}, not {rule}")
+                    bad.append(("side", f"{name} is on {where}, not {rule}"))
                     continue
                 side = rule
             allowed = settings["pin_layers"].get(side, [])
             if layer not in allowed:
-                bad.append(f"{name} is on {layer}, not {'/'.join(allowed)} as the {side} edge takes")
+                bad.append(("layer", f"{name} is on {layer}, not {'/'.join(allowed)} as the {side} edge takes"))
             if columns and side in ("N", "S"):
                 match = re.fullmatch(columns[0], name)
                 if match:
                     lane = columns[1].format(match.group(1))
                     if lane not in lanes:
-                        bad.append(f"{name} belongs over {lane}, which is not placed in the design")
+                        bad.append(("column", f"{name} belongs over {lane}, which is not placed in the design"))
                         continue
                     box = lanes[lane]
                     margin = columns[2] / 2.0
                     centre = (rect[0] + rect[2]) / 2.0
                     if not (box[0] - margin <= centre <= box[2] + margin):
-                        bad.append(f"{name} at x {centre:.2f} is outside the column of {lane} "
-                                   f"({box[0]:.2f} to {box[2]:.2f} um)")
+                        bad.append(("column", f"{name} at x {centre:.2f} is outside the column of {lane} "
+                                              f"({box[0]:.2f} to {box[2]:.2f} um)"))
     if counted == 0:
         report.fail(check, "the DEF has no signal pins")
         return
-    for line in bad[:20]:
+    for _kind, line in bad[:20]:
         report.fail(check, line)
     if len(bad) > 20:
-        report.fail(check, f"and {len(bad) - 20} more pin violations")
+        kinds = {}
+        for kind, _line in bad:
+            kinds[kind] = kinds.get(kind, 0) + 1
+        parts = ", ".join(f"{number} {kind}" for kind, number in sorted(kinds.items()))
+        report.fail(check, f"and {len(bad) - 20} more pin violations ({len(bad)} in all: {parts})")
     if not bad:
         report.ok(check, f"{counted} pins on their edges and layers")
 
