@@ -1,5 +1,5 @@
-lassign $argv out_dir sdc_file cache_entries
-set rtl_files [lrange $argv 3 end]
+lassign $argv out_dir sdc_file
+set rtl_files [lrange $argv 2 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # LIBRARIES
@@ -26,7 +26,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_po
 set_thread_count 4
 
 # DESIGN
-read_rtl -top ecc_lane -include rtl/common -parameter CACHE_ENTRIES=$cache_entries $rtl_files
+read_rtl -top ecc_lane -include rtl/common $rtl_files
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -39,7 +39,6 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/synth.v
-write_reference -findings $out_dir/eq/reference.findings $out_dir/eq/reference.v
 
 report_results > $out_dir/reports/synth_results.rpt
 report_cell_usage -flat > $out_dir/reports/synth_cells.rpt
@@ -48,19 +47,20 @@ report_checks -path_count 20 -group_path_count 20 -format end > $out_dir/reports
 report_checks -path_count 5 > $out_dir/reports/synth_paths.rpt
 report_self_check > $out_dir/reports/synth_self_check.rpt
 
-# Flops by clock, and the SLVT share of all cells
+# Cell count and SLVT share
 set summary [open $out_dir/reports/synth_summary.rpt w]
-foreach clock [all_clocks] {
-    puts $summary [format "flops_%s %d" [get_name $clock] [llength [all_registers -cells -clock $clock]]]
-}
 set cells [get_cells *]
 set slvt 0
+set area 0.0
 foreach cell $cells {
     if {[string match *_SL [get_property $cell ref_name]]} {
         incr slvt
     }
+    set area [expr {$area + [get_property $cell area]}]
 }
 puts $summary [format "cells %d" [llength $cells]]
+puts $summary [format "registers %d" [llength [all_registers -cells]]]
+puts $summary [format "area_um2 %.1f" $area]
 puts $summary [format "slvt_cells %d" $slvt]
 puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / max(1, [llength $cells])}]]
 close $summary

@@ -5,13 +5,13 @@ PNR := laypnr -threads $(THREADS) -exit
 SIM := poppy
 EQUIV := eqcheck
 
-# Lane synthesis: $(call synth_lane,OUT_DIR,SDC,CACHE_ENTRIES,RTL_FILES)
-synth_lane = $(SYNTH) tools/synth_lane.tcl $(1) $(2) $(3) $(4)
+# Lane synthesis: $(call synth_lane,OUT_DIR,SDC,RTL_FILES)
+synth_lane = $(SYNTH) tools/synth_lane.tcl $(1) $(2) $(3)
 
-# Reference for the equivalence check, without the scan outputs that stitching adds
+# Reference for the equivalence check, without the scan outputs that stitching adds: $(call reference_lane,FILE,RTL_FILES)
 reference_lane = $(SYNTH) ref --top ecc_lane -I rtl/common \
-	--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib -G CACHE_ENTRIES=$(2) --remove-port scan_out \
-	--threads $(THREADS) --findings $(1).findings -o $(1) $(3)
+	--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --remove-port scan_out \
+	--threads $(THREADS) --findings $(1).findings -o $(1) $(2)
 
-# Equivalence job, run in its own real folder with the inputs in in/ below it
-equiv_lane = cd $(1) && $(EQUIV) --config job.yaml
+# Equivalence job, run in its own real folder with the inputs in in/ below it; only exit 0 passes
+equiv_lane = (cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1)
