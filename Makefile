@@ -13,7 +13,6 @@ model:
 
 # ECC LANE
 LANE := build/ecc_lane
-CACHE_ENTRIES ?= 4
 LANE_RTL := $(sort $(wildcard rtl/common/*.v rtl/lane/*.v))
 LANE_HEADERS := $(wildcard rtl/common/*.vh)
 LANE_FUNC_SDC := constraints/ecc_lane.func.sdc
@@ -30,9 +29,9 @@ lane-image: $(LANE)/6_detail_place.png
 lane-equiv: $(LANE)/equiv/pass
 
 $(LANE)/synth.v: $(LANE_RTL) $(LANE_HEADERS) $(LANE_FUNC_SDC) tools/synth_lane.tcl
-	@mkdir -p $(LANE)/reports $(LANE)/logs $(LANE)/eq
+	@mkdir -p $(LANE)/reports $(LANE)/logs
 	rm -rf $(LANE)/stages
-	$(call synth_lane,$(LANE),$(LANE_FUNC_SDC),$(CACHE_ENTRIES),$(LANE_RTL)) > $(LANE)/logs/1_synth.log 2>&1 \
+	$(call synth_lane,$(LANE),$(LANE_FUNC_SDC),$(LANE_RTL)) > $(LANE)/logs/1_synth.log 2>&1 \
 		|| { tail -20 $(LANE)/logs/1_synth.log; exit 1; }
 	cat $(LANE)/reports/synth_summary.rpt
 
@@ -77,12 +76,12 @@ $(LANE)/views/ecc_lane.lef: $(LANE)/6_detail_place.odb flow/lane/abstract.tcl $(
 # The netlist after global placement (scan stitched, repaired) against the RTL, with the scan outputs off both.
 $(LANE)/equiv/pass: $(LANE)/5_global_place.odb $(LANE_RTL) $(LANE_HEADERS) tools/equiv_lane.yaml flow/common/strip_scan_outputs.tcl
 	rm -rf $(LANE)/equiv && mkdir -p $(LANE)/equiv/in
-	$(call reference_lane,$(LANE)/equiv/in/reference.v,$(CACHE_ENTRIES),$(LANE_RTL)) > $(LANE)/equiv/reference.log 2>&1 \
+	$(call reference_lane,$(LANE)/equiv/in/reference.v,$(LANE_RTL)) > $(LANE)/equiv/reference.log 2>&1 \
 		|| { tail -20 $(LANE)/equiv/reference.log; exit 1; }
 	STRIP_DB=$(LANE)/5_global_place.odb STRIP_NETLIST=$(LANE)/equiv/in/netlist.v $(PNR) flow/common/strip_scan_outputs.tcl \
 		> $(LANE)/equiv/strip.log 2>&1 || { tail -20 $(LANE)/equiv/strip.log; exit 1; }
 	sed 's|@LIB_DIR@|$(FLOW_HOME)/platforms/asap7/lib/NLDM|g' tools/equiv_lane.yaml > $(LANE)/equiv/job.yaml
-	$(call equiv_lane,$$(realpath $(LANE)/equiv)) > $(LANE)/equiv/equiv.log 2>&1 || { tail -30 $(LANE)/equiv/equiv.log; exit 1; }
+	$(call equiv_lane,$$(realpath $(LANE)/equiv)) || { tail -30 $(LANE)/equiv/equiv.log; exit 1; }
 	touch $@
 
 # EARLY SIGN-OFF ON THE PLACED LANE

@@ -24,7 +24,8 @@ proc report_stage {stage file} {
     set channel [open $file w]
     foreach clock [all_clocks] {
         lassign [clock_slack [get_name $clock]] worst total count
-        puts $channel [format "%s %s wns_ps %.1f tns_ps %.1f endpoints %d" $stage [get_name $clock] $worst $total $count]
+        set flops [llength [all_registers -clock $clock -cells -edge_triggered]]
+        puts $channel [format "%s %s wns_ps %.1f tns_ps %.1f timed_pins %d flops %d" $stage [get_name $clock] $worst $total $count $flops]
     }
     set area 0.0
     set cells 0
@@ -39,7 +40,7 @@ proc report_stage {stage file} {
     set core [[ord::get_db_block] getCoreArea]
     set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
     puts $channel [format "%s cells %d cell_area_um2 %.1f utilization_pct %.1f" $stage $cells $area [expr {100 * $area / $core_area}]]
-    puts $channel [format "%s hold_wns_ps %.1f" $stage [sta::worst_slack_cmd min]]
+    puts $channel [format "%s hold_wns_ps %.1f" $stage [expr {[sta::worst_slack_cmd min] * 1e12}]]
     close $channel
     set channel [open $file]
     puts [read $channel]
