@@ -1,5 +1,3 @@
-"""Readers for LEF, DEF and structural Verilog, and the netlist walks that the checks share."""
-
 import gzip
 import os
 import re
@@ -923,13 +921,10 @@ def cell_vt(master):
 
 
 class ClockTrees:
-    """Finds the clock tree of each register by walking its clock pin back to the tree's root.
-
-    The walk passes buffers, inverters and the clock input of clock gates. It stops at a port,
-    at the output of a register (a generated clock) or at the first gate with several inputs,
-    which is the root multiplexer. The domain of a tree is the first clock port, in the order
-    given, that reaches its root through any gates.
-    """
+    # A register's clock pin is walked back through buffers, inverters and the clock input of clock
+    # gates. The walk stops at a port, at a register output (a generated clock) or at the first gate
+    # with several inputs, which is the root multiplexer; that stop names the tree. The domain of a
+    # tree is the first clock port, in the order given, that reaches its root through any gates.
 
     def __init__(self, netlist, clock_ports):
         self.netlist = netlist
