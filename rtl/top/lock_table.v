@@ -10,9 +10,9 @@ module lock_table (
     input  wire [8*29-1:0] open_last,
     input  wire [7:0]     close,
 
-    // registered foreground head entries
-    input  wire [7:0]     fg_write,
-    input  wire [8*29-1:0] fg_line,
+    // both registered entries of each request stage
+    input  wire [15:0]    fg_write,
+    input  wire [16*29-1:0] fg_line,
 
     output wire [8*64-1:0] cancel
 );
@@ -29,30 +29,37 @@ generate
         reg        split;          // window crosses a 64-line block
         reg [63:0] cancel_bits;
 
-        wire [28:0] line;
-        wire        in_low_block;
-        wire        in_high_block;
-        wire        above_low;
-        wire        below_high;
-        wire        member;
         wire [28:0] first;
         wire [28:0] last;
         wire        window_clk;
 
-        assign line = fg_line[29*entry +: 29];
         assign first = open_first[29*entry +: 29];
         assign last = open_last[29*entry +: 29];
 
         // COMPARE
         // A window holds at most 56 lines, so it spans at most two 64-line blocks and the
         // low six bits of a line index it uniquely.
-        assign in_low_block = (line[28:6] == low_block);
-        assign in_high_block = (line[28:6] == high_block);
-        assign above_low = (line[5:0] >= low_index);
-        assign below_high = (line[5:0] <= high_index);
-        assign member = valid & fg_write[entry]
-                      & (split ? ((in_low_block & above_low) | (in_high_block & below_high))
-                               : (in_low_block & above_low & below_high));
+        genvar slot;
+        wire [1:0]  member;
+        wire [11:0] index;
+
+        for (slot = 0; slot < 2; slot = slot + 1) begin : g_slot
+            wire [28:0] line;
+            wire        in_low_block;
+            wire        in_high_block;
+            wire        above_low;
+            wire        below_high;
+
+            assign line = fg_line[29*(2*entry+slot) +: 29];
+            assign in_low_block = (line[28:6] == low_block);
+            assign in_high_block = (line[28:6] == high_block);
+            assign above_low = (line[5:0] >= low_index);
+            assign below_high = (line[5:0] <= high_index);
+            assign member[slot] = valid & fg_write[2*entry+slot]
+                                & (split ? ((in_low_block & above_low) | (in_high_block & below_high))
+                                         : (in_low_block & above_low & below_high));
+            assign index[6*slot +: 6] = line[5:0];
+        end
 
         always @(posedge clk) begin
             if (!rst_n) begin
@@ -83,8 +90,13 @@ generate
         always @(posedge clk) begin
             if (open[entry]) begin
                 cancel_bits <= 64'd0;
-            end else if (member) begin
-                cancel_bits[line[5:0]] <= 1'b1;
+            end else begin
+                if (member[0]) begin
+                    cancel_bits[index[5:0]] <= 1'b1;
+                end
+                if (member[1]) begin
+                    cancel_bits[index[11:6]] <= 1'b1;
+                end
             end
         end
 

@@ -358,8 +358,8 @@ wire [28:0] patrol_lines;
 
 // SCRUB ENGINE
 wire [7:0]       fg_valid;
-wire [7:0]       fg_write;
-wire [8*29-1:0]  fg_line;
+wire [15:0]      fg_write;
+wire [16*29-1:0] fg_line;
 wire [7:0]       lock_open;
 wire [8*29-1:0]  lock_first;
 wire [8*29-1:0]  lock_last;
@@ -416,7 +416,12 @@ genvar channel;
 
 generate
     for (channel = 0; channel < 8; channel = channel + 1) begin : g_channel
-        wire [285:0] fg_entry;
+        wire         fg_head_write;
+        wire [28:0]  fg_head_line;
+        wire [255:0] fg_head_data;
+        wire         fg_spare_valid;
+        wire         fg_spare_write;
+        wire [28:0]  fg_spare_line;
         wire         fg_taken;
         wire         read_valid;
         wire         read_check;
@@ -436,24 +441,30 @@ generate
         wire         own_result;
 
         // Request port stage
-        skid_stage #(
-            .WIDTH (286)
-        ) u_request_stage (
-            .clk       (clk_top),
-            .rst_n     (core_rst_n),
-            .scan_en   (scan_en),
-            .hold      (lane_busy[channel]),
-            .flush     (1'b0),
-            .in_valid  (ctl_req_valid[channel]),
-            .in_ready  (ctl_req_ready[channel]),
-            .in_data   (ctl_req_entry[286*channel +: 286]),
-            .out_valid (fg_valid[channel]),
-            .out_ready (fg_taken),
-            .out_data  (fg_entry)
+        request_stage u_request_stage (
+            .clk         (clk_top),
+            .rst_n       (core_rst_n),
+            .scan_en     (scan_en),
+            .hold        (lane_busy[channel]),
+            .port_valid  (ctl_req_valid[channel]),
+            .port_ready  (ctl_req_ready[channel]),
+            .port_write  (ctl_req_entry[286*channel+285]),
+            .port_line   (ctl_req_entry[286*channel+256 +: 29]),
+            .port_data   (ctl_req_entry[286*channel +: 256]),
+            .head_valid  (fg_valid[channel]),
+            .head_write  (fg_head_write),
+            .head_line   (fg_head_line),
+            .head_data   (fg_head_data),
+            .head_taken  (fg_taken),
+            .spare_valid (fg_spare_valid),
+            .spare_write (fg_spare_write),
+            .spare_line  (fg_spare_line)
         );
 
-        assign fg_write[channel] = fg_valid[channel] & fg_entry[285];
-        assign fg_line[29*channel +: 29] = fg_entry[284:256];
+        assign fg_write[2*channel] = fg_valid[channel] & fg_head_write;
+        assign fg_write[2*channel+1] = fg_spare_valid & fg_spare_write;
+        assign fg_line[58*channel +: 29] = fg_head_line;
+        assign fg_line[58*channel+29 +: 29] = fg_spare_line;
 
         // Ordering point of the channel
         request_mux u_request_mux (
@@ -461,9 +472,9 @@ generate
             .rst_n            (core_rst_n),
             .scan_en          (scan_en),
             .fg_valid         (fg_valid[channel]),
-            .fg_write         (fg_entry[285]),
-            .fg_line          (fg_entry[284:256]),
-            .fg_data          (fg_entry[255:0]),
+            .fg_write         (fg_head_write),
+            .fg_line          (fg_head_line),
+            .fg_data          (fg_head_data),
             .fg_taken         (fg_taken),
             .read_valid       (read_valid),
             .read_check       (read_check),
@@ -555,8 +566,10 @@ generate
             .lock_close           (lock_close[channel]),
             .cancel_bits          (cancel[64*channel +: 64]),
             .fg_valid             (fg_valid[channel]),
-            .fg_write             (fg_entry[285]),
-            .fg_line              (fg_entry[284:256]),
+            .fg_write             (fg_head_write),
+            .fg_line              (fg_head_line),
+            .fg_spare_write       (fg_spare_valid & fg_spare_write),
+            .fg_spare_line        (fg_spare_line),
             .read_valid           (read_valid),
             .read_check           (read_check),
             .read_line            (read_line),

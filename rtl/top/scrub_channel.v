@@ -27,10 +27,12 @@ module scrub_channel (
     output wire        lock_close,
     input  wire [63:0] cancel_bits,
 
-    // foreground head entry
+    // foreground request stage
     input  wire        fg_valid,
     input  wire        fg_write,
     input  wire [28:0] fg_line,
+    input  wire        fg_spare_write,
+    input  wire [28:0] fg_spare_line,
 
     // scrub reads to the multiplexer
     output wire        read_valid,
@@ -366,7 +368,8 @@ wire        entry1_clk;
 assign result_push = result_valid & result_write & ~result_cancelled & ~window_abort;
 assign head_entry = result_read_pointer ? result_entry1 : result_entry0;
 assign head_line = head_entry[39:11];
-assign head_hit = fg_valid & fg_write & (fg_line == head_line);
+assign head_hit = (fg_valid & fg_write & (fg_line == head_line))
+                | (fg_spare_write & (fg_spare_line == head_line));
 
 clock_gate u_entry0_gate (
     .clk         (clk),
@@ -441,7 +444,7 @@ always @(posedge clk) begin
 end
 
 // The cancel bit is taken once when the fetch starts, and every later foreground write to
-// the line is seen at the head entry.
+// the line is seen in the request stage.
 always @(posedge clk) begin
     if (fetch_state == FETCH_IDLE) begin
         candidate_cancel <= cancel_bits[head_line[5:0]] | head_hit;
