@@ -14,7 +14,7 @@ type
   ver_t: 0..MAXV;
   count_t: 0..SLOTS;
   kind_t: enum { FILL, DATA, SCHK, SDATA };
-  op_t: enum { NOP, WRITEBACK, MERGE };
+  op_t: enum { NOP, WRITEBACK, MERGE, SENT };
 
   read_t: record
     kind: kind_t;
@@ -112,9 +112,21 @@ begin
   endfor;
 end;
 
+function in_flight(k: kind_t; g: group_t): boolean;
+begin
+  for i := 0 to SLOTS-1 do
+    if i < count then
+      if reads[i].kind = k & reads[i].grp = g then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 procedure allocate(g: group_t);
 begin
   if !(held & tag = g) then
+    cover "group evicted while its scrub check read is in flight" held & in_flight(SCHK, tag);
+    cover "group allocated again while its old fill is in flight" in_flight(FILL, g);
     write_back();
     drop_entry();
     held := true;
@@ -219,6 +231,7 @@ begin
       endif;
     endif;
   endfor;
+  cover "one fill serves two reads" readers >= 2;
   if readers = 0 & !(held & tag = g & waiting_fill & !fill_between(g, 1, count)) then
     error "fill returned that no read and no allocation waits for";
   endif;
@@ -310,6 +323,11 @@ ruleset l: line_t do
     requests < REQUESTS & newest[l] < MAXV
   ==>
   begin
+    cover "write to a line whose read is in flight"
+      exists i: 0..SLOTS-1 do i < count & reads[i].kind = DATA & reads[i].line = l endexists;
+    cover "write to a line whose scrub write-back waits"
+      open & window = group_of(l) & (pending[l] = WRITEBACK | pending[l] = MERGE);
+    cover "write to a line whose scrub write-back is already in the lane" open & pending[l] = SENT;
     requests := requests + 1;
     newest[l] := newest[l] + 1;
     if FAULT != 5 & open & window = group_of(l) then cancel[l] := true; endif;
@@ -356,7 +374,7 @@ ruleset l: line_t do
 
   ruleset outcome: op_t do
     rule "scrub decode"
-      open & !decoded[l] & !isundefined(staged_check[l]) & !isundefined(staged_data[l])
+      open & outcome != SENT & !decoded[l] & !isundefined(staged_check[l]) & !isundefined(staged_data[l])
     ==>
     begin
       decoded[l] := true;
@@ -368,23 +386,25 @@ ruleset l: line_t do
   end;
 
   rule "scrub write-back or merge"
-    open & pending[l] != NOP
+    open & (pending[l] = WRITEBACK | pending[l] = MERGE)
   ==>
   begin
     if !open | group_of(l) != window then error "scrub write-back outside its window"; endif;
-    if !cancel[l] then
+    if cancel[l] then
+      pending[l] := NOP;
+    else
       if pending[l] = WRITEBACK then
         lane_write(l, staged_data[l]);
       else
         merge_check(l, staged_data[l]);
       endif;
+      pending[l] := SENT;
     endif;
-    pending[l] := NOP;
   end;
 end;
 
 rule "close window"
-  open & (forall l: line_t do group_of(l) != window | (decoded[l] & pending[l] = NOP) endforall)
+  open & (forall l: line_t do group_of(l) != window | (decoded[l] & (pending[l] = NOP | pending[l] = SENT)) endforall)
 ==>
 begin
   open := false;
@@ -394,6 +414,7 @@ begin
   for l: line_t do
     data_sent[l] := false;
     decoded[l] := false;
+    pending[l] := NOP;
     cancel[l] := false;
   endfor;
 end;

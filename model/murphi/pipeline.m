@@ -373,6 +373,10 @@ ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven
     endif;
 
     -- read return and write drive, seen by the lane issue on the next cycle
+    if returned & lane_in then
+      cover "read looked up in the cycle its group's fill returns"
+        reads[0].kind = FILL & lane_req.kind = READ & reads[0].grp = group_of(lane_req.line);
+    endif;
     if returned then return_line(); endif;
     if driven then buffered := buffered - 1; endif;
 
@@ -385,6 +389,8 @@ ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven
       endif;
       stall := (FAULT != 4 & old_count + slots_needed(lane_req, hit, waiting) > SLOTS)
              | (FAULT != 5 & old_buffered + writes_needed(lane_req) > WRITES);
+      cover "request held on full read slots" old_count + slots_needed(lane_req, hit, waiting) > SLOTS;
+      cover "request held on a full write buffer" old_buffered + writes_needed(lane_req) > WRITES;
       if stall then
         ready := false;
       else
@@ -425,6 +431,8 @@ ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven
           scrub_req.line := m;
           scrub_req.value := staged_data[m];
           if pending[m] = OP_WRITEBACK then scrub_req.kind := WRITEBACK; else scrub_req.kind := MERGE; endif;
+          cover "write-back dropped in the cycle its line's write is registered" now_cancel[m] & !cancel[m];
+          cover "write-back dropped by a cancel of an earlier cycle" cancel[m];
           if cancel[m] | (FAULT != 1 & now_cancel[m]) then
             pending[m] := NOP;
             scrub := false;
