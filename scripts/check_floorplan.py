@@ -514,10 +514,12 @@ def check_chains(report, design, lef, settings, sync_pattern, max_flops):
             if role == "out":
                 end = pin
                 break
-            if instance in on_chain:
-                broken = f"reaches {instance} a second time (already on scan_in[{on_chain[instance]}])"
+            # A hardened block is passed once for each of its chain ports
+            element = (instance, pin) if role == "block" else instance
+            if element in on_chain:
+                broken = f"reaches {instance} {pin} a second time (already on scan_in[{on_chain[element]}])"
                 break
-            on_chain[instance] = index
+            on_chain[element] = index
             if role == "block":
                 blocks.append((instance, pin))
                 out_pin = "scan_out[" + SCAN_IN.fullmatch(pin).group(1) + "]"
@@ -539,9 +541,10 @@ def check_chains(report, design, lef, settings, sync_pattern, max_flops):
                 broken = f"{instance} has no connected output"
                 break
             net = netlist.pin_net[(instance, outputs[0])]
+        unused = not flops and not blocks and not latches and end is None and (broken or "stops at").startswith("stops at")
         chains.append({"index": index, "port": port, "flops": flops, "blocks": blocks,
-                       "latches": latches, "end": end, "broken": broken})
-    stitched = [chain for chain in chains if chain["flops"] or chain["blocks"]]
+                       "latches": latches, "end": end, "broken": broken, "unused": unused})
+    stitched = [chain for chain in chains if not chain["unused"]]
     if scan_flops and not stitched:
         bad.append(f"not stitched ({len(scan_flops)} scan flops, no scan_in port reaches one)")
         for line in bad:
@@ -593,7 +596,7 @@ def check_chains(report, design, lef, settings, sync_pattern, max_flops):
     if len(bad) > 30:
         report.fail(check, f"and {len(bad) - 30} more chain violations")
     through = sum(len(chain["blocks"]) for chain in stitched)
-    unused = [chain["port"] for chain in chains if not (chain["flops"] or chain["blocks"])]
+    unused = [chain["port"] for chain in chains if chain["unused"]]
     summary = (f"{len(stitched)} chains, {len(on_chain) - through} flops, longest "
                f"{max((len(chain['flops']) for chain in stitched), default=0)}")
     if through:

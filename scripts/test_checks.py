@@ -66,6 +66,8 @@ RUNS = [
      "u_bank0_ram0 (fakeregfile_128x64) has no orientation or facing rule"),
     ("floorplan top column", TOP + ["--halo", "2", "--def", f"{CASES}/top_bad_column.def"], 1,
      "ctl1_req_ready at x 30.00 is outside the column of u_lane1"),
+    ("floorplan top chain fork", TOP + ["--halo", "2", "--def", f"{CASES}/top_bad_chain_fork.def"], 1,
+     "scan_in[1] forks at net scan_in[1] into u_lane0 scan_in[1], u_lane1 scan_in[1]"),
     ("floorplan top corner", TOP + ["--halo", "2", "--def", f"{CASES}/top_bad_corner.def"], 1,
      "clk_core at (59.99, 0.00) is not within 15.0 um of the southwest corner"),
     ("cell mix lane", MIX + ["ecc_lane", "--def", f"{CASES}/lane_hold.def", "--report", f"{BUILD}/lane_hold.tsv"], 0,

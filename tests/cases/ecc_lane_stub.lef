@@ -61,6 +61,22 @@ MACRO ecc_lane
         RECT 10.000 0.000 10.024 0.100 ;
     END
   END scan_out[0]
+  PIN scan_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 12.000 0.000 12.024 0.100 ;
+    END
+  END scan_in[1]
+  PIN scan_out[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 14.000 0.000 14.024 0.100 ;
+    END
+  END scan_out[1]
   OBS
     LAYER M1 ;
       RECT 0 0 20.000 12.000 ;

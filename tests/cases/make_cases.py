@@ -125,7 +125,7 @@ def size_core(design, utilization, aspect):
 STUB_PINS = {
     "N": [("dfi_rddata[0]", "INPUT"), ("clk_dfi", "INPUT")],
     "S": [("clk_core", "INPUT"), ("req_valid", "INPUT"), ("scan_en", "INPUT"), ("scan_in[0]", "INPUT"),
-          ("scan_out[0]", "OUTPUT")],
+          ("scan_out[0]", "OUTPUT"), ("scan_in[1]", "INPUT"), ("scan_out[1]", "OUTPUT")],
 }
 STUB_SIZE = (20.0, 12.0)
 
@@ -156,8 +156,9 @@ def top_design():
         design.port(f"dfi{lane}_rddata[0]", "INPUT", "N", "M5")
         design.port(f"ctl{lane}_req_valid", "INPUT", "S", "M5")
         design.port(f"ctl{lane}_req_ready", "OUTPUT", "S", "M7")
-        design.port(f"scan_in[{16 * lane}]", "INPUT", "W", "M4")
-        design.port(f"scan_out[{16 * lane}]", "OUTPUT", "W", "M4")
+        for chain in (0, 1):
+            design.port(f"scan_in[{16 * lane + chain}]", "INPUT", "W", "M4")
+            design.port(f"scan_out[{16 * lane + chain}]", "OUTPUT", "W", "M4")
     design.port("scr_req_valid", "INPUT", "S", "M5")
     for name in ("scan_clk", "scan_mode", "scan_en", "scan_in[128]", "axi_awvalid"):
         design.port(name, "INPUT", "W", "M6")
@@ -171,7 +172,9 @@ def top_design():
         design.cell(name, "ecc_lane", **{"clk_dfi": f"clk_dfi{lane}", "dfi_rddata[0]": f"dfi{lane}_rddata[0]",
                                          "clk_core": "core_clock", "req_valid": f"ctl{lane}_req_valid",
                                          "scan_en": "scan_en", "scan_in[0]": f"scan_in[{16 * lane}]",
-                                         "scan_out[0]": f"scan_out[{16 * lane}]"})
+                                         "scan_out[0]": f"scan_out[{16 * lane}]",
+                                         "scan_in[1]": f"scan_in[{16 * lane + 1}]",
+                                         "scan_out[1]": f"scan_out[{16 * lane + 1}]"})
         design.placement[name] = (20.0 + lane * 32.0, height - STUB_SIZE[1], "N")
     design.cell("u_bank0_ram0", "fakeregfile_128x64")
     design.cell("u_bank0_ram1", "fakeregfile_128x64")
@@ -454,6 +457,10 @@ def ram_hold(design):
     design.connect("u_bank0_ram1", "raddr_in[0]", "hold_net_2")
 
 
+def lane_chain_fork(design):
+    design.connect("u_lane1", "scan_in[1]", "scan_in[1]")
+
+
 def ram_flipped(design):
     x, y, _orient = design.placement["u_bank0_ram1"]
     design.placement["u_bank0_ram1"] = (x, y, "N")
@@ -495,6 +502,7 @@ def main():
     top_case("top_bad_column.def", edit=column_swap)
     top_case("top_bad_corner.def", edit=corner_far)
     top_case("top_hold.def", edit=ram_hold)
+    top_case("top_bad_chain_fork.def", edit=lane_chain_fork)
 
 
 if __name__ == "__main__":

@@ -217,7 +217,7 @@ COMPONENTS 13 ;
     - u_ready_buffer_1 BUFx4f_ASAP7_75t_R + PLACED ( 7400 2995 ) N ;
     - u_tap_0 TAPCELL_ASAP7_75t_R + FIXED ( 7832 2995 ) N ;
 END COMPONENTS
-PINS 23 ;
+PINS 27 ;
     - clk_dfi0 + NET clk_dfi0 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -84 ) ( 12 0 )
@@ -237,11 +237,19 @@ PINS 23 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 3846 ) N ;
+        + PLACED ( 0 2941 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 7692 ) N ;
+        + PLACED ( 0 5882 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( 0 -12 ) ( 84 12 )
+        + PLACED ( 0 8824 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( 0 -12 ) ( 84 12 )
+        + PLACED ( 0 11765 ) N ;
     - clk_dfi1 + NET clk_dfi1 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -84 ) ( 12 0 )
@@ -261,11 +269,19 @@ PINS 23 ;
     - scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 11538 ) N ;
+        + PLACED ( 0 14706 ) N ;
     - scan_out[16] + NET scan_out[16] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 15385 ) N ;
+        + PLACED ( 0 17647 ) N ;
+    - scan_in[17] + NET scan_in[17] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( 0 -12 ) ( 84 12 )
+        + PLACED ( 0 20588 ) N ;
+    - scan_out[17] + NET scan_out[17] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( 0 -12 ) ( 84 12 )
+        + PLACED ( 0 23529 ) N ;
     - scr_req_valid + NET scr_req_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 0 ) ( 12 84 )
@@ -273,35 +289,35 @@ PINS 23 ;
     - scan_clk + NET scan_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 19231 ) N ;
+        + PLACED ( 0 26471 ) N ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 23077 ) N ;
+        + PLACED ( 0 29412 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 26923 ) N ;
+        + PLACED ( 0 32353 ) N ;
     - scan_in[128] + NET scan_in[128] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 30769 ) N ;
+        + PLACED ( 0 35294 ) N ;
     - axi_awvalid + NET axi_awvalid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 34615 ) N ;
+        + PLACED ( 0 38235 ) N ;
     - scan_out[128] + NET scan_out[128] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 38462 ) N ;
+        + PLACED ( 0 41176 ) N ;
     - irq + NET irq + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 42308 ) N ;
+        + PLACED ( 0 44118 ) N ;
     - cfg_phase + NET cfg_phase + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( 0 -12 ) ( 84 12 )
-        + PLACED ( 0 46154 ) N ;
+        + PLACED ( 0 47059 ) N ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 0 ) ( 12 84 )
@@ -311,19 +327,23 @@ PINS 23 ;
         + LAYER M4 ( 0 -12 ) ( 84 12 )
         + PLACED ( 0 3000 ) N ;
 END PINS
-NETS 26 ;
+NETS 30 ;
     - clk_dfi0 ( PIN clk_dfi0 ) ( u_lane0 clk_dfi ) + USE SIGNAL ;
     - dfi0_rddata\[0\] ( PIN dfi0_rddata[0] ) ( u_lane0 dfi_rddata[0] ) + USE SIGNAL ;
     - ctl0_req_valid ( PIN ctl0_req_valid ) ( u_lane0 req_valid ) ( u_ready_q D ) + USE SIGNAL ;
     - ctl0_req_ready ( PIN ctl0_req_ready ) ( u_ready_buffer_0 Y ) + USE SIGNAL ;
     - scan_in\[0\] ( PIN scan_in[0] ) ( u_lane0 scan_in[0] ) + USE SIGNAL ;
     - scan_out\[0\] ( PIN scan_out[0] ) ( u_lane0 scan_out[0] ) + USE SIGNAL ;
+    - scan_in\[1\] ( PIN scan_in[1] ) ( u_lane0 scan_in[1] ) + USE SIGNAL ;
+    - scan_out\[1\] ( PIN scan_out[1] ) ( u_lane0 scan_out[1] ) + USE SIGNAL ;
     - clk_dfi1 ( PIN clk_dfi1 ) ( u_lane1 clk_dfi ) + USE SIGNAL ;
     - dfi1_rddata\[0\] ( PIN dfi1_rddata[0] ) ( u_lane1 dfi_rddata[0] ) + USE SIGNAL ;
     - ctl1_req_valid ( PIN ctl1_req_valid ) ( u_lane1 req_valid ) + USE SIGNAL ;
     - ctl1_req_ready ( PIN ctl1_req_ready ) ( u_ready_buffer_1 Y ) + USE SIGNAL ;
     - scan_in\[16\] ( PIN scan_in[16] ) ( u_lane1 scan_in[0] ) + USE SIGNAL ;
     - scan_out\[16\] ( PIN scan_out[16] ) ( u_lane1 scan_out[0] ) + USE SIGNAL ;
+    - scan_in\[17\] ( PIN scan_in[17] ) ( u_lane1 scan_in[1] ) + USE SIGNAL ;
+    - scan_out\[17\] ( PIN scan_out[17] ) ( u_lane1 scan_out[1] ) + USE SIGNAL ;
     - scr_req_valid ( PIN scr_req_valid ) + USE SIGNAL ;
     - scan_clk ( PIN scan_clk ) ( u_core_mux B1 ) + USE SIGNAL ;
     - scan_mode ( PIN scan_mode ) ( u_scan_select_n A ) ( u_core_mux B2 ) + USE SIGNAL ;
