@@ -37,7 +37,9 @@ command -v poppy >/dev/null || fail "poppy is not on PATH"
 mkdir -p "$out"
 
 # SOURCES
-kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The kit's RVT models are read as libraries, so only the cells that the RTL instantiates are built.
+kit_models=(${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+[ -f "${kit_models[0]}" ] || fail "no ASAP7 RVT cell models under ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 sources=()
 for pattern in 'rtl/common/*.v' 'rtl/lane/*.v' 'rtl/top/*.v' 'rtl/models/fakeregfile_128x64.v'; do
     matched=0
@@ -61,13 +63,14 @@ for rule in ${replacements[@]+"${replacements[@]}"}; do
     done
     [ $found -eq 1 ] || fail "$original is not among the RTL sources"
 done
-for file in ${additions[@]+"${additions[@]}"} "$kit_cells" tests/four_state_tb.sv; do
+for file in ${additions[@]+"${additions[@]}"} tests/four_state_tb.sv; do
     [ -f "$file" ] || fail "$file does not exist"
     sources+=("$file")
 done
 {
     echo "+incdir+rtl/common"
     printf '%s\n' "${sources[@]}"
+    printf -- '-v %s\n' "${kit_models[@]}"
 } > "$out/files.f"
 
 # RUN
