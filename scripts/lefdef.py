@@ -354,6 +354,9 @@ class Def:
                         statement = []
         if "END DESIGN" not in self.sections:
             raise ReadError(f"{self.path}: no END DESIGN, the file is cut short")
+        for needed in ("COMPONENTS", "PINS", "NETS"):
+            if needed not in self.sections:
+                raise ReadError(f"{self.path}: no {needed} section")
         if self.dbu is None:
             raise ReadError(f"{self.path}: no UNITS DISTANCE MICRONS statement")
         if self.die is None:

@@ -53,6 +53,7 @@ RUNS = [
     ("floorplan plain flop", LANE + [f"{CASES}/lane_bad_plain_flop.def"], 1, "1 flops are not scan flops"),
     ("floorplan chain length", LANE + [f"{CASES}/lane_bad_chain_long.def.gz"], 1, "holds 2005 flops, more than 2000"),
     ("floorplan truncated DEF", LANE + [f"{CASES}/lane_truncated.def"], 2, "no END DESIGN"),
+    ("floorplan DEF without nets", LANE + [f"{CASES}/lane_no_nets.def"], 2, "no NETS section"),
     ("floorplan missing DEF", LANE + [f"{CASES}/no_such_file.def"], 2, "no such file"),
     ("floorplan top good", TOP + ["--halo", "2", "--def", f"{CASES}/top_good.def"], 0, "check_floorplan pinto_ecc: PASS"),
     ("floorplan top no halo", TOP + ["--def", f"{CASES}/top_good.def"], 1, "4 macros but no --halo given"),

@@ -493,6 +493,8 @@ def main():
         text = handle.read()
     with open(os.path.join(HERE, "lane_truncated.def"), "w") as handle:
         handle.write(text[:len(text) // 2])
+    with open(os.path.join(HERE, "lane_no_nets.def"), "w") as handle:
+        handle.write(text[:text.index("NETS ")] + "END DESIGN\n")
     with open(os.path.join(HERE, "ecc_lane_stub.lef"), "w") as handle:
         handle.write(stub_lef())
     LEF.read(os.path.join(HERE, "ecc_lane_stub.lef"))
