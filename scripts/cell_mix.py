@@ -187,8 +187,8 @@ def classify(netlist, trees, level, instance):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="usage: cell_mix.py --level ecc_lane --def build/ecc_lane/final.def [--hold-pattern REGEX] "
-                    "(SLVT share and hold buffers by cause against the level's budgets)",
+        usage="cell_mix.py --level ecc_lane --def build/ecc_lane/final.def [--hold-pattern REGEX] [--report FILE]",
+        description="SLVT share and hold cells by cause against the level's budgets.",
         epilog=EPILOG + "\n" + LIMITS.format(limit=CONE_LIMIT), formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     source = parser.add_mutually_exclusive_group(required=True)

@@ -615,8 +615,8 @@ def check_chains(report, design, lef, settings, sync_pattern, max_flops):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="usage: check_floorplan.py --level ecc_lane [--stage floorplan] --def build/ecc_lane/5_global_place.def "
-                    "--settings FLOW_SETTINGS  (holds a placed DEF to its level's floorplan and scan targets)",
+        usage="check_floorplan.py --level ecc_lane [--stage floorplan] --def build/ecc_lane/5_global_place.def --settings FLOW_SETTINGS",
+        description="Holds a placed DEF to its level's floorplan and scan targets.",
         epilog=EPILOG, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")

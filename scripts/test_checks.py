@@ -108,8 +108,8 @@ CLASSES = [
 
 def main():
     parser = argparse.ArgumentParser(
-        description="usage: test_checks.py [--four-state]  (runs the floorplan, scan and cell mix checks on every "
-                    "case in tests/cases and expects each bad case to fail for its own reason)")
+        usage="test_checks.py [--four-state]",
+        description="Runs the floorplan, scan and cell mix checks on every case in tests/cases and expects each bad case to fail for its own reason.")
     parser.add_argument("--four-state", action="store_true",
                         help="also run the four-state reset check on the RTL and on its stuck synchronizer case")
     args = parser.parse_args()
