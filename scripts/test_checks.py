@@ -109,7 +109,8 @@ CLASSES = [
 def main():
     parser = argparse.ArgumentParser(
         usage="test_checks.py [--four-state]",
-        description="Runs the floorplan, scan and cell mix checks on every case in tests/cases and expects each bad case to fail for its own reason.")
+        description="Runs the floorplan, scan and cell mix checks on every case in tests/cases "
+                    "and expects each bad case to fail for its own reason.")
     parser.add_argument("--four-state", action="store_true",
                         help="also run the four-state reset check on the RTL and on its stuck synchronizer case")
     args = parser.parse_args()

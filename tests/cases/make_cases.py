@@ -468,7 +468,8 @@ def ram_flipped(design):
 
 def main():
     global HERE
-    parser = argparse.ArgumentParser(description="usage: make_cases.py [--out DIR]  (writes the DEF and LEF cases)")
+    parser = argparse.ArgumentParser(usage="make_cases.py [--out DIR]",
+                                     description="Writes the DEF and LEF cases of the floorplan and cell mix checks.")
     parser.add_argument("--out", default=HERE, help="folder to write to (default: this one)")
     HERE = os.path.abspath(parser.parse_args().out)
     lane_case("lane_good.def")
