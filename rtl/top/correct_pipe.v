@@ -279,7 +279,8 @@ assign data_fix = |(word_corrected & ~word_check_only);
 assign check_fix = |word_check_only;
 assign decide_merge = ~data_fix & check_fix;
 assign decide_mask = data_fix ? ~word_uncorrectable : word_check_only;
-assign decide_line = decide_merge ? {224'd0, recomputed} : corrected_line;
+// A merge reads only the low 32 bits of its slot, so only they carry the select
+assign decide_line = {corrected_line[255:32], decide_merge ? recomputed : corrected_line[31:0]};
 assign corrected_count = {2'd0, word_corrected[0]} + {2'd0, word_corrected[1]}
                        + {2'd0, word_corrected[2]} + {2'd0, word_corrected[3]};
 assign uncorrectable_count = {2'd0, word_uncorrectable[0]} + {2'd0, word_uncorrectable[1]}

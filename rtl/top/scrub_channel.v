@@ -83,8 +83,9 @@ module scrub_channel (
 localparam WINDOW_LINES = 6'd56;
 
 localparam WINDOW_IDLE = 2'd0;
-localparam WINDOW_SETUP = 2'd1;
-localparam WINDOW_RUN = 2'd2;
+localparam WINDOW_PREPARE = 2'd1;
+localparam WINDOW_SETUP = 2'd2;
+localparam WINDOW_RUN = 2'd3;
 
 localparam FETCH_IDLE = 2'd0;
 localparam FETCH_REQUEST = 2'd1;
@@ -110,6 +111,8 @@ reg        window_abort;
 reg        window_from_command;
 reg [28:0] window_first;
 reg [5:0]  window_count;
+reg        window_left_large;   // 64 or more lines left
+reg [5:0]  window_left_low;
 
 // ISSUE STATE
 reg [5:0]  issue_index;
@@ -136,16 +139,14 @@ reg [1:0]  fetch_state;
 reg        candidate_cancel;
 
 // WINDOW CHOICE
-// A window ends on a group boundary, at most seven groups from its first line.
+// A window ends on a group boundary, at most seven groups from its first line. The lines
+// left are taken in one cycle and the window length in the next.
 wire        start_ok;
 wire        command_window;
 wire        patrol_window;
 wire        patrol_wrap;
 wire [28:0] patrol_left;
-wire [5:0]  command_room;
-wire [5:0]  patrol_room;
-wire [5:0]  command_count;
-wire [5:0]  patrol_count;
+wire [5:0]  window_room;
 wire [28:0] patrol_sum;
 
 assign start_ok = channel_ready & ~lane_busy;
@@ -154,10 +155,7 @@ assign patrol_window = patrol_enable & ~command_active & (patrol_pointer < patro
 assign patrol_wrap = patrol_enable & ~command_active & (patrol_pointer >= patrol_lines)
                    & (patrol_pointer != 29'd0);
 assign patrol_left = patrol_lines - patrol_pointer;
-assign command_room = WINDOW_LINES - {3'd0, command_next[2:0]};
-assign patrol_room = WINDOW_LINES - {3'd0, patrol_pointer[2:0]};
-assign command_count = (command_remaining >= {11'd0, command_room}) ? command_room : command_remaining[5:0];
-assign patrol_count = (patrol_left >= {23'd0, patrol_room}) ? patrol_room : patrol_left[5:0];
+assign window_room = WINDOW_LINES - {3'd0, window_first[2:0]};
 assign patrol_sum = patrol_pointer + {23'd0, window_count};
 
 // WINDOW END
@@ -201,10 +199,16 @@ always @(posedge clk) begin
             WINDOW_IDLE: begin
                 window_abort <= 1'b0;
                 if (start_ok && (command_window || patrol_window)) begin
-                    window_state <= WINDOW_SETUP;
+                    window_state <= WINDOW_PREPARE;
                     window_from_command <= command_window;
                 end else if (patrol_wrap) begin
                     patrol_pointer <= 29'd0;
+                end
+            end
+            WINDOW_PREPARE: begin
+                window_state <= WINDOW_SETUP;
+                if (lane_dfi_reset) begin
+                    window_abort <= 1'b1;
                 end
             end
             WINDOW_SETUP: begin
@@ -258,7 +262,11 @@ end
 always @(posedge clk) begin
     if (window_state == WINDOW_IDLE) begin
         window_first <= command_window ? command_next : patrol_pointer;
-        window_count <= command_window ? command_count : patrol_count;
+        window_left_large <= command_window ? (command_remaining[16:6] != 11'd0) : (patrol_left[28:6] != 23'd0);
+        window_left_low <= command_window ? command_remaining[5:0] : patrol_left[5:0];
+    end
+    if (window_state == WINDOW_PREPARE) begin
+        window_count <= (window_left_large || window_left_low >= window_room) ? window_room : window_left_low;
     end
 end
 

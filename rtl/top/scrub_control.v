@@ -45,7 +45,9 @@ wire channel_free;
 wire [2:0] head_channel;
 wire report;
 
-assign accept = scr_req_valid & scr_req_ready;
+// scr_req_ready rises only for a command that has been offered for two cycles, and a
+// source holds valid until it is taken, so ready alone marks the transfer.
+assign accept = scr_req_ready;
 assign channel_free = ~holding[offer_channel] & ~channel_busy[offer_channel];
 assign head_channel = order[order_head];
 assign report = (order_count != 4'd0) & finished[head_channel];

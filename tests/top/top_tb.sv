@@ -762,6 +762,64 @@ task automatic test_dfi_reset();
     wait_traffic(2000);
 endtask
 
+// Core reset in mid-traffic, then an access in the first cycle after it
+task automatic test_reset_core();
+    configure();
+    axi_write(REG_PATROL_LINES, 32'd64);
+    axi_write(REG_CTRL, 32'h1);
+    ctl_ready_percent = 80;
+    for (int channel = 0; channel < 8; channel++) begin
+        for (int index = 0; index < 200; index++) begin
+            send(channel, $urandom_range(99) < 40, 29'($urandom_range(63)), random_line());
+        end
+    end
+    scrub(3, 29'h1000, 100);
+    core_cycles(300);
+    @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    core_cycles(6);
+    for (int cycle = 0; cycle < 20; cycle++) begin
+        for (int channel = 0; channel < 8; channel++) begin
+            if (req_ready[channel] !== 1'b0 || rsp_valid[channel] !== 1'b0 || cmd_valid[channel] !== 1'b0) begin
+                fail($sformatf("ch%0d link active in core reset", channel));
+            end
+        end
+        if (scr_req_ready !== 1'b0 || scr_done_valid !== 1'b0 || axi_awready !== 1'b0 || axi_arready !== 1'b0
+            || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) begin
+            fail("scrub or register port active in core reset");
+        end
+        core_cycles(1);
+    end
+    for (int channel = 0; channel < 8; channel++) begin
+        send_q[channel].delete();
+        sent[channel].delete();
+        fg_responses[channel].delete();
+        accepted[channel].delete();
+        cmd_seen[channel] = 0;
+    end
+    scrub_q.delete();
+    accepted_scrubs.delete();
+    done_channels.delete();
+    done_status.delete();
+    rst_core_n <= 1'b1;
+    for (int channel = 0; channel < 8; channel++) begin
+        send(channel, 1'b0, 29'h20);
+        send(channel, 1'b1, 29'h21, random_line());
+    end
+    wait_traffic(3000);
+    expect_register(REG_CTRL, 32'd0);
+    expect_register(REG_PATROL_LINES, 32'd0);
+    expect_register(REG_CE_COUNT + 12, 32'd0);
+    expect_register(REG_STATUS, 32'd0, 32'h00ff_0000);
+    configure();
+    scrub(3, 29'h2000, 8);
+    wait_scrubs(1, 3000);
+    if (done_status.size() > 0 && done_status[0] != 0) begin
+        fail($sformatf("scrub after the core reset done with status %0d", done_status[0]));
+    end
+    check_order();
+endtask
+
 // MAIN
 string test_name;
 
@@ -795,6 +853,7 @@ initial begin
         "cancel": test_cancel();
         "registers": test_registers();
         "dfi_reset": test_dfi_reset();
+        "reset_core": test_reset_core();
         default: fail({"unknown test ", test_name});
     endcase
     core_cycles(20);
