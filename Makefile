@@ -80,6 +80,7 @@ $(LANE)/equiv/pass: $(LANE)/5_global_place.odb $(LANE_RTL) $(LANE_HEADERS) tools
 		|| { tail -20 $(LANE)/equiv/reference.log; exit 1; }
 	STRIP_DB=$(LANE)/5_global_place.odb STRIP_NETLIST=$(LANE)/equiv/in/netlist.v $(PNR) flow/common/strip_scan_outputs.tcl \
 		> $(LANE)/equiv/strip.log 2>&1 || { tail -20 $(LANE)/equiv/strip.log; exit 1; }
+	cp -r $(LANE)/stages $(LANE)/equiv/in/stages
 	sed 's|@LIB_DIR@|$(FLOW_HOME)/platforms/asap7/lib/NLDM|g' tools/equiv_lane.yaml > $(LANE)/equiv/job.yaml
 	$(call equiv_lane,$$(realpath $(LANE)/equiv)) || { tail -30 $(LANE)/equiv/equiv.log; exit 1; }
 	touch $@

@@ -15,10 +15,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: every scan flop takes D
 set_case_analysis 0 [get_ports scan_en]
-# Synthesis builds the DFI root mux as a glitch-free gate whose consensus term passes clk_core whatever
-# scan_mode holds, so case analysis alone cannot keep clk_core out of the DFI tree. It is stopped at the DFI
-# root gate, since in functional mode the mux passes clk_dfi alone.
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] [get_pins u_dfi_root.u_icg/CLK]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

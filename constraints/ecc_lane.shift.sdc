@@ -16,9 +16,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 # Shift: every scan flop takes SI, and the root gates are held open by their test enable
 set_case_analysis 1 [get_ports scan_en]
-# The PHY clock takes no part in test. The root mux is built with a consensus term that keeps a timing arc
-# from clk_dfi even when it selects clk_core, so the port is held still to keep it out of the DFI tree.
-set_case_analysis 0 [get_ports clk_dfi]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -36,8 +33,9 @@ set dfi_edge [at_mean_arrival scan_clk_dfi]
 
 # DFI INTERFACE (scan_clk_dfi, north edge)
 # The functional budgets are kept, so a shift path is never tighter at the pins than a functional one. The
-# capture enable of the DFI tree goes to that tree's root gate, so it is timed on the same clock.
-set dfi_inputs [get_ports {dfi_rddata* dfi_wrcmd rst_dfi_n scan_cap_en[1]}]
+# capture enable of the DFI tree goes to that tree's root gate, so it is timed on the same clock. clk_dfi
+# carries no clock in shift and stops at the root mux, whose select is held.
+set dfi_inputs [get_ports {dfi_rddata* dfi_wrcmd rst_dfi_n scan_cap_en[1] clk_dfi}]
 set dfi_outputs [get_ports {dfi_wrdata*}]
 set_input_delay {*}$dfi_edge -max 450.0 $dfi_inputs
 set_input_delay {*}$dfi_edge -min 0.0 $dfi_inputs

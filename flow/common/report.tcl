@@ -1,6 +1,19 @@
-# Worst and total negative setup slack of the endpoints that a clock captures, registers and output ports.
-proc clock_slack {clock} {
-    set endpoints [all_registers -clock $clock -data_pins]
+# Flops by the clock that reaches their clock pin under the constraints' case analysis, which all_registers
+# -clock does not apply. A flop that two clocks reach is listed under both.
+proc flops_by_clock {} {
+    set found {}
+    foreach cell [all_registers -cells -edge_triggered] {
+        set pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+        foreach clock [get_property $pin clocks] {
+            dict lappend found [get_name $clock] $cell
+        }
+    }
+    return $found
+}
+
+# Worst and total negative setup slack of the pins that a clock captures: register inputs and output ports.
+proc clock_slack {clock flops} {
+    set endpoints [get_pins -of_objects $flops -filter "direction == input && is_register_clock == 0"]
     foreach port [all_outputs] {
         if {$clock in [lmap edge [get_property $port clocks] { get_name $edge }]} {
             lappend endpoints $port
@@ -22,9 +35,11 @@ proc clock_slack {clock} {
 
 proc report_stage {stage file} {
     set channel [open $file w]
+    set flops_of [flops_by_clock]
     foreach clock [all_clocks] {
-        lassign [clock_slack [get_name $clock]] worst total count
-        set flops [llength [all_registers -clock $clock -cells -edge_triggered]]
+        set flops [expr {[dict exists $flops_of [get_name $clock]] ? [dict get $flops_of [get_name $clock]] : {}}]
+        lassign [clock_slack [get_name $clock] $flops] worst total count
+        set flops [llength $flops]
         puts $channel [format "%s %s wns_ps %.1f tns_ps %.1f timed_pins %d flops %d" $stage [get_name $clock] $worst $total $count $flops]
     }
     set area 0.0

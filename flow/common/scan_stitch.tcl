@@ -1,5 +1,5 @@
 # SCAN STITCH
-# Needs placed scan flops, the functional SDC, and from the caller: scan_trees, a list of
+# Needs placed scan flops, the functional SDC, flow/common/report.tcl, and from the caller: scan_trees, a list of
 # {clock first_chain chain_count} entries, and chain_file, where the chain order is written.
 set block [ord::get_db_block]
 set max_chain 2000
@@ -69,9 +69,10 @@ proc foreign_fanin {inst own_flops} {
 
 # FLOPS BY TREE
 set tree_of {}
+set flops_of [flops_by_clock]
 foreach entry $scan_trees {
     lassign $entry clock first count
-    foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    foreach cell [dict get $flops_of $clock] {
         set inst [sta::sta_to_db_inst $cell]
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue

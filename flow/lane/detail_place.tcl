@@ -7,10 +7,13 @@ read_sdc $::env(LANE_SDC)
 source flow/common/parasitics.tcl
 
 # REPAIR
-# Slew, load and fanout limits, with the same fanout bound as placement.
+# Slew, load and fanout limits with the same fanout bound as placement, then setup with ideal clocks.
 set_max_fanout 24 [current_design]
+# The top's wires start at the lane's pins, so outputs leave with a sharp edge.
+set_max_transition 150 [all_outputs]
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # LEGALIZATION
 detailed_placement
