@@ -10,7 +10,8 @@ synth_lane = $(SYNTH) tools/synth_lane.tcl $(1) $(2) $(3)
 
 # Reference for the equivalence check, without the scan outputs that stitching adds: $(call reference_lane,FILE,RTL_FILES)
 reference_lane = $(SYNTH) ref --top ecc_lane -I rtl/common \
-	--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --remove-port scan_out \
+	$(foreach lib,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
+	OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib)) --remove-port scan_out \
 	--threads $(THREADS) --findings $(1).findings -o $(1) $(2)
 
 # Equivalence job, run in its own real folder with the inputs in in/ below it; only exit 0 passes
