@@ -8,7 +8,8 @@ LIMIT ?= 300
 FAULT ?= 0
 
 RTL_COMMON := $(abspath ../rtl/common)
-MODEL_FAULTS := 1 2 3 4 5
+MESSAGES_FAULTS := 1 2 3 4 5
+PIPELINE_FAULTS := 1 2 3 4 5 6
 TRANSACTION_FAULTS := copy broadcast merge writeback lock mask
 
 .PHONY: all ecc transactions messages pipeline rtl faults
@@ -75,10 +76,8 @@ faults:
 	}; \
 	expect_failure $(PYTHON) ecc.py --self-test --fault; \
 	for fault in $(TRANSACTION_FAULTS); do expect_failure $(PYTHON) transactions.py --self-test --fault $$fault; done; \
-	for fault in $(MODEL_FAULTS); do \
-	  expect_failure $(MAKE) --no-print-directory messages FAULT=$$fault; \
-	  expect_failure $(MAKE) --no-print-directory pipeline FAULT=$$fault; \
-	done; \
+	for fault in $(MESSAGES_FAULTS); do expect_failure $(MAKE) --no-print-directory messages FAULT=$$fault; done; \
+	for fault in $(PIPELINE_FAULTS); do expect_failure $(MAKE) --no-print-directory pipeline FAULT=$$fault; done; \
 	expect_failure $(MAKE) --no-print-directory rtl FAULT=1; \
 	echo "faults: $$failures not caught"; \
 	[ $$failures -eq 0 ]

@@ -6,8 +6,8 @@ const
   SLOTS: 3;                 -- read return slots
   WRITES: 2;                -- write buffer lines
   REQUESTS: 4;              -- foreground requests per run
-  FAULT: 0;                 -- 1 late cancel, 2 compare on arrival only, 3 no fill bypass,
-                            -- 4 no slot stall, 5 no write-buffer stall
+  FAULT: 0;                 -- 1 late cancel, 2 compare on arrival only, 3 no wait for a fill,
+                            -- 4 no slot stall, 5 no write-buffer stall, 6 second entry not compared
 
 type
   line_t: 0..LINES-1;
@@ -54,10 +54,10 @@ var
   count: count_t;
   buffered: fill_t;
 
-  -- top: controller port stage, scrub sequencer, lock
-  port: boolean;
-  port_req: req_t;
-  port_fresh: boolean;
+  -- top: two-entry controller request stage, scrub sequencer, lock
+  stage: array[0..1] of req_t;
+  stage_count: 0..2;
+  stage_fresh: array[0..1] of boolean;
   requests: 0..REQUESTS;
   open: boolean;
   scrubbed: boolean;
@@ -204,12 +204,16 @@ begin
   return 0;
 end;
 
-function writes_pending(l: line_t): 0..2;
-var n: 0..2;
+function writes_pending(l: line_t): 0..3;
+var n: 0..3;
 begin
   n := 0;
   if lane_in & lane_req.kind = WRITE & lane_req.line = l then n := n + 1; endif;
-  if port & port_req.kind = WRITE & port_req.line = l then n := n + 1; endif;
+  for e := 0 to 1 do
+    if e < stage_count then
+      if stage[e].kind = WRITE & stage[e].line = l then n := n + 1; endif;
+    endif;
+  endfor;
   return n;
 end;
 
@@ -323,9 +327,10 @@ begin
   undefine reads;
   count := 0;
   buffered := 0;
-  port := false;
-  undefine port_req;
-  port_fresh := false;
+  undefine stage;
+  stage_count := 0;
+  stage_fresh[0] := false;
+  stage_fresh[1] := false;
   requests := 0;
   open := false;
   scrubbed := false;
@@ -348,10 +353,15 @@ end;
 
 ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven: boolean do
   rule "clock"
-    (arrival = 0 | requests < REQUESTS) & (returned -> count > 0) & (driven -> buffered > 0)
+    (arrival != 0 -> (requests < REQUESTS & stage_count < 2))
+    & (arrival > LINES -> newest[arrival - LINES - 1] + writes_pending(arrival - LINES - 1) < MAXV)
+    & (foreground_first -> (stage_count > 0 & open))
+    & (returned -> count > 0) & (driven -> buffered > 0)
   ==>
   var old_count: count_t;
       old_buffered: fill_t;
+      old_stage_count: 0..2;
+      fill_returning: boolean;
       hit: boolean;
       waiting: boolean;
       stall: boolean;
@@ -365,17 +375,20 @@ ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven
   begin
     old_count := count;
     old_buffered := buffered;
+    old_stage_count := stage_count;
 
-    -- lookup before this cycle's return, used only without the fill bypass
+    -- lookup before this cycle's return, used only when issue does not wait for a fill
     if lane_in then
       hit := valid[lane_req.line];
       waiting := waiting_fill;
     endif;
 
-    -- read return and write drive, seen by the lane issue on the next cycle
-    if returned & lane_in then
-      cover "read looked up in the cycle its group's fill returns"
-        reads[0].kind = FILL & lane_req.kind = READ & reads[0].grp = group_of(lane_req.line);
+    -- read return and write drive; a freed slot or line is used from the next cycle
+    fill_returning := returned & count > 0;
+    if fill_returning then fill_returning := reads[0].kind = FILL; endif;
+    if fill_returning & lane_in then
+      cover "read waiting to issue in the cycle its group's fill returns"
+        lane_req.kind = READ & reads[0].grp = group_of(lane_req.line);
     endif;
     if returned then return_line(); endif;
     if driven then buffered := buffered - 1; endif;
@@ -387,7 +400,8 @@ ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven
         hit := valid[lane_req.line];
         waiting := waiting_fill;
       endif;
-      stall := (FAULT != 4 & old_count + slots_needed(lane_req, hit, waiting) > SLOTS)
+      stall := (FAULT != 3 & fill_returning)
+             | (FAULT != 4 & old_count + slots_needed(lane_req, hit, waiting) > SLOTS)
              | (FAULT != 5 & old_buffered + writes_needed(lane_req) > WRITES);
       cover "request held on full read slots" old_count + slots_needed(lane_req, hit, waiting) > SLOTS;
       cover "request held on a full write buffer" old_buffered + writes_needed(lane_req) > WRITES;
@@ -402,13 +416,16 @@ ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven
 
     -- lock compare on the registered foreground write
     for m: line_t do now_cancel[m] := false; endfor;
-    if port & port_req.kind = WRITE & open & group_of(port_req.line) = 0
-       & (FAULT != 2 | port_fresh) then
-      now_cancel[port_req.line] := true;
-    endif;
-    if port & port_req.kind = WRITE & open & group_of(port_req.line) = 0 then
-      registered[port_req.line] := true;
-    endif;
+    for e := 0 to 1 do
+      if e < stage_count then
+        if stage[e].kind = WRITE & open & group_of(stage[e].line) = 0 then
+          registered[stage[e].line] := true;
+          if (FAULT != 2 | stage_fresh[e]) & (FAULT != 6 | e = 0) then
+            now_cancel[stage[e].line] := true;
+          endif;
+        endif;
+      endif;
+    endfor;
 
     -- scrub candidate, dropped when its line is cancelled
     scrub := false;
@@ -444,11 +461,14 @@ ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven
 
     -- request multiplexer
     to_lane := false;
-    if ready & port & (foreground_first | !scrub) then
-      lane_req := port_req;
+    if ready & stage_count > 0 & (foreground_first | !scrub) then
+      lane_req := stage[0];
       to_lane := true;
-      port := false;
-      undefine port_req;
+      stage[0] := stage[1];
+      stage_fresh[0] := stage_fresh[1];
+      undefine stage[1];
+      stage_fresh[1] := false;
+      stage_count := stage_count - 1;
     elsif ready & scrub then
       lane_req := scrub_req;
       to_lane := true;
@@ -464,20 +484,21 @@ ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven
 
     for m: line_t do cancel[m] := cancel[m] | now_cancel[m]; endfor;
 
-    -- controller port stage
-    port_fresh := false;
-    if arrival != 0 & !port then
+    -- controller request stage, ready while its second entry was free at the start of the cycle
+    stage_fresh[0] := false;
+    stage_fresh[1] := false;
+    if arrival != 0 & old_stage_count < 2 then
       if arrival <= LINES then
-        port_req.kind := READ;
-        port_req.line := arrival - 1;
+        stage[stage_count].kind := READ;
+        stage[stage_count].line := arrival - 1;
       elsif newest[arrival - LINES - 1] + writes_pending(arrival - LINES - 1) < MAXV then
-        port_req.kind := WRITE;
-        port_req.line := arrival - LINES - 1;
+        stage[stage_count].kind := WRITE;
+        stage[stage_count].line := arrival - LINES - 1;
       endif;
-      if !isundefined(port_req.kind) then
+      if !isundefined(stage[stage_count].kind) then
+        stage_fresh[stage_count] := FAULT = 2;
         requests := requests + 1;
-        port := true;
-        port_fresh := FAULT = 2;
+        stage_count := stage_count + 1;
       endif;
     endif;
   end;
@@ -542,7 +563,7 @@ invariant "an allocation waiting for a fill has one in flight"
 
 -- Every request issued and drained: start the next run, so that only a stalled state loops on itself
 rule "next run"
-  requests = REQUESTS & scrubbed & !open & !port & !lane_in & count = 0 & buffered = 0
+  requests = REQUESTS & scrubbed & !open & stage_count = 0 & !lane_in & count = 0 & buffered = 0
 ==>
 begin
   initialize();
