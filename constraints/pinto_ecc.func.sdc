@@ -1,0 +1,109 @@
+# Times in ps, capacitances in fF.
+
+# CLK_CORE
+create_clock -name clk_core -period 888.9 [get_ports clk_core]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# CLK_CFG
+# clk_cfg is clk_core with every other pulse let through by the clock gate after the divider register, so it
+# rises on every second core edge and falls on the next one. It is defined on the gate's output because the
+# tree builder cannot start a tree at a register's own output. In synthesis the gate is still inside its
+# wrapper instance; in the netlist it is the one leaf cell there with an output.
+set cfg_gate_cells [get_cells -hierarchical *u_cfg_clock_gate*]
+set cfg_clock_pin [get_pins -of_objects $cfg_gate_cells -filter "direction == output"]
+if {[llength $cfg_clock_pin] != 1} {
+    error "expected one clock gate output in u_cfg_clock_gate, found [llength $cfg_clock_pin]"
+}
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5} $cfg_clock_pin
+set_clock_uncertainty -setup 50 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 10 [get_clocks clk_cfg]
+
+# CLK_DFI0 TO CLK_DFI7
+# Each PHY slice clock reaches only its own lane. The top holds no register on it, and every crossing to the
+# core lies inside the lanes.
+foreach n {0 1 2 3 4 5 6 7} {
+    create_clock -name clk_dfi$n -period 1250 [get_ports clk_dfi$n]
+    set_clock_uncertainty -setup 30 [get_clocks clk_dfi$n]
+    set_clock_uncertainty -hold 10 [get_clocks clk_dfi$n]
+}
+
+# MODE
+set_case_analysis 0 [get_ports scan_mode] ;# functional operation, test multiplexers on their functional inputs
+set_case_analysis 0 [get_ports scan_en] ;# no shift, every scan flop takes its D input
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The staging SRAM has only a typical view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports -filter "direction == output" dfi*]
+set_load 10 [get_ports -filter "direction == output" {ctl* scr_* axi_* cfg_phase irq scan_out*}]
+
+# PORT DELAYS
+source /opt/signoff/sdc.tcl
+
+# DFI slices
+foreach n {0 1 2 3 4 5 6 7} {
+    set dfi_clock [at_mean_arrival clk_dfi$n]
+    set dfi_inputs [get_ports [list dfi${n}_rddata* dfi${n}_wrcmd]]
+    set dfi_outputs [get_ports dfi${n}_wrdata*]
+    set_input_delay {*}$dfi_clock -max 450 $dfi_inputs
+    set_input_delay {*}$dfi_clock -min 0 $dfi_inputs
+    set_output_delay {*}$dfi_clock -max 450 $dfi_outputs
+    set_output_delay {*}$dfi_clock -min 0 $dfi_outputs
+}
+
+# Controller links and scrub command port
+set core_clock [at_mean_arrival clk_core]
+set controller_inputs [get_ports -filter "direction == input" {ctl* scr_*}]
+set controller_outputs [get_ports -filter "direction == output" {ctl* scr_*}]
+set_input_delay {*}$core_clock -max 400 $controller_inputs
+set_input_delay {*}$core_clock -min 0 $controller_inputs
+set_output_delay {*}$core_clock -max 400 $controller_outputs
+set_output_delay {*}$core_clock -min 0 $controller_outputs
+set_output_delay {*}$core_clock -max 400 [get_ports cfg_phase]
+set_output_delay {*}$core_clock -min 0 [get_ports cfg_phase]
+
+# Scan ports carry nothing in this mode: scan_in and scan_cap_en are ignored and scan_out is undefined. The
+# inputs still reach the lanes' scan pins, whose timing views check them against clk_core, so they stay timed
+# but are bounded at two core periods, because their wires cross the block from the west edge. The outputs
+# are not timed at all.
+set scan_inputs [get_ports {scan_in* scan_cap_en*}]
+set_input_delay {*}$core_clock 0 $scan_inputs
+set_max_delay 1777.8 -from $scan_inputs
+set_output_delay {*}$core_clock 0 [get_ports scan_out*]
+set_false_path -to [get_ports scan_out*]
+
+# AXI4-Lite and interrupt
+set cfg_clock [at_mean_arrival clk_cfg]
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" {axi_* irq}]
+set_input_delay {*}$cfg_clock -max 980 $axi_inputs
+set_input_delay {*}$cfg_clock -min 0 $axi_inputs
+set_output_delay {*}$cfg_clock -max 980 $axi_outputs
+set_output_delay {*}$cfg_clock -min 0 $axi_outputs
+
+# The test clock is a plain input here, with the controller ports' budget. The root multiplexer keeps a path
+# from it in its consensus term, so as a clock it would reach every register beside clk_core.
+set_input_delay {*}$core_clock -max 400 [get_ports scan_clk]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_clk]
+
+# RESETS
+# rst_core_n and rst_dfi<n>_n are asynchronous to every clock. Each enters a synchronizer (the core and cfg
+# synchronizers here, the DFI one inside its lane), so only the wire to the first stage is bounded, to one
+# core period, and hold is meaningless against a clock that the source does not know. The input delays only
+# give the timer a start.
+set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+foreach n {0 1 2 3 4 5 6 7} {
+    set_input_delay -clock clk_dfi$n 0 [get_ports rst_dfi${n}_n]
+}
+set reset_inputs [get_ports {rst_core_n rst_dfi*_n}]
+set_max_delay 888.9 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
