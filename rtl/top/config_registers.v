@@ -88,7 +88,9 @@ genvar channel;
 integer candidate;
 
 // AXI WRITE, clk_cfg
-// Address and data are taken together, one cycle after both are offered.
+// Address and data are taken together, one cycle after both are offered. The ready
+// register rises only for channels already valid, which hold valid until taken, so it
+// marks the transfer alone and the inputs go straight into registers.
 reg        write_ready;
 reg        write_pulse;
 reg [9:0]  write_offset;
@@ -100,7 +102,7 @@ assign axi_awready = write_ready;
 assign axi_wready = write_ready;
 assign axi_bresp = 2'b00;
 assign axi_rresp = 2'b00;
-assign write_accept = write_ready & axi_awvalid & axi_wvalid;
+assign write_accept = write_ready;
 
 always @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
@@ -138,7 +140,7 @@ always @(posedge clk_cfg) begin
         axi_rdata <= 32'd0;
     end else begin
         axi_arready <= axi_arvalid & ~axi_arready & ~read_pending & ~axi_rvalid;
-        read_pending <= axi_arvalid & axi_arready;
+        read_pending <= axi_arready;
         if (read_pending) begin
             axi_rvalid <= 1'b1;
             axi_rdata <= read_value;
@@ -149,7 +151,7 @@ always @(posedge clk_cfg) begin
 end
 
 always @(posedge clk_cfg) begin
-    if (axi_arvalid && axi_arready) begin
+    if (axi_arready) begin
         read_offset <= axi_araddr[11:2];
     end
 end
