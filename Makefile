@@ -88,3 +88,10 @@ $(LANE)/equiv/pass: $(LANE)/5_global_place.odb $(LANE_RTL) $(LANE_HEADERS) tools
 # EARLY SIGN-OFF ON THE PLACED LANE
 lane-early: $(LANE)/6_detail_place.def
 	signoff run signoff/ecc_lane.toml --early $<
+
+# CONTINUOUS INTEGRATION
+# Each area adds its targets to CHECK_TARGETS in its own include; the lane adds its flow through global
+# placement with the flow checks, the equivalence proof of that netlist, and the early sign-off run.
+CHECK_TARGETS += lane-gpl lane-equiv lane-early
+.PHONY: check
+check: $(CHECK_TARGETS)
