@@ -188,6 +188,11 @@ def dfi_reset_in_traffic(fault):
     channel.foreground("read", 30, tag=4)
     settle(channel)
     expect(channel.responses[-1] == (4, 30, pattern(4), OK), "read after CHAN_READY set failed")
+    channel.foreground("read", 30, tag=5)
+    channel.chan_ready = False
+    channel.foreground("read", 3, tag=6)
+    settle(channel)
+    expect(channel.responses[-2:] == [(5, 30, pattern(4), OK), (6, 3, None, ERROR)], "ERROR answer out of order")
 
 
 def core_reset(fault):

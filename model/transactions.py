@@ -171,10 +171,11 @@ class Channel:
         group, position = line // GROUP_LINES, line % GROUP_LINES
 
         if kind == "read" and not self.chan_ready:
+            # Answered ERROR behind the reads ahead of it, without a DRAM read.
             read = Read("read", line, group, tag)
             read.error = True
+            self.commands.append(("none", line, None, None, False, read))
             self.reads.append(read)
-            self.returned.append(read)
         elif kind == "read":
             read = Read("read", line, group, tag)
             entry = self.find(group)
@@ -218,8 +219,10 @@ class Channel:
             kind, line, data, written, _, read = self.commands.pop(0)
             if kind == "write":
                 self.write_dram(line, data, written)
-            else:
+            elif kind == "read":
                 read.value = self.read_dram(line)
+                self.returned.append(read)
+            else:
                 self.returned.append(read)
             count = None if count is None else count - 1
 
@@ -235,20 +238,20 @@ class Channel:
             count = None if count is None else count - 1
 
     def return_fill(self, fill):
-        position_bytes = fill.value
+        line_bytes = fill.value
         waiting = [read for read in self.reads if read.kind == "read" and not all(read.copy_valid)]
         for read in waiting:
             if read.fill is fill or (self.fault == "broadcast" and read.group == fill.group):
                 base = 4 * (read.line % GROUP_LINES)
                 for word in range(WORDS):
                     if not read.copy_valid[word]:
-                        read.copy[word] = position_bytes[base + word]
+                        read.copy[word] = line_bytes[base + word]
                         read.copy_valid[word] = True
         for entry in self.entries:
             if entry.fill is fill or (self.fault == "merge" and entry.group == fill.group):
                 for byte in range(32):
                     if not entry.valid[byte]:
-                        entry.data[byte] = position_bytes[byte]
+                        entry.data[byte] = line_bytes[byte]
                         entry.valid[byte] = True
                 if entry.fill is fill:
                     entry.fill = None
@@ -322,7 +325,7 @@ class Channel:
     # RESETS
 
     def dfi_reset(self):
-        self.execute_reset()
+        self.drop_commands()
         for read in self.reads:
             if read.kind == "read":
                 self.responses.append((read.tag, read.line, None, ERROR))
@@ -332,11 +335,11 @@ class Channel:
         self.chan_ready = False
 
     def core_reset(self):
-        self.execute_reset()
+        self.drop_commands()
         self.core_state_reset()
         self.chan_ready = False
 
-    def execute_reset(self):
+    def drop_commands(self):
         self.commands = []
         self.returned = []
 
