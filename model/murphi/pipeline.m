@@ -393,7 +393,7 @@ ruleset arrival: arrival_t; foreground_first: boolean; returned: boolean; driven
     if returned then return_line(); endif;
     if driven then buffered := buffered - 1; endif;
 
-    -- lane issue: stall on full read slots or a full write buffer
+    -- lane issue: wait in a fill's cycle, on full read slots or on a full write buffer
     ready := true;
     if lane_in then
       if FAULT != 3 then
