@@ -256,8 +256,10 @@ write, then read of the same line                 the read returns the written d
 foreground write and scrub write-back of one      a write-back not yet in the lane is dropped (the line is
 line, same or adjacent cycles                     cancelled); one already in the lane is overwritten
 scrub of a group whose check line is cached dirty masked write-back directly ahead of the check read
-eviction between a scrub check read and its       cannot occur: the scrub's own copy comes from DRAM after
-return                                            the write-back above, and nothing is merged on return
+eviction between a scrub check read and its       no effect on the scrub: its copy comes from DRAM after the
+return                                            write-back above, and nothing is merged on return
+read issued while its group's fill returns        the read gets the fill's bytes (the lane holds issue in
+                                                  the cycle that a fill is written)
 read slots full                                   the lane stops taking requests until a slot frees
 write buffer full                                 the lane stops taking requests until a line is driven
 staging full for a channel                        that channel's scrub reads wait; traffic goes on
