@@ -52,16 +52,39 @@ proc order_strip {flops} {
     return $order
 }
 
-# A flop whose data comes from the other tree is the first stage of a synchronizer (or a FIFO word
-# register). Its output must feed only its next stage, so a chain never ends on it.
-proc foreign_fanin {inst own_flops} {
-    set dpin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
-    foreach start [get_fanin -to $dpin -startpoints_only -flat] {
-        if {[$start is_top_level_port]} {
-            continue
+# A synchronizer's first stage must feed only its next stage, so no chain ends on one. It is a register of
+# the synchronizer wrappers (stage[0]) or a flop whose D comes straight, through buffers at most, from a
+# port or from a flop of the other tree.
+proc first_stage {inst tree_of clock} {
+    if {[regexp {(^|[./])stage\\?\[0\\?\]} [$inst getName]]} {
+        return 1
+    }
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
         }
-        if {![dict exists $own_flops [[sta::sta_to_db_inst [$start instance]] getName]]} {
-            return 1
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|HB|INV)} $master]} {
+            set name [$driver getName]
+            return [expr {[dict exists $tree_of $name] && [dict get $tree_of $name] ne $clock}]
+        }
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
         }
     }
     return 0
@@ -94,11 +117,9 @@ set chains [open $chain_file w]
 foreach entry $scan_trees {
     lassign $entry clock first count
     set flops {}
-    set own {}
     dict for {name tree} $tree_of {
         if {$tree eq $clock} {
             lappend flops [$block findInst $name]
-            dict set own $name 1
         }
     }
     set flops [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[inst_center $inst] }]]
@@ -113,7 +134,7 @@ foreach entry $scan_trees {
         }
 
         set last [expr {$length - 1}]
-        while {$last >= 0 && [foreign_fanin [lindex $chain $last] $own]} {
+        while {$last >= 0 && [first_stage [lindex $chain $last] $tree_of $clock]} {
             incr last -1
         }
         if {$last < 0} {
