@@ -1,0 +1,119 @@
+{
+  "top": "ecc_lane",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/common/clock_mux.v",
+    "rtl/common/ecc_correct64.v",
+    "rtl/common/ecc_encode64.v",
+    "rtl/common/reset_sync.v",
+    "rtl/common/sync_bit.v",
+    "rtl/common/sync_gray.v",
+    "rtl/lane/ecc_lane.v",
+    "rtl/lane/lane_cache.v",
+    "rtl/lane/lane_command.v",
+    "rtl/lane/lane_expect_queue.v",
+    "rtl/lane/lane_issue.v",
+    "rtl/lane/lane_link.v",
+    "rtl/lane/lane_link_dfi.v",
+    "rtl/lane/lane_read_buffer.v",
+    "rtl/lane/lane_read_capture.v",
+    "rtl/lane/lane_request.v",
+    "rtl/lane/lane_return.v",
+    "rtl/lane/lane_write_buffer.v",
+    "rtl/lane/lane_write_drive.v",
+    "rtl/lane/lane_wrlat_sync.v"
+  ],
+  "inc": [
+    "rtl/common"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_dfi",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_dfi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pinto_ecc_tb",
+    "files": [
+      "rtl/common/clock_gate.v",
+      "rtl/common/clock_mux.v",
+      "rtl/common/ecc_correct64.v",
+      "rtl/common/ecc_encode64.v",
+      "rtl/common/reset_sync.v",
+      "rtl/common/sync_bit.v",
+      "rtl/common/sync_gray.v",
+      "rtl/top/config_registers.v",
+      "rtl/top/correct_pipe.v",
+      "rtl/top/lock_table.v",
+      "rtl/top/pinto_ecc.v",
+      "rtl/top/request_mux.v",
+      "rtl/top/request_stage.v",
+      "rtl/top/response_stage.v",
+      "rtl/top/scrub_channel.v",
+      "rtl/top/scrub_control.v",
+      "rtl/top/skid_stage.v",
+      "rtl/top/staging_bank.v",
+      "rtl/top/staging_ram.v",
+      "tb/pinto_ecc_tb_pkg.sv",
+      "tb/pinto_ecc_tb_pins.sv",
+      "tb/pinto_ecc_tb.sv",
+      "rtl/models/fakeregfile_128x64.v"
+    ],
+    "inc": [
+      "rtl/common"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=ready_random",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_dfi",
+      "+test=collisions",
+      "+test=errors",
+      "+test=scrub",
+      "+test=wrlat_change",
+      "+test=registers",
+      "+test=full",
+      "+test=model_cases"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/transactions.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ecc_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
