@@ -222,25 +222,29 @@ wire         write_push;
 wire [287:0] write_line;
 wire         write_space;
 wire         write_empty;
+wire [5:0]   write_tag;
+wire [5:0]   write_seen;
 wire         write_claim;
 wire         write_claimable;
 wire         write_pop;
 wire [287:0] write_head;
 
 lane_write_buffer u_write_buffer (
-    .clk_core   (core_clock),
-    .core_clear (core_pointer_clear),
-    .push       (write_push),
-    .push_data  (write_line),
-    .space      (write_space),
-    .empty      (write_empty),
-    .clk_dfi    (dfi_clock),
-    .dfi_clear  (dfi_pointer_clear),
-    .claim      (write_claim),
-    .claimable  (write_claimable),
-    .pop        (write_pop),
-    .read_data  (write_head),
-    .scan_en    (scan_en)
+    .clk_core     (core_clock),
+    .core_clear   (core_pointer_clear),
+    .push         (write_push),
+    .push_data    (write_line),
+    .space        (write_space),
+    .empty        (write_empty),
+    .push_tag     (write_tag),
+    .seen_pointer (write_seen),
+    .clk_dfi      (dfi_clock),
+    .dfi_clear    (dfi_pointer_clear),
+    .claim        (write_claim),
+    .claimable    (write_claimable),
+    .pop          (write_pop),
+    .read_data    (write_head),
+    .scan_en      (scan_en)
 );
 
 lane_write_drive u_write_drive (
@@ -414,6 +418,8 @@ lane_command u_command (
     .push_write    (command_write),
     .push_check    (command_check),
     .push_line     (command_line),
+    .push_tag      (write_tag),
+    .seen_pointer  (write_seen),
     .space         (command_space),
     .write_pending (command_write_pending),
     .cmd_valid     (cmd_valid),

@@ -7,6 +7,8 @@ module lane_write_buffer (
     input  wire [287:0] push_data,      // {mask, data}, a mask bit of 1 leaves the byte unwritten
     output wire         space,
     output wire         empty,
+    output wire [5:0]   push_tag,       // write pointer once this line is in
+    output reg  [5:0]   seen_pointer,   // lines that the DFI side has seen, back in clk_core
     // DFI side
     input  wire         clk_dfi,
     input  wire         dfi_clear,
@@ -27,6 +29,7 @@ reg  [5:0] read_pointer;
 reg  [5:0] read_gray;
 wire [5:0] write_gray_sync;
 wire [5:0] read_gray_sync;
+wire [5:0] seen_gray;
 wire [5:0] write_next = write_pointer + 6'd1;
 wire [5:0] read_next = read_pointer + 6'd1;
 wire [5:0] claim_gray = claim_pointer ^ (claim_pointer >> 1);
@@ -51,6 +54,24 @@ sync_gray #(.WIDTH(6)) u_read_sync (
 
 assign space = (write_gray != {~read_gray_sync[5:4], read_gray_sync[3:0]});
 assign empty = (write_gray == read_gray_sync);
+assign push_tag = write_next;
+
+// The DFI side's view of the write pointer comes back, so that a write command is offered only
+// once its line can be claimed, however soon the controller answers with dfi_wrcmd.
+sync_gray #(.WIDTH(6)) u_seen_sync (
+    .clk (clk_core),
+    .d   (write_gray_sync),
+    .q   (seen_gray)
+);
+
+integer bit_index;
+
+always @* begin
+    seen_pointer[5] = seen_gray[5];
+    for (bit_index = 4; bit_index >= 0; bit_index = bit_index - 1) begin
+        seen_pointer[bit_index] = seen_pointer[bit_index + 1] ^ seen_gray[bit_index];
+    end
+end
 
 // STORAGE
 genvar entry;
