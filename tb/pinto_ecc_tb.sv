@@ -6,7 +6,6 @@ import pinto_ecc_tb_pkg::*;
 
 localparam int          CHANNELS    = 8;
 localparam real         DFI_PERIOD  = 1.25;
-localparam real         SCAN_PERIOD = 10.0;
 localparam int          READ_LOOP   = 76;   // controller's share of the read loop, core cycles
 localparam int          WRITE_LOOP  = 40;   // command accepted to dfi_wrcmd, core cycles
 localparam logic [33:0] CHECK_BASE  = 34'h2_0000_0000;
@@ -378,6 +377,7 @@ real req_not_before [CHANNELS];
 
 // CHANNEL STATE
 request_t    req_q      [CHANNELS][$];
+request_t    req_shown  [CHANNELS];      // offered on the link until taken
 bit          req_taken  [CHANNELS];
 response_t   rsp_q      [CHANNELS][$];
 foreground_t fg_q       [CHANNELS][$];
@@ -463,6 +463,7 @@ int          scr_dones;
 
 // AXI
 bit          axi_random;
+int          trace_channel;              // +trace=N prints the link traffic of channel N
 
 function automatic bit scrub_covers(int channel, logic [28:0] line);
     if (patrol_on && line < patrol_lines) begin
@@ -519,6 +520,10 @@ function automatic void accept_command(int channel, logic write, logic check, lo
                                        int slot, real accept_ns);
     command_t command;
     logic [28:0] line = addr[33:5];
+    if (channel == trace_channel) begin
+        note($sformatf("ch%0d command %s%s line %h slot %0d", channel, check ? "check " : "",
+                       write ? "write" : "read", line, slot));
+    end
     commands[channel]++;
     command.id = -1;
     command.write = write;
@@ -526,6 +531,7 @@ function automatic void accept_command(int channel, logic write, logic check, lo
     command.line = line;
     command.slot = slot;
     command.data = '0;
+    command.late = 1'b0;
     command.data_edge = write ? slot : slot + read_offset[channel];
     if (addr[4:0] != 5'd0) begin
         fail($sformatf("ch%0d command address %h has low bits set", channel, addr));
@@ -535,7 +541,7 @@ function automatic void accept_command(int channel, logic write, logic check, lo
         logic [28:0] group = group_of_check_line(line);
         command.kind = CMD_CHECK;
         if (write) begin
-            if (!group_written.exists(line_key(channel, group))) begin
+            if (!group_written.exists(line_key(channel, group)) && !scrub_covers_group(channel, group)) begin
                 fail($sformatf("ch%0d check-line write of group %h, never written", channel, group));
             end
         end else if (!scrub_covers_group(channel, group)) begin
@@ -557,12 +563,27 @@ function automatic void accept_command(int channel, logic write, logic check, lo
             end
         end
     end else begin
-        while (fg_q[channel].size() > 0 && fg_q[channel][0].optional
-               && !(fg_q[channel][0].write == write && fg_q[channel][0].line == line)) begin
-            void'(fg_q[channel].pop_front());
+        int match = -1;
+        foreach (fg_q[channel][index]) begin
+            if (fg_q[channel][index].write == write && fg_q[channel][index].line == line) begin
+                match = index;
+                break;
+            end
+            if (!fg_q[channel][index].optional) begin
+                break;
+            end
         end
-        if (fg_q[channel].size() > 0 && fg_q[channel][0].write == write && fg_q[channel][0].line == line) begin
-            foreground_t head = fg_q[channel].pop_front();
+        if (match >= 0) begin
+            foreground_t head;
+            repeat (match) begin
+                void'(fg_q[channel].pop_front());
+            end
+            head = fg_q[channel][0];
+            if (head.dropped && accept_ns > quiet_from[channel]) begin
+                fail($sformatf("ch%0d write of line %h taken before the DFI reset issued after it",
+                               channel, line));
+            end
+            void'(fg_q[channel].pop_front());
             command.kind = CMD_FOREGROUND;
             command.id = head.id;
             command.data = head.data;
@@ -584,18 +605,14 @@ function automatic void accept_command(int channel, logic write, logic check, lo
             pending_fill_group[channel] = -1;
             fill_ahead[channel] = 1'b0;
         end else if (scrub_covers(channel, line)) begin
+            longint key = line_key(channel, line);
             command.kind = CMD_SCRUB;
-            if (!write) begin
-                scrub_reads[line_key(channel, line)]++;
-            end
             if (write) begin
-                scrub_writes[line_key(channel, line)]++;
-                if (fg_write_cmds.exists(line_key(channel, line)) && fg_write_cmds[line_key(channel, line)] > 0) begin
-                    fail($sformatf("ch%0d scrub write-back of line %h after a foreground write to it",
-                                   channel, line));
-                end
+                scrub_writes[key]++;
+                command.late = fg_write_cmds.exists(key) && fg_write_cmds[key] > 0;
             end else begin
-                scrub_read_ns[line_key(channel, line)] = edge_time(channel, command.data_edge);
+                scrub_reads[key]++;
+                scrub_read_ns[key] = edge_time(channel, command.data_edge);
             end
         end else begin
             fail($sformatf("ch%0d unexpected %s command for line %h", channel,
@@ -621,11 +638,16 @@ function automatic void accept_request(int channel, request_t request, real acce
     logic [28:0] line = request.addr[33:5];
     longint key = line_key(channel, line);
     int id = next_id++;
+    if (channel == trace_channel) begin
+        note($sformatf("ch%0d request %0d %s line %h data %h", channel, id, request.write ? "write" : "read",
+                       line, request.data));
+    end
     entry.id = id;
     entry.write = request.write;
     entry.line = line;
     entry.data = request.data;
     entry.optional = 1'b0;
+    entry.dropped = 1'b0;
     req_accept_ns[id] = accept_ns;
     if (accept_ns >= disturbed_from[channel] && accept_ns <= disturbed_until[channel]) begin
         entry.optional = 1'b1;
@@ -653,13 +675,23 @@ function automatic void accept_request(int channel, request_t request, real acce
         expected.accepted_ns = accept_ns;
         expect_line(channel, line, expected.data, expected.status, ce_words, ue_words,
                     first_word, first_syndrome);
-        if (!expected.must_error && !expected.unchecked) begin
-            exp_ce_min[channel] += ce_words;
+        expected.ce_words = ce_words;
+        expected.ue_words = ue_words;
+        if (expected.unchecked) begin
+            // stale check bytes after a reset can give any count
+            exp_ce_max[channel] += 4;
+            exp_ue_max[channel] += 4;
+        end else if (!expected.must_error) begin
             exp_ce_max[channel] += ce_words;
-            exp_ue_min[channel] += ue_words;
             exp_ue_max[channel] += ue_words;
+            if (!expected.may_error) begin
+                exp_ce_min[channel] += ce_words;
+                exp_ue_min[channel] += ue_words;
+            end
         end
-        entry.optional |= expected.must_error;
+        if (expected.must_error) begin
+            entry.optional = 1'b1;
+        end
         rsp_q[channel].push_back(expected);
     end
     fg_q[channel].push_back(entry);
@@ -674,6 +706,9 @@ function automatic void check_response(int channel, real first_ns);
         return;
     end
     expected = rsp_q[channel].pop_front();
+    if (channel == trace_channel) begin
+        note($sformatf("ch%0d response %0d status %0d", channel, expected.id, ctl_rsp_status[channel]));
+    end
     if (ctl_rsp_addr[channel] !== expected.addr) begin
         fail($sformatf("ch%0d response address %h, expected %h", channel,
                        ctl_rsp_addr[channel], expected.addr));
@@ -713,9 +748,9 @@ endfunction
 function automatic void accept_scrub(scrub_t command);
     int lines = (command.lines == 0) ? 1 : command.lines;
     logic [28:0] first = command.addr[33:5];
-    int allowed = 0;
-    bit any_ce = 0;
-    bit any_ue = 0;
+    longint ce_before = exp_ce_max[command.channel];
+    longint ue_before = exp_ue_max[command.channel];
+    int allowed;
     for (int offset = 0; offset < lines; offset++) begin
         logic [255:0] data;
         logic [1:0] status;
@@ -729,13 +764,23 @@ function automatic void accept_scrub(scrub_t command);
         exp_ce_max[command.channel] += ce_words;
         exp_ue_min[command.channel] += ue_words;
         exp_ue_max[command.channel] += ue_words;
-        any_ce |= ce_words > 0;
-        any_ue |= ue_words > 0;
+        fg_write_cmds.delete(line_key(command.channel, line));
         group_written[line_key(command.channel, line >> 3)] = 1'b1;
     end
-    allowed = any_ue ? 4 : (any_ce ? 2 : 1);
+    // status bits allowed: 1 none found, 2 corrected, 4 uncorrectable
+    if (exp_ue_max[command.channel] > ue_before) begin
+        allowed = 4;
+    end else if (exp_ce_max[command.channel] > ce_before) begin
+        allowed = 2;
+    end else begin
+        allowed = 1;
+    end
+    if (command.channel == trace_channel) begin
+        note($sformatf("ch%0d scrub of %0d lines from %h taken, status set %b", command.channel, lines,
+                       first, allowed[3:0]));
+    end
     if (scrub_cancel_expected) begin
-        allowed |= 1;
+        allowed = allowed | 1;
     end
     scr_expect.push_back(allowed);
     scr_expect_channel.push_back(command.channel);
@@ -778,10 +823,11 @@ function automatic void core_drive();
             ctl_req_valid[channel] = 1'b0;
             if (req_q[channel].size() > 0 && $realtime >= req_not_before[channel]
                 && $urandom_range(99) < req_valid_pct[channel]) begin
+                req_shown[channel] = req_q[channel].pop_front();
                 ctl_req_valid[channel] = 1'b1;
-                ctl_req_write[channel] = req_q[channel][0].write;
-                ctl_req_addr[channel] = req_q[channel][0].addr;
-                ctl_req_data[channel] = req_q[channel][0].data;
+                ctl_req_write[channel] = req_shown[channel].write;
+                ctl_req_addr[channel] = req_shown[channel].addr;
+                ctl_req_data[channel] = req_shown[channel].data;
             end
         end
         ctl_rsp_ready[channel] = !rsp_hold[channel] && ($urandom_range(99) < rsp_ready_pct[channel]);
@@ -818,7 +864,7 @@ function automatic void core_sample();
             fail($sformatf("ch%0d ctl_cmd_valid high in reset or drain", channel));
         end
         if (ctl_req_valid[channel] && ctl_req_ready[channel] === 1'b1) begin
-            accept_request(channel, req_q[channel].pop_front(), edge_ns);
+            accept_request(channel, req_shown[channel], edge_ns);
             req_taken[channel] = 1'b1;
         end else if (ctl_req_valid[channel]) begin
             req_stalls[channel]++;
@@ -887,6 +933,10 @@ endfunction
 function automatic void finish_write(int channel, write_t write, bit complete);
     longint key = line_key(channel, write.line);
     bit all_masked = (write.captured_mask == 32'hFFFF_FFFF);
+    if (channel == trace_channel) begin
+        note($sformatf("ch%0d write data line %h kind %0d mask %h data %h", channel, write.line,
+                       write.kind, write.captured_mask, write.captured));
+    end
     if (!complete) begin
         if (!write.tolerant) begin
             fail($sformatf("ch%0d write of line %h not answered on the DFI", channel, write.line));
@@ -900,7 +950,28 @@ function automatic void finish_write(int channel, write_t write, bit complete);
         if (write.kind == CMD_ORPHAN || (write.must_mask && !write.tolerant)) begin
             fail($sformatf("ch%0d wrcmd in drain or with no line waiting got unmasked data", channel));
         end
-        if (write.kind == CMD_FOREGROUND) begin
+        if (write.kind == CMD_FOREGROUND && write.tolerant) begin
+            // a burst cut by a reset: each half is its data or fully masked
+            for (int half = 0; half < 2; half++) begin
+                if (write.captured_mask[16*half +: 16] != 16'hFFFF
+                    && (write.captured_mask[16*half +: 16] != 16'h0000
+                        || write.captured[128*half +: 128] !== write.data[128*half +: 128])) begin
+                    fail($sformatf("ch%0d write of line %h cut by a reset drove half %0d as %h mask %h",
+                                   channel, write.line, half, write.captured[128*half +: 128],
+                                   write.captured_mask[16*half +: 16]));
+                end
+            end
+        end else if (write.kind == CMD_FOREGROUND && scrub_covers(channel, write.line)) begin
+            // A foreground write and a scrub write-back of one line cannot be told apart by
+            // their commands, so either may come first; DRAM must end with the foreground data.
+            for (int word = 0; word < 4; word++) begin
+                if (write.captured_mask[8*word +: 8] != 8'h00
+                    || !recent_word(key, word, write.captured[64*word +: 64])) begin
+                    fail($sformatf("ch%0d write of line %h word %0d is %h mask %h", channel, write.line,
+                                   word, write.captured[64*word +: 64], write.captured_mask[8*word +: 8]));
+                end
+            end
+        end else if (write.kind == CMD_FOREGROUND) begin
             if (write.captured_mask != 32'd0 || write.captured !== write.data) begin
                 fail($sformatf("ch%0d write of line %h drove %h mask %h, expected %h", channel,
                                write.line, write.captured, write.captured_mask, write.data));
@@ -915,6 +986,10 @@ function automatic void finish_write(int channel, write_t write, bit complete);
                 end else if (mask == 8'h00 && !recent_word(key, word, value)) begin
                     fail($sformatf("ch%0d scrub write-back of line %h word %0d is %h, expected %h",
                                    channel, write.line, word, value, data_of(key)[64*word +: 64]));
+                end else if (mask == 8'h00 && value !== data_of(key)[64*word +: 64] && write.late) begin
+                    fail($sformatf("ch%0d scrub write-back of line %h after a foreground write to it",
+                                   channel, write.line));
+                    break;
                 end
             end
         end else if (write.kind == CMD_CHECK) begin
@@ -943,9 +1018,12 @@ function automatic void finish_write(int channel, write_t write, bit complete);
         if (write.kind == CMD_SCRUB) begin
             logic [255:0] dflip = dflip_of(key);
             logic [31:0] cflip = cflip_of(key);
+            // a word written back with the newest data is clean again; an older value is left
+            // for the foreground write behind it
             for (int word = 0; word < 4; word++) begin
-                if (write.captured_mask[8*word +: 8] == 8'h00) begin
-                    dflip[64*word +: 64] = word_now[64*word +: 64] ^ data_of(key)[64*word +: 64];
+                if (write.captured_mask[8*word +: 8] == 8'h00
+                    && word_now[64*word +: 64] === data_of(key)[64*word +: 64]) begin
+                    dflip[64*word +: 64] = '0;
                     cflip[8*word +: 8] = 8'd0;
                 end
             end
@@ -1052,6 +1130,7 @@ task automatic dfi_cycle(int channel);
                 fail($sformatf("ch%0d write slot missed by the model", channel));
             end
             write.id = command.id;
+            write.late = command.late;
             write.line = command.line;
             write.kind = command.kind;
             write.data = command.data;
@@ -1068,6 +1147,7 @@ task automatic dfi_cycle(int channel);
         end else if (orphan_wrcmd_edge[channel] == next) begin
             write_t write;
             write.id = -1;
+            write.late = 1'b0;
             write.line = '0;
             write.kind = CMD_ORPHAN;
             write.data = '0;
@@ -1266,7 +1346,9 @@ endfunction
 function automatic bit channel_idle(int channel);
     bit only_optional = 1'b1;
     foreach (fg_q[channel][index]) begin
-        only_optional &= fg_q[channel][index].optional;
+        if (!fg_q[channel][index].optional) begin
+            only_optional = 1'b0;
+        end
     end
     return req_q[channel].size() == 0 && rsp_q[channel].size() == 0 && only_optional
            && order_q[channel].size() == 0 && rd_sched[channel].size() == 0
@@ -1282,7 +1364,9 @@ task automatic wait_idle(int limit_cycles, bit [7:0] mask = 8'hFF);
         idle = 1'b1;
         for (int channel = 0; channel < CHANNELS; channel++) begin
             if (mask[channel]) begin
-                idle &= channel_idle(channel);
+                if (!channel_idle(channel)) begin
+                    idle = 1'b0;
+                end
             end
         end
         cycles++;
@@ -1416,11 +1500,17 @@ endtask
 // and lines written since the last clean lose their check bytes with the lane's cache.
 function automatic void forget_channel(int channel, bit core);
     foreach (rsp_q[channel][index]) begin
+        if (!rsp_q[channel][index].may_error && !rsp_q[channel][index].must_error
+            && !rsp_q[channel][index].unchecked) begin
+            exp_ce_min[channel] -= rsp_q[channel][index].ce_words;
+            exp_ue_min[channel] -= rsp_q[channel][index].ue_words;
+        end
         rsp_q[channel][index].may_error = 1'b1;
     end
     foreach (fg_q[channel][index]) begin
         fg_q[channel][index].optional = 1'b1;
         if (fg_q[channel][index].write) begin
+            fg_q[channel][index].dropped = !core;
             ref_unknown[line_key(channel, fg_q[channel][index].line)] = 1'b1;
         end
     end
@@ -1693,6 +1783,8 @@ function automatic void set_latencies(bit exact, int read_cycles = READ_LOOP, in
         write_limit[channel] = write_cycles;
         if (exact) begin
             read_offset[channel] = $rtoi((read_cycles - write_cycles) * core_period / DFI_PERIOD + 0.5);
+        end else begin
+            read_offset[channel] = 16 + $urandom_range(10);
         end
     end
 endfunction
@@ -1882,11 +1974,9 @@ task automatic test_reset_core();
     preload_groups(4, 29'h0004_0000 >> 3, 8);
     scrub(4, 29'h0004_0000, 64);
     wait_core(150);
-    for (int channel = 1; channel < CHANNELS; channel++) begin
+    // requests already offered stay on their links through the reset
+    for (int channel = 0; channel < CHANNELS; channel++) begin
         req_q[channel].delete();
-    end
-    while (req_q[0].size() > 1) begin
-        void'(req_q[0].pop_back());
     end
     scr_q.delete();
     reset_core(16);
@@ -1898,13 +1988,15 @@ task automatic test_reset_core();
     expect_register(REG_ID, ID_VALUE);
     expect_register(REG_CHAN_READY, 32'h00);
     expect_register(REG_STATUS, 32'h0000_FF00, 32'h0000_FF00);
+    expect_register(REG_IRQ_STATUS, 32'h0);
+    expect_register(REG_CE_COUNT + 4 * 4, 32'h0);
+    expect_register(REG_LOG_STATUS, 32'h0);
     axi_write(REG_CHECK_BASE_LO, CHECK_BASE[31:0]);
     axi_write(REG_CHECK_BASE_HI, {30'd0, CHECK_BASE[33:32]});
     // a planned reset: software sets CHAN_READY at once, but channel 7 is left clear
     axi_write(REG_CHAN_READY, 32'h7F);
     chan_ready_model = 8'h7F;
     wait_idle(2000);
-    expect_register(REG_IRQ_STATUS, 32'h0);
     axi_write(REG_CHAN_READY, 32'hFF);
     chan_ready_model = 8'hFF;
     send(7, 1'b0, hot_base(7) + 29'h300);
@@ -1980,6 +2072,7 @@ task automatic test_collisions();
     wait_idle(1500);
 
     // DR-3: scrub of a group whose check line is dirty, under writes that evict it
+    note("DR-3 scrub of a dirty group under evicting writes");
     for (int channel = 0; channel < CHANNELS; channel++) begin
         logic [28:0] group_line = 29'h0004_0000 + 29'h100 * channel;
         preload_groups(channel, group_line >> 3, 1);
@@ -1999,6 +2092,7 @@ task automatic test_collisions();
     wait_scrubs(2000);
 
     // DR-4: foreground write against the scrub write-back of its line, swept over the cycle
+    note("DR-4 foreground write against scrub write-back");
     scrub_cancel_expected = 1'b1;
     for (int round = 0; round < 5; round++) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -2007,36 +2101,48 @@ task automatic test_collisions();
             flip_data_bit(channel, trial_line[channel], 1, 13 + round);
             scrub(channel, trial_line[channel], 1);
         end
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            fork
-                automatic int index = channel;
-                automatic int offset = 2 * (round * CHANNELS + index) / 2 + (round * CHANNELS + index) % 2;
-                automatic longint key = line_key(index, trial_line[index]);
-                begin
-                    int cycles = 0;
-                    while (!scrub_read_ns.exists(key) && cycles < 1500) begin
-                        wait_core(1);
-                        cycles++;
-                    end
-                    if (!scrub_read_ns.exists(key)) begin
-                        fail($sformatf("ch%0d no scrub read of line %h", index, trial_line[index]));
-                    end else begin
-                        req_not_before[index] = scrub_read_ns[key] + offset * core_period;
-                        send(index, 1'b1, trial_line[index], random_line());
-                    end
+        // the forks are waited for inside a process of their own, which has no other children
+        fork
+            begin
+                for (int channel = 0; channel < CHANNELS; channel++) begin
+                    fork
+                        automatic int index = channel;
+                        automatic int offset = 2 + round * CHANNELS + index;
+                        automatic longint key = line_key(index, trial_line[index]);
+                        begin
+                            int cycles = 0;
+                            while (!scrub_read_ns.exists(key) && cycles < 1500) begin
+                                wait_core(1);
+                                cycles++;
+                            end
+                            if (!scrub_read_ns.exists(key)) begin
+                                fail($sformatf("ch%0d no scrub read of line %h", index, trial_line[index]));
+                            end else begin
+                                req_not_before[index] = scrub_read_ns[key] + offset * core_period;
+                                send(index, 1'b1, trial_line[index], random_line());
+                            end
+                        end
+                    join_none
                 end
-            join_none
-        end
-        wait fork;
+                wait fork;
+            end
+        join
         wait_idle(2000);
         wait_scrubs(2000);
         // a cancelled line is not counted; one whose write-back went out first is
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            longint key = line_key(channel, trial_line[channel]);
-            if (!scrub_writes.exists(key) || scrub_writes[key] == 0) begin
-                exp_ce_min[channel]--;
-                exp_ce_max[channel]--;
+        begin
+            string outcome = "";
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                longint key = line_key(channel, trial_line[channel]);
+                bit written_back = scrub_writes.exists(key) && scrub_writes[key] > 0;
+                if (!written_back) begin
+                    exp_ce_min[channel]--;
+                    exp_ce_max[channel]--;
+                end
+                outcome = {outcome, $sformatf(" %0d:%s", 2 + round * CHANNELS + channel,
+                                              written_back ? "kept" : "cancelled")};
             end
+            note({"DR-4 offsets:", outcome});
         end
     end
     scrub_cancel_expected = 1'b0;
@@ -2055,15 +2161,8 @@ task automatic test_errors();
         preload_groups(channel, group[channel], 2);
     end
 
-    // one corrected word, alone, so the log holds it
-    first = {group[3][25:0], 3'd0};
-    flip_data_bit(3, first, 2, 37);
-    send(3, 1'b0, first);
-    wait_idle(1000);
-    expect_log(1'b1, 1'b0, ST_CORRECTED, 3, 1'b0, 2, columns[37], first);
-    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_CE);
-
-    // error lines read on every channel in the same cycles, then again from the cache
+    // Every error is in DRAM before the lane first reads its group, so the cached check bytes
+    // carry the check-bit errors too
     for (int channel = 0; channel < CHANNELS; channel++) begin
         logic [28:0] line = {group[channel][25:0], 3'd0};
         flip_data_bit(channel, line + 1, 0, 0);
@@ -2087,6 +2186,16 @@ task automatic test_errors();
         flip_data_bit(channel, line + 9, 3, 30);
         flip_data_bit(channel, line + 9, 3, 31);
     end
+
+    // one corrected word, alone, so the log holds it
+    first = {group[3][25:0], 3'd0};
+    flip_data_bit(3, first, 2, 37);
+    send(3, 1'b0, first);
+    wait_idle(1000);
+    expect_log(1'b1, 1'b0, ST_CORRECTED, 3, 1'b0, 2, columns[37], first);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_CE);
+
+    // error lines read on every channel in the same cycles, then again from the cache
     for (int pass = 0; pass < 2; pass++) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
             for (int position = 1; position < 8; position++) begin
@@ -2220,6 +2329,7 @@ task automatic test_scrub();
     exp_ce_max[4] += 1;
     patrol_on = 1'b1;
     patrol_lines = 24;
+    fg_write_cmds.delete();
     axi_write(REG_PATROL_LINES, 24);
     axi_write(REG_CTRL, 32'h1);
     patrol_reg = 1'b1;
@@ -2467,6 +2577,7 @@ task automatic test_full();
         mixed_traffic(channel, 100, hot_base(channel), 12, 0, 1, 0, 50);
     end
     // read slots full: slow read return on 4 and 5, held responses on 6
+    note("read slots and write buffer full");
     for (int channel = 4; channel < 7; channel++) begin
         send(channel, 1'b0, hot_base(channel));
         mixed_traffic(channel, 120, hot_base(channel), 2, 0, 1, 0, 100);
@@ -2493,9 +2604,9 @@ task automatic test_full();
         end
     end
     set_latencies(1'b0);
-    read_offset[7] = 20;
 
     // all locks taken by eight commands, patrol waiting, foreground traffic going on;
+    note("all locks taken, staging under load");
     // channels 0 and 1 share a staging bank and have a corrected word in every line
     for (int channel = 0; channel < CHANNELS; channel++) begin
         preload_groups(channel, scrub_line >> 3, 14);
@@ -2509,14 +2620,15 @@ task automatic test_full();
     end
     patrol_on = 1'b1;
     patrol_lines = 16;
+    fg_write_cmds.delete();
     axi_write(REG_PATROL_LINES, 16);
     axi_write(REG_CTRL, 32'h1);
     patrol_reg = 1'b1;
     for (int channel = 0; channel < CHANNELS; channel++) begin
         mixed_traffic(channel, 80, hot_base(channel), 2, 0, 1, 0, 60);
     end
-    wait_idle(2000);
     wait_scrubs(4000);
+    wait_idle(2000);
     begin
         int cycles = 0;
         bit seen;
@@ -2525,7 +2637,9 @@ task automatic test_full();
             cycles += 20;
             seen = 1'b1;
             for (int channel = 0; channel < CHANNELS; channel++) begin
-                seen &= scrub_reads.exists(line_key(channel, 15));
+                if (!scrub_reads.exists(line_key(channel, 15))) begin
+                    seen = 1'b0;
+                end
             end
         end while (!seen && cycles < 2000);
         if (!seen) begin
@@ -2628,7 +2742,6 @@ task automatic test_model_cases();
         fail("read slots or write buffer never held a request back");
     end
     set_latencies(1'b0);
-    read_offset[1] = 20;
     check_counters();
     clean_and_check();
 endtask
@@ -2726,6 +2839,9 @@ task automatic main();
     if (!$value$plusargs("test=%s", test_name)) begin
         test_name = "workload";
     end
+    if (!$value$plusargs("trace=%d", trace_channel)) begin
+        trace_channel = -1;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
         seed = 1;
     end
@@ -2787,11 +2903,9 @@ initial begin
     end
 end
 
+// No run uses scan, so scan_clk stays low
 initial begin
     scan_clk = 1'b0;
-    forever begin
-        #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
-    end
 end
 
 for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_clock

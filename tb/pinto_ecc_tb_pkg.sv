@@ -57,6 +57,8 @@ typedef struct {
     bit           may_error;   // ERROR is accepted in place of the checked result
     bit           must_error;  // only ERROR is accepted
     bit           unchecked;   // data and status not known to the bench
+    int           ce_words;
+    int           ue_words;
     real          accepted_ns;
 } response_t;
 
@@ -66,6 +68,7 @@ typedef struct {
     logic [28:0]  line;
     logic [255:0] data;
     bit           optional;    // the command may never appear (dropped by a reset or refused read)
+    bit           dropped;     // a write that a DFI reset has dropped: its command must not appear
 } foreground_t;
 
 typedef struct {
@@ -77,6 +80,7 @@ typedef struct {
     logic [255:0] data;        // expected data of a foreground write
     int           slot;        // command slot, in edges of the channel's DFI clock
     int           data_edge;   // read: edge that registers the last beat; write: wrcmd edge
+    bit           late;        // a scrub write-back issued after a foreground write to its line
 } command_t;
 
 localparam int CMD_FOREGROUND = 0;
@@ -96,6 +100,7 @@ typedef struct {
     bit           tolerant;    // cut or missing answer accepted (reset in flight)
     bit           must_mask;   // only a fully masked answer is accepted
     bit           alone;       // no other write data was pending at its wrcmd
+    bit           late;
     logic [255:0] captured;
     logic [31:0]  captured_mask;
 } write_t;
