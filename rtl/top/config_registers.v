@@ -157,7 +157,7 @@ always @(posedge clk_cfg) begin
 end
 
 // WRITE STROBES, clk_core
-// write_pulse lasts one clk_cfg cycle, two core cycles; it is applied in the first.
+// write_pulse lasts one clk_cfg cycle, which is two core cycles, and is applied in the first.
 wire apply;
 wire [9:0] apply_offset;
 
@@ -261,8 +261,8 @@ generate
 endgenerate
 
 // ERROR LOG
-// Lane events come first in channel order and the pipe last; the log keeps the first
-// error line and every other one only sets OVERFLOW.
+// The log keeps the first error line, taking lane events in channel order before the
+// pipe, and every other error line only sets OVERFLOW.
 reg        log_valid;
 reg        log_overflow;
 reg [1:0]  log_status;
@@ -273,14 +273,14 @@ reg [7:0]  log_syndrome;
 reg [28:0] log_line;
 
 wire [8:0] log_candidates;
-reg  [3:0] log_pick;
-reg  [3:0] log_count;
+reg  [8:0] log_pick;          // one-hot, lowest candidate
+reg        log_lower;
 wire       log_any;
 wire       log_several;
 wire       log_clear;
 wire       log_take;
 wire       log_full;
-reg        pick_pipe;
+wire       pick_pipe;
 reg  [2:0] pick_channel;
 reg  [2:0] pick_uncorrectable;
 reg  [1:0] pick_word;
@@ -289,31 +289,34 @@ reg  [28:0] pick_line;
 
 assign log_candidates = {pipe_event, lane_event};
 assign log_any = |log_candidates;
-assign log_several = (log_count > 4'd1);
+assign log_several = |(log_candidates & ~log_pick);
 assign log_clear = write_log_status & write_data[0];
 assign log_full = log_valid & ~log_clear;
 assign log_take = log_any & ~log_full;
+assign pick_pipe = log_pick[8];
 
 always @(*) begin
-    log_pick = 4'd8;
-    log_count = 4'd0;
-    for (candidate = 8; candidate >= 0; candidate = candidate - 1) begin
-        if (log_candidates[candidate]) begin
-            log_pick = candidate[3:0];
-        end
-    end
+    log_lower = 1'b0;
+    log_pick = 9'd0;
     for (candidate = 0; candidate < 9; candidate = candidate + 1) begin
-        log_count = log_count + {3'd0, log_candidates[candidate]};
+        log_pick[candidate] = log_candidates[candidate] & ~log_lower;
+        log_lower = log_lower | log_candidates[candidate];
     end
 end
 
 always @(*) begin
-    pick_pipe = (log_pick == 4'd8);
-    pick_channel = pick_pipe ? pipe_channel : log_pick[2:0];
-    pick_uncorrectable = pick_pipe ? pipe_uncorrectable_words : lane_uncorrectable_words[3*log_pick[2:0] +: 3];
-    pick_word = pick_pipe ? pipe_word : lane_word[2*log_pick[2:0] +: 2];
-    pick_syndrome = pick_pipe ? pipe_syndrome : lane_syndrome[8*log_pick[2:0] +: 8];
-    pick_line = pick_pipe ? pipe_line : lane_line[29*log_pick[2:0] +: 29];
+    pick_channel = pick_pipe ? pipe_channel : 3'd0;
+    pick_uncorrectable = pick_pipe ? pipe_uncorrectable_words : 3'd0;
+    pick_word = pick_pipe ? pipe_word : 2'd0;
+    pick_syndrome = pick_pipe ? pipe_syndrome : 8'd0;
+    pick_line = pick_pipe ? pipe_line : 29'd0;
+    for (candidate = 0; candidate < 8; candidate = candidate + 1) begin
+        pick_channel = pick_channel | ({3{log_pick[candidate]}} & candidate[2:0]);
+        pick_uncorrectable = pick_uncorrectable | ({3{log_pick[candidate]}} & lane_uncorrectable_words[3*candidate +: 3]);
+        pick_word = pick_word | ({2{log_pick[candidate]}} & lane_word[2*candidate +: 2]);
+        pick_syndrome = pick_syndrome | ({8{log_pick[candidate]}} & lane_syndrome[8*candidate +: 8]);
+        pick_line = pick_line | ({29{log_pick[candidate]}} & lane_line[29*candidate +: 29]);
+    end
 end
 
 wire overflow_event = log_any & (log_full | log_several);

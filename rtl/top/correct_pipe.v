@@ -49,76 +49,80 @@ integer position;
 
 // SCHEDULER
 // A decode reads the check line and then the data line from the same bank in two
-// consecutive cycles, so a new decode starts at most every other cycle.
+// consecutive cycles, so a new decode starts at most every other cycle. Channels above
+// the last one granted go first, and the grant is kept one-hot to stay off an adder.
 reg        data_read_pending;
 reg [1:0]  data_read_bank;
 reg [6:0]  data_read_address;
-reg [2:0]  round_robin;
+reg [7:0]  priority_mask;
 
 wire [7:0]  bank_blocked;
 wire [7:0]  candidates;
-wire [15:0] candidates_twice;
-wire [7:0]  rotated;
-reg  [2:0]  rotated_pick;
-wire [2:0]  chosen;
+wire [7:0]  masked;
+wire [7:0]  pick_from;
+reg  [7:0]  grant;
+reg  [7:0]  grant_above;    // channels above the one granted
+reg  [2:0]  chosen;
+reg  [2:0]  chosen_check_slot;
+reg  [5:0]  chosen_slot;
+reg  [2:0]  chosen_byte;
+reg  [28:0] chosen_line;
 wire        decode_start;
-wire [1:0]  chosen_bank;
-wire [2:0]  chosen_check_slot;
-wire [5:0]  chosen_slot;
-wire [2:0]  chosen_byte;
-wire [28:0] chosen_line;
+wire [3:0]  chosen_bank;
+reg         lower;
 
 generate
     for (index = 0; index < 8; index = index + 1) begin : g_candidate
         localparam integer BANK = index / 2;
 
-        assign bank_blocked[index] = fetch_hold[2*BANK] | fetch_hold[2*BANK+1]
-                                   | (data_read_pending & (data_read_bank == BANK[1:0]));
+        assign bank_blocked[index] = fetch_hold[2*BANK] | fetch_hold[2*BANK+1];
         assign candidates[index] = decode_valid[index] & ~bank_blocked[index] & ~data_read_pending;
     end
 endgenerate
 
-assign candidates_twice = {candidates, candidates};
-assign rotated = candidates_twice[{1'b0, round_robin} +: 8];
+assign masked = candidates & priority_mask;
+assign pick_from = (masked != 8'd0) ? masked : candidates;
 
 always @(*) begin
-    rotated_pick = 3'd0;
-    for (position = 7; position >= 0; position = position - 1) begin
-        if (rotated[position]) begin
-            rotated_pick = position[2:0];
-        end
+    lower = 1'b0;
+    grant = 8'd0;
+    grant_above = 8'd0;
+    chosen = 3'd0;
+    chosen_check_slot = 3'd0;
+    chosen_slot = 6'd0;
+    chosen_byte = 3'd0;
+    chosen_line = 29'd0;
+    for (position = 0; position < 8; position = position + 1) begin
+        grant[position] = pick_from[position] & ~lower;
+        grant_above[position] = lower;
+        lower = lower | pick_from[position];
+        chosen = chosen | ({3{grant[position]}} & position[2:0]);
+        chosen_check_slot = chosen_check_slot | ({3{grant[position]}} & decode_check_slot[3*position +: 3]);
+        chosen_slot = chosen_slot | ({6{grant[position]}} & decode_slot[6*position +: 6]);
+        chosen_byte = chosen_byte | ({3{grant[position]}} & decode_byte[3*position +: 3]);
+        chosen_line = chosen_line | ({29{grant[position]}} & decode_line[29*position +: 29]);
     end
 end
 
 assign decode_start = |candidates;
-assign chosen = round_robin + rotated_pick;
-assign chosen_bank = chosen[2:1];
-assign chosen_check_slot = decode_check_slot[3*chosen +: 3];
-assign chosen_slot = decode_slot[6*chosen +: 6];
-assign chosen_byte = decode_byte[3*chosen +: 3];
-assign chosen_line = decode_line[29*chosen +: 29];
-
-generate
-    for (index = 0; index < 8; index = index + 1) begin : g_grant
-        assign decode_grant[index] = decode_start & (chosen == index);
-    end
-endgenerate
+assign decode_grant = grant;
+assign chosen_bank = {grant[7] | grant[6], grant[5] | grant[4], grant[3] | grant[2], grant[1] | grant[0]};
 
 always @(posedge clk) begin
     if (!rst_n) begin
         data_read_pending <= 1'b0;
-        round_robin <= 3'd0;
+        priority_mask <= 8'd0;
     end else begin
         data_read_pending <= decode_start;
         if (decode_start) begin
-            round_robin <= chosen + 3'd1;
+            priority_mask <= grant_above;
         end
     end
 end
 
 always @(posedge clk) begin
     if (decode_start) begin
-        data_read_bank <= chosen_bank;
+        data_read_bank <= chosen[2:1];
         data_read_address <= {chosen[0], chosen_slot};
     end
 end
@@ -135,7 +139,7 @@ generate
         wire fetch_odd;
 
         assign data_read = data_read_pending & (data_read_bank == index);
-        assign check_read = decode_start & (chosen_bank == index);
+        assign check_read = decode_start & chosen_bank[index];
         assign hold = fetch_hold[2*index] | fetch_hold[2*index+1];
         assign fetch_even = ~data_read & ~check_read & ~hold & fetch_request[2*index];
         assign fetch_odd = ~data_read & ~check_read & ~hold & ~fetch_request[2*index] & fetch_request[2*index+1];
@@ -263,8 +267,8 @@ generate
 endgenerate
 
 // DECISION
-// A data-bit error rewrites the line, less its uncorrectable words; an error only in check
-// bits merges the recomputed check bytes into the lane.
+// A data-bit error rewrites the line without its uncorrectable words. An error only in
+// check bits merges the recomputed check bytes into the lane.
 wire         data_fix;
 wire         check_fix;
 wire         decide_merge;
