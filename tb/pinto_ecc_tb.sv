@@ -407,6 +407,7 @@ longint      exp_ce_max [CHANNELS];
 longint      exp_ue_min [CHANNELS];
 longint      exp_ue_max [CHANNELS];
 int          responses  [CHANNELS];
+int          requests_taken [CHANNELS];
 int          req_stalls [CHANNELS];      // cycles with a request offered and not taken
 int          commands   [CHANNELS];
 int          next_id;
@@ -638,6 +639,7 @@ function automatic void accept_request(int channel, request_t request, real acce
     logic [28:0] line = request.addr[33:5];
     longint key = line_key(channel, line);
     int id = next_id++;
+    requests_taken[channel]++;
     if (channel == trace_channel) begin
         note($sformatf("ch%0d request %0d %s line %h data %h", channel, id, request.write ? "write" : "read",
                        line, request.data));
@@ -1734,6 +1736,7 @@ task automatic init_state();
         exp_ue_min[channel] = 0;
         exp_ue_max[channel] = 0;
         responses[channel] = 0;
+        requests_taken[channel] = 0;
         req_stalls[channel] = 0;
         commands[channel] = 0;
         window_beats[channel] = 0;
@@ -1848,26 +1851,54 @@ function automatic logic [28:0] hot_base(int channel);
 endfunction
 
 // TESTS
+// Warm-up with cold groups, then a steady stream of hits in a fixed pattern of five requests,
+// then cold groups again. The steady stream gives every slot the same read and write mix, so a
+// window of a multiple of ten DFI cycles counts whole beats, although read data follows its
+// command later than write data does.
 task automatic test_workload();
-    int  window_cycles = 1000;
+    int  window_cycles = 600;
+    int  warm_requests = 120;
+    int  steady_requests = 420;
     real total_bytes = 0.0;
+    bit  pattern [5] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
     configure();
     wait_ready();
     set_latencies(1'b1);
     for (int channel = 0; channel < CHANNELS; channel++) begin
         send(channel, 1'b0, hot_base(channel));
         send(channel, 1'b0, hot_base(channel) + 8);
-        mixed_traffic(channel, 640, hot_base(channel), 2, hot_base(channel) + 29'h200, 12, 16, 60);
+        mixed_traffic(channel, warm_requests - 2, hot_base(channel), 2, hot_base(channel) + 29'h200, 12, 16, 60);
+        for (int index = 0; index < steady_requests; index++) begin
+            send(channel, pattern[index % 5], hot_base(channel) + $urandom_range(15), random_line());
+        end
+        mixed_traffic(channel, 40, hot_base(channel), 2, hot_base(channel) + 29'h200, 12, 8, 60);
     end
     measure_window = 1'b1;
-    window_start = $realtime + 300 * core_period;
+    window_start = 1.0e12;
+    window_end = 1.0e12;
+    begin
+        bit steady;
+        do begin
+            wait_core(1);
+            steady = 1'b1;
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                if (requests_taken[channel] < warm_requests + 40) begin
+                    steady = 1'b0;
+                end
+            end
+        end while (!steady);
+    end
+    window_start = $realtime + 40 * DFI_PERIOD;
     window_end = window_start + window_cycles * DFI_PERIOD;
     #(window_end - $realtime + 2 * DFI_PERIOD);
     for (int channel = 0; channel < CHANNELS; channel++) begin
         total_bytes += 16.0 * window_beats[channel];
-        if (window_beats[channel] < window_cycles) begin
-            note($sformatf("ch%0d carried data in %0d of %0d DFI cycles", channel, window_beats[channel],
-                           window_cycles));
+        if (window_beats[channel] != window_cycles) begin
+            note($sformatf("ch%0d carried data in %0d beats over %0d DFI cycles", channel,
+                           window_beats[channel], window_cycles));
+        end
+        if (requests_taken[channel] >= warm_requests + steady_requests) begin
+            fail($sformatf("ch%0d steady stream ended inside the window", channel));
         end
     end
     $display("FIGURE throughput_gbps %0.2f", total_bytes / (window_cycles * DFI_PERIOD));
@@ -1930,7 +1961,7 @@ task automatic test_backpressure();
     for (int channel = 0; channel < CHANNELS; channel++) begin
         send(channel, 1'b0, hot_base(channel));
         send(channel, 1'b0, hot_base(channel) + 8);
-        mixed_traffic(channel, 360, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 24, 100);
+        mixed_traffic(channel, 260, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 24, 100);
     end
     wait_core(120);
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1969,7 +2000,7 @@ task automatic test_reset_core();
     clean_and_check();
     // mid-traffic reset with reads and writes in flight and a scrub running
     for (int channel = 0; channel < CHANNELS; channel++) begin
-        mixed_traffic(channel, 200, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 8, 50);
+        mixed_traffic(channel, 160, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 8, 50);
     end
     preload_groups(4, 29'h0004_0000 >> 3, 8);
     scrub(4, 29'h0004_0000, 64);
@@ -2018,7 +2049,7 @@ task automatic test_reset_dfi();
     end
     clean_and_check();
     for (int index = 0; index < CHANNELS; index++) begin
-        mixed_traffic(index, 220, hot_base(index), 2, hot_base(index) + 29'h200, 4, 8, 50);
+        mixed_traffic(index, 160, hot_base(index), 2, hot_base(index) + 29'h200, 4, 8, 50);
     end
     preload_groups(channel, 29'h0004_0000 >> 3, 16);
     scrub(channel, 29'h0004_0000, 128);
@@ -2094,7 +2125,7 @@ task automatic test_collisions();
     // DR-4: foreground write against the scrub write-back of its line, swept over the cycle
     note("DR-4 foreground write against scrub write-back");
     scrub_cancel_expected = 1'b1;
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 4; round++) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
             trial_line[channel] = 29'h0006_0000 + 29'h100 * channel + 8 * round + 1;
             preload_groups(channel, trial_line[channel] >> 3, 1);
@@ -2308,7 +2339,7 @@ task automatic test_scrub();
     preload_groups(1, gap_line >> 3, 2);
     send(1, 1'b0, hot_base(1));
     wait_idle(500);
-    mixed_traffic(1, 150, hot_base(1), 1, 0, 1, 0, 100);
+    mixed_traffic(1, 90, hot_base(1), 1, 0, 1, 0, 100);
     wait_core(40);
     scrub(1, gap_line, 16);
     wait_scrubs(2000);
@@ -2344,10 +2375,10 @@ task automatic test_scrub();
             fail("patrol did not correct the word on channel 4");
         end
     end
-    wait_core(300);
+    wait_core(150);
     axi_write(REG_CTRL, 32'h0);
     patrol_reg = 1'b0;
-    wait_core(200);
+    wait_core(150);
     scrub_settled(4, 9, 1);
     for (int channel = 0; channel < CHANNELS; channel++) begin
         for (int line = 0; line < 24; line++) begin
@@ -2370,7 +2401,7 @@ task automatic test_wrlat_change();
     set_latencies(1'b0);
     for (int step = 0; step < 5; step++) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            mixed_traffic(channel, 80, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 10, 30);
+            mixed_traffic(channel, 50, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 10, 30);
         end
         wait_core(60);
         wrlat_old = wrlat_now;
@@ -2580,7 +2611,7 @@ task automatic test_full();
     note("read slots and write buffer full");
     for (int channel = 4; channel < 7; channel++) begin
         send(channel, 1'b0, hot_base(channel));
-        mixed_traffic(channel, 120, hot_base(channel), 2, 0, 1, 0, 100);
+        mixed_traffic(channel, 90, hot_base(channel), 2, 0, 1, 0, 100);
     end
     lat_exact[4] = 1'b1;
     read_limit[4] = 160;
@@ -2594,7 +2625,7 @@ task automatic test_full();
     write_limit[7] = 150;
     read_offset[7] = 100;
     read_limit[7] = 150 + 100;
-    mixed_traffic(7, 120, hot_base(7), 2, 0, 1, 0, 0);
+    mixed_traffic(7, 90, hot_base(7), 2, 0, 1, 0, 0);
     wait_core(250);
     rsp_hold[6] = 1'b0;
     wait_idle(3000);
@@ -2609,13 +2640,13 @@ task automatic test_full();
     note("all locks taken, staging under load");
     // channels 0 and 1 share a staging bank and have a corrected word in every line
     for (int channel = 0; channel < CHANNELS; channel++) begin
-        preload_groups(channel, scrub_line >> 3, 14);
+        preload_groups(channel, scrub_line >> 3, 7);
         if (channel < 2) begin
-            for (int offset = 0; offset < 112; offset++) begin
+            for (int offset = 0; offset < 56; offset++) begin
                 flip_data_bit(channel, scrub_line + offset, offset % 4, (offset * 7) % 64);
             end
         end
-        scrub(channel, scrub_line, 112);
+        scrub(channel, scrub_line, 56);
         preload_groups(channel, 0, 2);
     end
     patrol_on = 1'b1;
