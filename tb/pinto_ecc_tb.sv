@@ -6,6 +6,7 @@ import pinto_ecc_tb_pkg::*;
 
 localparam int          CHANNELS    = 8;
 localparam real         DFI_PERIOD  = 1.25;
+localparam real         SCAN_PERIOD = 10.0;
 localparam int          READ_LOOP   = 76;   // controller's share of the read loop, core cycles
 localparam int          WRITE_LOOP  = 40;   // command accepted to dfi_wrcmd, core cycles
 localparam logic [33:0] CHECK_BASE  = 34'h2_0000_0000;
@@ -84,33 +85,31 @@ logic in_axi_rready;
 event inputs_changed;
 
 task automatic copy_inputs();
-    if (in_rst_core_n !== bench.rst_core_n) in_rst_core_n = bench.rst_core_n;
-    if (in_scan_mode !== bench.scan_mode) in_scan_mode = bench.scan_mode;
-    if (in_scan_en !== bench.scan_en) in_scan_en = bench.scan_en;
-    if (in_scan_cap_en !== bench.scan_cap_en) in_scan_cap_en = bench.scan_cap_en;
-    if (in_scan_in !== bench.scan_in) in_scan_in = bench.scan_in;
-    if (in_scr_req_valid !== bench.scr_req_valid) in_scr_req_valid = bench.scr_req_valid;
-    if (in_scr_req_channel !== bench.scr_req_channel) in_scr_req_channel = bench.scr_req_channel;
-    if (in_scr_req_addr !== bench.scr_req_addr) in_scr_req_addr = bench.scr_req_addr;
-    if (in_scr_req_lines !== bench.scr_req_lines) in_scr_req_lines = bench.scr_req_lines;
-    if (in_axi_awvalid !== bench.axi_awvalid) in_axi_awvalid = bench.axi_awvalid;
-    if (in_axi_awaddr !== bench.axi_awaddr) in_axi_awaddr = bench.axi_awaddr;
-    if (in_axi_wvalid !== bench.axi_wvalid) in_axi_wvalid = bench.axi_wvalid;
-    if (in_axi_wdata !== bench.axi_wdata) in_axi_wdata = bench.axi_wdata;
-    if (in_axi_wstrb !== bench.axi_wstrb) in_axi_wstrb = bench.axi_wstrb;
-    if (in_axi_bready !== bench.axi_bready) in_axi_bready = bench.axi_bready;
-    if (in_axi_arvalid !== bench.axi_arvalid) in_axi_arvalid = bench.axi_arvalid;
-    if (in_axi_araddr !== bench.axi_araddr) in_axi_araddr = bench.axi_araddr;
-    if (in_axi_rready !== bench.axi_rready) in_axi_rready = bench.axi_rready;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (in_rst_dfi_n[channel] !== bench.rst_dfi_n[channel]) in_rst_dfi_n[channel] = bench.rst_dfi_n[channel];
-        if (in_ctl_req_valid[channel] !== bench.ctl_req_valid[channel]) in_ctl_req_valid[channel] = bench.ctl_req_valid[channel];
-        if (in_ctl_req_write[channel] !== bench.ctl_req_write[channel]) in_ctl_req_write[channel] = bench.ctl_req_write[channel];
-        if (in_ctl_req_addr[channel] !== bench.ctl_req_addr[channel]) in_ctl_req_addr[channel] = bench.ctl_req_addr[channel];
-        if (in_ctl_req_data[channel] !== bench.ctl_req_data[channel]) in_ctl_req_data[channel] = bench.ctl_req_data[channel];
-        if (in_ctl_rsp_ready[channel] !== bench.ctl_rsp_ready[channel]) in_ctl_rsp_ready[channel] = bench.ctl_rsp_ready[channel];
-        if (in_ctl_cmd_ready[channel] !== bench.ctl_cmd_ready[channel]) in_ctl_cmd_ready[channel] = bench.ctl_cmd_ready[channel];
-    end
+    in_rst_core_n = bench.rst_core_n;
+    in_scan_mode = bench.scan_mode;
+    in_scan_en = bench.scan_en;
+    in_scan_cap_en = bench.scan_cap_en;
+    in_scan_in = bench.scan_in;
+    in_scr_req_valid = bench.scr_req_valid;
+    in_scr_req_channel = bench.scr_req_channel;
+    in_scr_req_addr = bench.scr_req_addr;
+    in_scr_req_lines = bench.scr_req_lines;
+    in_axi_awvalid = bench.axi_awvalid;
+    in_axi_awaddr = bench.axi_awaddr;
+    in_axi_wvalid = bench.axi_wvalid;
+    in_axi_wdata = bench.axi_wdata;
+    in_axi_wstrb = bench.axi_wstrb;
+    in_axi_bready = bench.axi_bready;
+    in_axi_arvalid = bench.axi_arvalid;
+    in_axi_araddr = bench.axi_araddr;
+    in_axi_rready = bench.axi_rready;
+    in_rst_dfi_n = bench.rst_dfi_n;
+    in_ctl_req_valid = bench.ctl_req_valid;
+    in_ctl_req_write = bench.ctl_req_write;
+    in_ctl_req_addr = bench.ctl_req_addr;
+    in_ctl_req_data = bench.ctl_req_data;
+    in_ctl_rsp_ready = bench.ctl_rsp_ready;
+    in_ctl_cmd_ready = bench.ctl_cmd_ready;
 endtask
 
 `define PINTO_CHANNEL_PORTS(n) \
@@ -187,2725 +186,2730 @@ pinto_ecc dut (
 
 class bench_model;
 
-// Inputs of the block, copied to it by module code
-logic           rst_core_n;
-logic           scan_mode;
-logic           scan_en;
-logic [1:0]     scan_cap_en;
-logic [135:0]   scan_in;
-logic           rst_dfi_n        [CHANNELS];
-logic [127:0]   dfi_rddata       [CHANNELS];
-logic           dfi_rddata_valid [CHANNELS];
-logic           dfi_wrcmd        [CHANNELS];
-logic           ctl_req_valid    [CHANNELS];
-logic           ctl_req_write    [CHANNELS];
-logic [33:0]    ctl_req_addr     [CHANNELS];
-logic [255:0]   ctl_req_data     [CHANNELS];
-logic           ctl_rsp_ready    [CHANNELS];
-logic           ctl_cmd_ready    [CHANNELS];
-logic           scr_req_valid;
-logic [2:0]     scr_req_channel;
-logic [33:0]    scr_req_addr;
-logic [15:0]    scr_req_lines;
-logic           axi_awvalid;
-logic [11:0]    axi_awaddr;
-logic           axi_wvalid;
-logic [31:0]    axi_wdata;
-logic [3:0]     axi_wstrb;
-logic           axi_bready;
-logic           axi_arvalid;
-logic [11:0]    axi_araddr;
-logic           axi_rready;
+    // Inputs of the block, copied to it by module code
+    logic           rst_core_n;
+    logic           scan_mode;
+    logic           scan_en;
+    logic [1:0]     scan_cap_en;
+    logic [135:0]   scan_in;
+    logic           rst_dfi_n        [CHANNELS];
+    logic [127:0]   dfi_rddata       [CHANNELS];
+    logic           dfi_rddata_valid [CHANNELS];
+    logic           dfi_wrcmd        [CHANNELS];
+    logic           ctl_req_valid    [CHANNELS];
+    logic           ctl_req_write    [CHANNELS];
+    logic [33:0]    ctl_req_addr     [CHANNELS];
+    logic [255:0]   ctl_req_data     [CHANNELS];
+    logic           ctl_rsp_ready    [CHANNELS];
+    logic           ctl_cmd_ready    [CHANNELS];
+    logic           scr_req_valid;
+    logic [2:0]     scr_req_channel;
+    logic [33:0]    scr_req_addr;
+    logic [15:0]    scr_req_lines;
+    logic           axi_awvalid;
+    logic [11:0]    axi_awaddr;
+    logic           axi_wvalid;
+    logic [31:0]    axi_wdata;
+    logic [3:0]     axi_wstrb;
+    logic           axi_bready;
+    logic           axi_arvalid;
+    logic [11:0]    axi_araddr;
+    logic           axi_rready;
 
-// RUN CONTROL
-string test_name;
-int    errors;
-int    seed;
-bit    clocks_running;
+    // RUN CONTROL
+    string test_name;
+    int    errors;
+    int    seed;
+    bit    clocks_running;
 
-function automatic void fail(string message);
-    errors++;
-    $display("ERROR %0.3f ns: %s", $realtime, message);
-    if (errors >= MAX_ERRORS) begin
-        $display("BENCH FAIL");
-        $finish;
-    end
-endfunction
-
-function automatic void note(string message);
-    $display("NOTE  %0.3f ns: %s", $realtime, message);
-endfunction
-
-// DFI TIME ARITHMETIC
-function automatic int edge_floor(int channel, real time_ns);
-    return $rtoi($floor((time_ns - dfi_phase[channel]) / DFI_PERIOD + 1.0e-6));
-endfunction
-
-function automatic real edge_time(int channel, int edge_index);
-    return dfi_phase[channel] + edge_index * DFI_PERIOD;
-endfunction
-
-// Time of the coming clk_core rising edge, from a falling edge
-function automatic real next_core_edge();
-    return $realtime + core_low;
-endfunction
-
-// REFERENCE STATE
-// Keys join a channel and a line index, so the eight DRAMs share one table.
-function automatic longint line_key(int channel, logic [28:0] line);
-    return (longint'(channel) << 32) | longint'(line);
-endfunction
-
-function automatic logic [28:0] check_line_of(logic [28:0] group);
-    return BASE_LINE + group;
-endfunction
-
-function automatic logic [28:0] group_of_check_line(logic [28:0] line);
-    return line - BASE_LINE;
-endfunction
-
-logic [255:0] dram          [longint];  // every channel's DRAM, data and check lines
-logic [255:0] ref_data      [longint];  // newest data written to a line
-logic [255:0] ref_history   [longint][$];  // the last few values written to a line
-logic [255:0] ref_dflip     [longint];  // bits flipped in DRAM data against ref_data
-logic [31:0]  ref_cflip     [longint];  // bits flipped in the line's check bytes as the lane sees them
-bit           ref_unknown   [longint];  // contents lost by a reset
-bit           dirty_line    [longint];  // written since the last clean
-bit           group_written [longint];  // the lane may hold dirty bytes of the group
-
-function automatic logic [255:0] dram_get(longint key);
-    return dram.exists(key) ? dram[key] : 256'd0;
-endfunction
-
-function automatic logic [255:0] data_of(longint key);
-    return ref_data.exists(key) ? ref_data[key] : 256'd0;
-endfunction
-
-function automatic void remember(longint key, logic [255:0] data);
-    ref_history[key].push_back(data);
-    if (ref_history[key].size() > 8) begin
-        void'(ref_history[key].pop_front());
-    end
-endfunction
-
-// A write-back is checked against the recent values of its line, because its place among the
-// requests taken since is not known to the model; DRAM is compared exactly after a clean.
-function automatic bit recent_word(longint key, int word, logic [63:0] value);
-    if (value === data_of(key)[64*word +: 64]) begin
-        return 1'b1;
-    end
-    if (ref_history.exists(key)) begin
-        foreach (ref_history[key][index]) begin
-            if (value === ref_history[key][index][64*word +: 64]) begin
-                return 1'b1;
-            end
+    function automatic void fail(string message);
+        errors++;
+        $display("ERROR %0.3f ns: %s", $realtime, message);
+        if (errors >= MAX_ERRORS) begin
+            $display("BENCH FAIL");
+            $error("run stopped after %0d errors", errors);
+            $finish;
         end
-    end
-    return 1'b0;
-endfunction
+    endfunction
 
-function automatic bit recent_check(longint key, int word, logic [7:0] value);
-    if (value === encode_word(data_of(key)[64*word +: 64])) begin
-        return 1'b1;
-    end
-    if (ref_history.exists(key)) begin
-        foreach (ref_history[key][index]) begin
-            if (value === encode_word(ref_history[key][index][64*word +: 64])) begin
-                return 1'b1;
-            end
+    function automatic void note(string message);
+        $display("NOTE  %0.3f ns: %s", $realtime, message);
+    endfunction
+
+    // DFI TIME ARITHMETIC
+    function automatic int edge_floor(int channel, real time_ns);
+        return $rtoi($floor((time_ns - dfi_phase[channel]) / DFI_PERIOD + 1.0e-6));
+    endfunction
+
+    function automatic real edge_time(int channel, int edge_index);
+        return dfi_phase[channel] + edge_index * DFI_PERIOD;
+    endfunction
+
+    // Time of the coming clk_core rising edge, from a falling edge
+    function automatic real next_core_edge();
+        return $realtime + core_low;
+    endfunction
+
+    // REFERENCE STATE
+    // Keys join a channel and a line index, so the eight DRAMs share one table.
+    function automatic longint line_key(int channel, logic [28:0] line);
+        return (longint'(channel) << 32) | longint'(line);
+    endfunction
+
+    function automatic logic [28:0] check_line_of(logic [28:0] group);
+        return BASE_LINE + group;
+    endfunction
+
+    function automatic logic [28:0] group_of_check_line(logic [28:0] line);
+        return line - BASE_LINE;
+    endfunction
+
+    logic [255:0] dram          [longint];  // every channel's DRAM, data and check lines
+    logic [255:0] ref_data      [longint];  // newest data written to a line
+    logic [255:0] ref_history   [longint][$];  // the last few values written to a line
+    logic [255:0] ref_dflip     [longint];  // bits flipped in DRAM data against ref_data
+    logic [31:0]  ref_cflip     [longint];  // bits flipped in the line's check bytes as the lane sees them
+    bit           ref_unknown   [longint];  // contents lost by a reset
+    bit           dirty_line    [longint];  // written since the last clean
+    bit           group_written [longint];  // the lane may hold dirty bytes of the group
+
+    function automatic logic [255:0] dram_get(longint key);
+        return dram.exists(key) ? dram[key] : 256'd0;
+    endfunction
+
+    function automatic logic [255:0] data_of(longint key);
+        return ref_data.exists(key) ? ref_data[key] : 256'd0;
+    endfunction
+
+    function automatic void remember(longint key, logic [255:0] data);
+        ref_history[key].push_back(data);
+        if (ref_history[key].size() > 8) begin
+            void'(ref_history[key].pop_front());
         end
-    end
-    return 1'b0;
-endfunction
+    endfunction
 
-function automatic logic [255:0] dflip_of(longint key);
-    return ref_dflip.exists(key) ? ref_dflip[key] : 256'd0;
-endfunction
-
-function automatic logic [31:0] cflip_of(longint key);
-    return ref_cflip.exists(key) ? ref_cflip[key] : 32'd0;
-endfunction
-
-function automatic bit unknown_of(longint key);
-    return ref_unknown.exists(key) ? ref_unknown[key] : 1'b0;
-endfunction
-
-// Expected decode of a line from its reference state
-function automatic void expect_line(input int channel, input logic [28:0] line,
-                                    output logic [255:0] data, output logic [1:0] status,
-                                    output int ce_words, output int ue_words,
-                                    output int first_word, output logic [7:0] first_syndrome);
-    longint key = line_key(channel, line);
-    logic [255:0] stored = data_of(key) ^ dflip_of(key);
-    logic [31:0]  check = encode_line(data_of(key)) ^ cflip_of(key);
-    status = ST_OK;
-    ce_words = 0;
-    ue_words = 0;
-    first_word = -1;
-    first_syndrome = 8'd0;
-    for (int word = 0; word < 4; word++) begin
-        logic [63:0] fixed;
-        logic [7:0]  syndrome;
-        int kind = decode_word(stored[64*word +: 64], check[8*word +: 8], fixed, syndrome);
-        data[64*word +: 64] = fixed;
-        if (kind != WORD_OK && first_word < 0) begin
-            first_word = word;
-            first_syndrome = syndrome;
-        end
-        if (kind == WORD_UE) begin
-            ue_words++;
-            status = ST_UNCORRECTABLE;
-        end else if (kind != WORD_OK) begin
-            ce_words++;
-            if (status == ST_OK) begin
-                status = ST_CORRECTED;
-            end
-        end
-    end
-endfunction
-
-// CHANNEL SETTINGS
-bit  lat_exact     [CHANNELS];  // every command at the limit of the controller's share
-int  read_limit    [CHANNELS];  // core cycles, command accepted to last read beat
-int  write_limit   [CHANNELS];  // core cycles, command accepted to dfi_wrcmd
-int  read_offset   [CHANNELS];  // DFI cycles, command slot to last read beat
-int  cmd_ready_pct [CHANNELS];
-int  rsp_ready_pct [CHANNELS];
-bit  rsp_hold      [CHANNELS];
-int  req_valid_pct [CHANNELS];
-real req_not_before [CHANNELS];
-
-// CHANNEL STATE
-request_t    req_q      [CHANNELS][$];
-request_t    req_shown  [CHANNELS];      // offered on the link until taken
-bit          req_taken  [CHANNELS];
-response_t   rsp_q      [CHANNELS][$];
-foreground_t fg_q       [CHANNELS][$];
-command_t    order_q    [CHANNELS][$];   // accepted commands whose DRAM effect is not resolved
-logic [255:0] snap_q    [CHANNELS][$];   // read data in command order
-command_t    rd_sched   [CHANNELS][$];
-int          rd_beat    [CHANNELS];
-command_t    wr_sched   [CHANNELS][$];
-write_t      wr_wait    [CHANNELS][$];
-int          last_slot  [CHANNELS];
-real         lat_fraction [CHANNELS];
-bit          dfi_hold   [CHANNELS];      // PHY slice in reset: no command on the DFI
-int          orphan_read_edge  [CHANNELS];
-int          orphan_wrcmd_edge [CHANNELS];
-bit          orphan_tolerant   [CHANNELS];
-int          pending_fill_group [CHANNELS];
-bit          fill_ahead [CHANNELS];
-bit          rsp_seen   [CHANNELS];
-real         rsp_first_ns [CHANNELS];
-real         quiet_from  [CHANNELS];     // ports of the channel accept nothing in this window
-real         quiet_until [CHANNELS];
-bit          check_fill_order;
-
-// Counts and observations
-longint      exp_ce_min [CHANNELS];
-longint      exp_ce_max [CHANNELS];
-longint      exp_ue_min [CHANNELS];
-longint      exp_ue_max [CHANNELS];
-int          responses  [CHANNELS];
-int          requests_taken [CHANNELS];
-int          req_stalls [CHANNELS];      // cycles with a request offered and not taken
-int          commands   [CHANNELS];
-int          next_id;
-real         read_edge_ns [int];         // foreground read: DFI edge that registers its last beat
-bit          read_hit     [int];
-real         req_accept_ns [int];
-real         fill_return_ns [longint];   // channel and group: last beat of its newest fill
-real         worst_hit_latency;
-int          hit_reads;
-bit          measure_window;
-real         window_start;
-real         window_end;
-longint      window_beats [CHANNELS];
-int          scrub_reads  [longint];     // scrub data reads seen per line
-int          scrub_check_reads [longint];
-int          scrub_writes [longint];
-real         scrub_read_ns [longint];     // DFI edge that registers a scrub data read's last beat
-int          fg_write_cmds [longint];
-real         disturbed_from  [CHANNELS]; // requests taken in this window meet a reset
-real         disturbed_until [CHANNELS];
-real         tolerant_until  [CHANNELS]; // wrcmds before this may still carry their data
-int          writeback_group [CHANNELS]; // a masked write-back of this group must precede its scrub read
-command_t    last_command [CHANNELS];
-bit          patrol_reg;
-bit          scrub_cancel_expected;
-
-// Scrub ranges in which a data command of the DUT's own is accepted
-logic [28:0] range_first [CHANNELS][$];
-logic [28:0] range_last  [CHANNELS][$];
-bit          patrol_on;
-int          patrol_lines;
-
-// Register model
-logic [7:0]  chan_ready_model;
-int          wrlat_now;
-int          wrlat_old;
-bit          wrlat_changing;
-bit          wrlat_switched [CHANNELS];
-real         wrlat_change_ns;
-int          drain_now;
-bit          core_in_reset;
-real         core_reset_ns;
-
-// Scrub port
-scrub_t      scr_q [$];
-bit          scr_taken;
-int          scr_expect [$];             // allowed scr_done_status values, one bit each
-int          scr_expect_channel [$];
-scrub_t      scr_active [$];
-real         scr_not_before;
-real         scr_accept_ns [$];
-real         scr_done_ns [$];
-int          scr_dones;
-
-// AXI
-bit          axi_random;
-int          trace_channel;              // +trace=N prints the link traffic of channel N
-
-function automatic bit scrub_covers(int channel, logic [28:0] line);
-    if (patrol_on && line < patrol_lines) begin
-        return 1'b1;
-    end
-    foreach (range_first[channel][index]) begin
-        if (line >= range_first[channel][index] && line <= range_last[channel][index]) begin
+    // A write-back is checked against the recent values of its line, because its place among the
+    // requests taken since is not known to the model; DRAM is compared exactly after a clean.
+    function automatic bit recent_word(longint key, int word, logic [63:0] value);
+        if (value === data_of(key)[64*word +: 64]) begin
             return 1'b1;
         end
-    end
-    return 1'b0;
-endfunction
-
-function automatic bit scrub_covers_group(int channel, logic [28:0] group);
-    for (int position = 0; position < 8; position++) begin
-        if (scrub_covers(channel, {group[25:0], 3'd0} + position)) begin
-            return 1'b1;
-        end
-    end
-    return 1'b0;
-endfunction
-
-
-// CONTROLLER MODEL, CORE SIDE
-// A command takes a slot on the channel's DFI command bus, at most one every two DFI cycles,
-// and the slots keep the acceptance order. A read's last beat is registered at slot plus
-// read_offset, a write's dfi_wrcmd at the slot itself. The slot is chosen so that neither
-// passes the controller's share of its loop. DFI bus turnaround is not modelled.
-function automatic bit command_slot(input int channel, input logic write, input real accept_ns,
-                                    output int slot);
-    int limit = write ? write_limit[channel] : read_limit[channel];
-    int offset = write ? 0 : read_offset[channel];
-    int low = write ? 2 : (read_offset[channel] + 3) * DFI_PERIOD / core_period;
-    real latency = lat_exact[channel] ? limit : low + lat_fraction[channel] * (limit - low);
-    int earliest = edge_floor(channel, $realtime) + 2;
-    slot = edge_floor(channel, accept_ns + latency * core_period) - offset;
-    if (slot < last_slot[channel] + 2) begin
-        slot = last_slot[channel] + 2;
-    end
-    if (slot < earliest) begin
-        slot = earliest;
-    end
-    return edge_time(channel, slot + offset) <= accept_ns + limit * core_period + 1.0e-4;
-endfunction
-
-function automatic void resolve_reads(int channel);
-    while (order_q[channel].size() > 0 && !order_q[channel][0].write) begin
-        snap_q[channel].push_back(dram_get(line_key(channel, order_q[channel][0].line)));
-        void'(order_q[channel].pop_front());
-    end
-endfunction
-
-function automatic void accept_command(int channel, logic write, logic check, logic [33:0] addr,
-                                       int slot, real accept_ns);
-    command_t command;
-    logic [28:0] line = addr[33:5];
-    if (channel == trace_channel) begin
-        note($sformatf("ch%0d command %s%s line %h slot %0d", channel, check ? "check " : "",
-                       write ? "write" : "read", line, slot));
-    end
-    commands[channel]++;
-    command.id = -1;
-    command.write = write;
-    command.check = check;
-    command.line = line;
-    command.slot = slot;
-    command.data = '0;
-    command.late = 1'b0;
-    command.data_edge = write ? slot : slot + read_offset[channel];
-    if (addr[4:0] != 5'd0) begin
-        fail($sformatf("ch%0d command address %h has low bits set", channel, addr));
-    end
-
-    if (check) begin
-        logic [28:0] group = group_of_check_line(line);
-        command.kind = CMD_CHECK;
-        if (write) begin
-            if (!group_written.exists(line_key(channel, group)) && !scrub_covers_group(channel, group)) begin
-                fail($sformatf("ch%0d check-line write of group %h, never written", channel, group));
-            end
-        end else if (!scrub_covers_group(channel, group)) begin
-            if (check_fill_order && pending_fill_group[channel] >= 0) begin
-                fail($sformatf("ch%0d two fills without a request between them", channel));
-            end
-            pending_fill_group[channel] = group;
-            fill_ahead[channel] = 1'b1;
-            fill_return_ns[line_key(channel, group)] = edge_time(channel, command.data_edge);
-        end else begin
-            scrub_check_reads[line_key(channel, group)]++;
-            if (writeback_group[channel] == int'(group)) begin
-                if (!(last_command[channel].check && last_command[channel].write
-                      && last_command[channel].line == line)) begin
-                    fail($sformatf("ch%0d scrub check read of dirty group %h has no write-back directly ahead",
-                                   channel, group));
+        if (ref_history.exists(key)) begin
+            foreach (ref_history[key][index]) begin
+                if (value === ref_history[key][index][64*word +: 64]) begin
+                    return 1'b1;
                 end
-                writeback_group[channel] = -1;
             end
         end
-    end else begin
-        int match = -1;
-        foreach (fg_q[channel][index]) begin
-            if (fg_q[channel][index].write == write && fg_q[channel][index].line == line) begin
-                match = index;
-                break;
-            end
-            if (!fg_q[channel][index].optional) begin
-                break;
-            end
-        end
-        if (match >= 0) begin
-            foreground_t head;
-            repeat (match) begin
-                void'(fg_q[channel].pop_front());
-            end
-            head = fg_q[channel][0];
-            if (head.dropped && accept_ns > quiet_from[channel]) begin
-                fail($sformatf("ch%0d write of line %h taken before the DFI reset issued after it",
-                               channel, line));
-            end
-            void'(fg_q[channel].pop_front());
-            command.kind = CMD_FOREGROUND;
-            command.id = head.id;
-            command.data = head.data;
-            if (check_fill_order && pending_fill_group[channel] >= 0
-                && pending_fill_group[channel] != int'(line >> 3)) begin
-                fail($sformatf("ch%0d fill of group %h is not ahead of its request (line %h)",
-                               channel, pending_fill_group[channel], line));
-            end
-            if (!write) begin
-                longint group_key = line_key(channel, line >> 3);
-                read_edge_ns[head.id] = edge_time(channel, command.data_edge);
-                read_hit[head.id] = !fill_ahead[channel] && fill_return_ns.exists(group_key)
-                                    && req_accept_ns.exists(head.id)
-                                    && fill_return_ns[group_key] < req_accept_ns[head.id];
-            end
-            if (write) begin
-                fg_write_cmds[line_key(channel, line)]++;
-            end
-            pending_fill_group[channel] = -1;
-            fill_ahead[channel] = 1'b0;
-        end else if (scrub_covers(channel, line)) begin
-            longint key = line_key(channel, line);
-            command.kind = CMD_SCRUB;
-            if (write) begin
-                scrub_writes[key]++;
-                command.late = fg_write_cmds.exists(key) && fg_write_cmds[key] > 0;
-            end else begin
-                scrub_reads[key]++;
-                scrub_read_ns[key] = edge_time(channel, command.data_edge);
-            end
-        end else begin
-            fail($sformatf("ch%0d unexpected %s command for line %h", channel,
-                           write ? "write" : "read", line));
-            command.kind = CMD_SCRUB;
-        end
-    end
+        return 1'b0;
+    endfunction
 
-    if (write) begin
-        wr_sched[channel].push_back(command);
-    end else begin
-        rd_sched[channel].push_back(command);
-    end
-    order_q[channel].push_back(command);
-    last_command[channel] = command;
-    last_slot[channel] = slot;
-    resolve_reads(channel);
-endfunction
-
-// A foreground request taken by the block
-function automatic void accept_request(int channel, request_t request, real accept_ns);
-    foreground_t entry;
-    logic [28:0] line = request.addr[33:5];
-    longint key = line_key(channel, line);
-    int id = next_id++;
-    requests_taken[channel]++;
-    if (channel == trace_channel) begin
-        note($sformatf("ch%0d request %0d %s line %h data %h", channel, id, request.write ? "write" : "read",
-                       line, request.data));
-    end
-    entry.id = id;
-    entry.write = request.write;
-    entry.line = line;
-    entry.data = request.data;
-    entry.optional = 1'b0;
-    entry.dropped = 1'b0;
-    req_accept_ns[id] = accept_ns;
-    if (accept_ns >= disturbed_from[channel] && accept_ns <= disturbed_until[channel]) begin
-        entry.optional = 1'b1;
-    end
-
-    if (request.write) begin
-        remember(key, data_of(key));
-        ref_data[key] = request.data;
-        ref_dflip[key] = '0;
-        ref_cflip[key] = '0;
-        ref_unknown[key] = entry.optional;
-        dirty_line[key] = 1'b1;
-        group_written[line_key(channel, line >> 3)] = 1'b1;
-    end else begin
-        response_t expected;
-        int ce_words;
-        int ue_words;
-        int first_word;
-        logic [7:0] first_syndrome;
-        expected.id = id;
-        expected.addr = {line, 5'd0};
-        expected.may_error = entry.optional;
-        expected.must_error = !chan_ready_model[channel];
-        expected.unchecked = unknown_of(key);
-        expected.accepted_ns = accept_ns;
-        expect_line(channel, line, expected.data, expected.status, ce_words, ue_words,
-                    first_word, first_syndrome);
-        expected.ce_words = ce_words;
-        expected.ue_words = ue_words;
-        if (expected.unchecked) begin
-            // stale check bytes after a reset can give any count
-            exp_ce_max[channel] += 4;
-            exp_ue_max[channel] += 4;
-        end else if (!expected.must_error) begin
-            exp_ce_max[channel] += ce_words;
-            exp_ue_max[channel] += ue_words;
-            if (!expected.may_error) begin
-                exp_ce_min[channel] += ce_words;
-                exp_ue_min[channel] += ue_words;
+    function automatic bit recent_check(longint key, int word, logic [7:0] value);
+        if (value === encode_word(data_of(key)[64*word +: 64])) begin
+            return 1'b1;
+        end
+        if (ref_history.exists(key)) begin
+            foreach (ref_history[key][index]) begin
+                if (value === encode_word(ref_history[key][index][64*word +: 64])) begin
+                    return 1'b1;
+                end
             end
         end
-        if (expected.must_error) begin
-            entry.optional = 1'b1;
-        end
-        rsp_q[channel].push_back(expected);
-    end
-    fg_q[channel].push_back(entry);
-endfunction
+        return 1'b0;
+    endfunction
 
-function automatic void check_response(int channel, real first_ns);
-    response_t expected;
-    responses[channel]++;
-    if (rsp_q[channel].size() == 0) begin
-        fail($sformatf("ch%0d response with no read outstanding (addr %h status %0d)",
-                       channel, ctl_rsp_addr[channel], ctl_rsp_status[channel]));
-        return;
-    end
-    expected = rsp_q[channel].pop_front();
-    if (channel == trace_channel) begin
-        note($sformatf("ch%0d response %0d status %0d", channel, expected.id, ctl_rsp_status[channel]));
-    end
-    if (ctl_rsp_addr[channel] !== expected.addr) begin
-        fail($sformatf("ch%0d response address %h, expected %h", channel,
-                       ctl_rsp_addr[channel], expected.addr));
-    end
-    if (expected.must_error) begin
-        if (ctl_rsp_status[channel] !== ST_ERROR) begin
-            fail($sformatf("ch%0d read of %h answered %0d, expected ERROR", channel,
-                           expected.addr, ctl_rsp_status[channel]));
-        end
-    end else if (ctl_rsp_status[channel] === ST_ERROR && expected.may_error) begin
-        // an outstanding read caught by a reset
-    end else if (!expected.unchecked) begin
-        if (ctl_rsp_status[channel] !== expected.status) begin
-            fail($sformatf("ch%0d read of %h status %0d, expected %0d", channel, expected.addr,
-                           ctl_rsp_status[channel], expected.status));
-        end
-        if (ctl_rsp_data[channel] !== expected.data) begin
-            fail($sformatf("ch%0d read of %h data %h, expected %h", channel, expected.addr,
-                           ctl_rsp_data[channel], expected.data));
-        end
-    end
-    if (read_edge_ns.exists(expected.id)) begin
-        if (read_hit[expected.id] && measure_window) begin
-            real latency = (first_ns - read_edge_ns[expected.id]) / core_period - 1.0;
-            hit_reads++;
-            if (latency > worst_hit_latency) begin
-                worst_hit_latency = latency;
-            end
-        end
-        read_edge_ns.delete(expected.id);
-        read_hit.delete(expected.id);
-    end
-    req_accept_ns.delete(expected.id);
-endfunction
+    function automatic logic [255:0] dflip_of(longint key);
+        return ref_dflip.exists(key) ? ref_dflip[key] : 256'd0;
+    endfunction
 
-// SCRUB COMMANDS
-function automatic void accept_scrub(scrub_t command);
-    int lines = (command.lines == 0) ? 1 : command.lines;
-    logic [28:0] first = command.addr[33:5];
-    longint ce_before = exp_ce_max[command.channel];
-    longint ue_before = exp_ue_max[command.channel];
-    int allowed;
-    for (int offset = 0; offset < lines; offset++) begin
-        logic [255:0] data;
-        logic [1:0] status;
-        int ce_words;
-        int ue_words;
-        int first_word;
-        logic [7:0] first_syndrome;
-        logic [28:0] line = first + offset;
-        expect_line(command.channel, line, data, status, ce_words, ue_words, first_word, first_syndrome);
-        exp_ce_min[command.channel] += ce_words;
-        exp_ce_max[command.channel] += ce_words;
-        exp_ue_min[command.channel] += ue_words;
-        exp_ue_max[command.channel] += ue_words;
-        fg_write_cmds.delete(line_key(command.channel, line));
-        group_written[line_key(command.channel, line >> 3)] = 1'b1;
-    end
-    // status bits allowed: 1 none found, 2 corrected, 4 uncorrectable
-    if (exp_ue_max[command.channel] > ue_before) begin
-        allowed = 4;
-    end else if (exp_ce_max[command.channel] > ce_before) begin
-        allowed = 2;
-    end else begin
-        allowed = 1;
-    end
-    if (command.channel == trace_channel) begin
-        note($sformatf("ch%0d scrub of %0d lines from %h taken, status set %b", command.channel, lines,
-                       first, allowed[3:0]));
-    end
-    if (scrub_cancel_expected) begin
-        allowed = allowed | 1;
-    end
-    scr_expect.push_back(allowed);
-    scr_expect_channel.push_back(command.channel);
-    scr_active.push_back(command);
-    range_first[command.channel].push_back(first);
-    range_last[command.channel].push_back(first + lines - 1);
-    scr_accept_ns.push_back(next_core_edge());
-endfunction
+    function automatic logic [31:0] cflip_of(longint key);
+        return ref_cflip.exists(key) ? ref_cflip[key] : 32'd0;
+    endfunction
 
-// After a scrub's done, correctable words of its lines are clean again
-function automatic void scrub_settled(int channel, logic [28:0] first, int lines);
-    for (int offset = 0; offset < lines; offset++) begin
-        longint key = line_key(channel, first + offset);
+    function automatic bit unknown_of(longint key);
+        return ref_unknown.exists(key) ? ref_unknown[key] : 1'b0;
+    endfunction
+
+    // Expected decode of a line from its reference state
+    function automatic void expect_line(input int channel, input logic [28:0] line,
+                                        output logic [255:0] data, output logic [1:0] status,
+                                        output int ce_words, output int ue_words,
+                                        output int first_word, output logic [7:0] first_syndrome);
+        longint key = line_key(channel, line);
         logic [255:0] stored = data_of(key) ^ dflip_of(key);
         logic [31:0]  check = encode_line(data_of(key)) ^ cflip_of(key);
+        status = ST_OK;
+        ce_words = 0;
+        ue_words = 0;
+        first_word = -1;
+        first_syndrome = 8'd0;
         for (int word = 0; word < 4; word++) begin
             logic [63:0] fixed;
             logic [7:0]  syndrome;
             int kind = decode_word(stored[64*word +: 64], check[8*word +: 8], fixed, syndrome);
-            if (kind == WORD_DATA || kind == WORD_CHECK) begin
+            data[64*word +: 64] = fixed;
+            if (kind != WORD_OK && first_word < 0) begin
+                first_word = word;
+                first_syndrome = syndrome;
+            end
+            if (kind == WORD_UE) begin
+                ue_words++;
+                status = ST_UNCORRECTABLE;
+            end else if (kind != WORD_OK) begin
+                ce_words++;
+                if (status == ST_OK) begin
+                    status = ST_CORRECTED;
+                end
+            end
+        end
+    endfunction
+
+    // CHANNEL SETTINGS
+    bit  lat_exact     [CHANNELS];  // every command at the limit of the controller's share
+    int  read_limit    [CHANNELS];  // core cycles, command accepted to last read beat
+    int  write_limit   [CHANNELS];  // core cycles, command accepted to dfi_wrcmd
+    int  read_offset   [CHANNELS];  // DFI cycles, command slot to last read beat
+    int  cmd_ready_pct [CHANNELS];
+    int  rsp_ready_pct [CHANNELS];
+    bit  rsp_hold      [CHANNELS];
+    int  req_valid_pct [CHANNELS];
+    real req_not_before [CHANNELS];
+
+    // CHANNEL STATE
+    request_t    req_q      [CHANNELS][$];
+    request_t    req_shown  [CHANNELS];      // offered on the link until taken
+    bit          req_taken  [CHANNELS];
+    response_t   rsp_q      [CHANNELS][$];
+    foreground_t fg_q       [CHANNELS][$];
+    command_t    order_q    [CHANNELS][$];   // accepted commands whose DRAM effect is not resolved
+    logic [255:0] snap_q    [CHANNELS][$];   // read data in command order
+    command_t    rd_sched   [CHANNELS][$];
+    int          rd_beat    [CHANNELS];
+    command_t    wr_sched   [CHANNELS][$];
+    write_t      wr_wait    [CHANNELS][$];
+    int          last_slot  [CHANNELS];
+    real         lat_fraction [CHANNELS];
+    bit          dfi_hold   [CHANNELS];      // PHY slice in reset: no command on the DFI
+    int          orphan_read_edge  [CHANNELS];
+    int          orphan_wrcmd_edge [CHANNELS];
+    bit          orphan_tolerant   [CHANNELS];
+    int          pending_fill_group [CHANNELS];
+    bit          fill_ahead [CHANNELS];
+    bit          rsp_seen   [CHANNELS];
+    real         rsp_first_ns [CHANNELS];
+    real         quiet_from  [CHANNELS];     // ports of the channel accept nothing in this window
+    real         quiet_until [CHANNELS];
+    bit          check_fill_order;
+
+    // Counts and observations
+    longint      exp_ce_min [CHANNELS];
+    longint      exp_ce_max [CHANNELS];
+    longint      exp_ue_min [CHANNELS];
+    longint      exp_ue_max [CHANNELS];
+    int          responses  [CHANNELS];
+    int          requests_taken [CHANNELS];
+    int          req_stalls [CHANNELS];      // cycles with a request offered and not taken
+    int          commands   [CHANNELS];
+    int          next_id;
+    real         read_edge_ns [int];         // foreground read: DFI edge that registers its last beat
+    bit          read_hit     [int];
+    real         req_accept_ns [int];
+    real         fill_return_ns [longint];   // channel and group: last beat of its newest fill
+    real         worst_hit_latency;
+    int          hit_reads;
+    bit          measure_window;
+    real         window_start;
+    real         window_end;
+    longint      window_beats [CHANNELS];
+    int          scrub_reads  [longint];     // scrub data reads seen per line
+    int          scrub_check_reads [longint];
+    int          scrub_writes [longint];
+    real         scrub_read_ns [longint];     // DFI edge that registers a scrub data read's last beat
+    int          fg_write_cmds [longint];
+    real         disturbed_from  [CHANNELS]; // requests taken in this window meet a reset
+    real         disturbed_until [CHANNELS];
+    real         tolerant_until  [CHANNELS]; // wrcmds before this may still carry their data
+    int          writeback_group [CHANNELS]; // a masked write-back of this group must precede its scrub read
+    command_t    last_command [CHANNELS];
+    bit          patrol_reg;
+    bit          scrub_cancel_expected;
+
+    // Scrub ranges in which a data command of the DUT's own is accepted
+    logic [28:0] range_first [CHANNELS][$];
+    logic [28:0] range_last  [CHANNELS][$];
+    bit          patrol_on;
+    int          patrol_lines;
+
+    // Register model
+    logic [7:0]  chan_ready_model;
+    int          wrlat_now;
+    int          wrlat_old;
+    bit          wrlat_changing;
+    bit          wrlat_switched [CHANNELS];
+    real         wrlat_change_ns;
+    int          drain_now;
+    bit          core_in_reset;
+    real         core_reset_ns;
+
+    // Scrub port
+    scrub_t      scr_q [$];
+    bit          scr_taken;
+    int          scr_expect [$];             // allowed scr_done_status values, one bit each
+    int          scr_expect_channel [$];
+    scrub_t      scr_active [$];
+    real         scr_not_before;
+    real         scr_accept_ns [$];
+    real         scr_done_ns [$];
+    int          scr_dones;
+
+    // AXI
+    bit          axi_random;
+    int          trace_channel;              // +trace=N prints the link traffic of channel N
+
+    function automatic bit scrub_covers(int channel, logic [28:0] line);
+        if (patrol_on && line < patrol_lines) begin
+            return 1'b1;
+        end
+        foreach (range_first[channel][index]) begin
+            if (line >= range_first[channel][index] && line <= range_last[channel][index]) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic bit scrub_covers_group(int channel, logic [28:0] group);
+        for (int position = 0; position < 8; position++) begin
+            if (scrub_covers(channel, {group[25:0], 3'd0} + position)) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+
+    // CONTROLLER MODEL, CORE SIDE
+    // A command takes a slot on the channel's DFI command bus, at most one every two DFI cycles,
+    // and the slots keep the acceptance order. A read's last beat is registered at slot plus
+    // read_offset, a write's dfi_wrcmd at the slot itself. The slot is chosen so that neither
+    // passes the controller's share of its loop. DFI bus turnaround is not modelled.
+    function automatic bit command_slot(input int channel, input logic write, input real accept_ns,
+                                        output int slot);
+        int limit = write ? write_limit[channel] : read_limit[channel];
+        int offset = write ? 0 : read_offset[channel];
+        int low = write ? 2 : (read_offset[channel] + 3) * DFI_PERIOD / core_period;
+        real latency = lat_exact[channel] ? limit : low + lat_fraction[channel] * (limit - low);
+        int earliest = edge_floor(channel, $realtime) + 2;
+        slot = edge_floor(channel, accept_ns + latency * core_period) - offset;
+        if (slot < last_slot[channel] + 2) begin
+            slot = last_slot[channel] + 2;
+        end
+        if (slot < earliest) begin
+            slot = earliest;
+        end
+        return edge_time(channel, slot + offset) <= accept_ns + limit * core_period + 1.0e-4;
+    endfunction
+
+    function automatic void resolve_reads(int channel);
+        while (order_q[channel].size() > 0 && !order_q[channel][0].write) begin
+            snap_q[channel].push_back(dram_get(line_key(channel, order_q[channel][0].line)));
+            void'(order_q[channel].pop_front());
+        end
+    endfunction
+
+    function automatic void accept_command(int channel, logic write, logic check, logic [33:0] addr,
+                                           int slot, real accept_ns);
+        command_t command;
+        logic [28:0] line = addr[33:5];
+        if (channel == trace_channel) begin
+            note($sformatf("ch%0d command %s%s line %h slot %0d", channel, check ? "check " : "",
+                           write ? "write" : "read", line, slot));
+        end
+        commands[channel]++;
+        command.id = -1;
+        command.write = write;
+        command.check = check;
+        command.line = line;
+        command.slot = slot;
+        command.data = '0;
+        command.late = 1'b0;
+        command.data_edge = write ? slot : slot + read_offset[channel];
+        if (addr[4:0] != 5'd0) begin
+            fail($sformatf("ch%0d command address %h has low bits set", channel, addr));
+        end
+
+        if (check) begin
+            logic [28:0] group = group_of_check_line(line);
+            command.kind = CMD_CHECK;
+            if (write) begin
+                if (!group_written.exists(line_key(channel, group)) && !scrub_covers_group(channel, group)) begin
+                    fail($sformatf("ch%0d check-line write of group %h, never written", channel, group));
+                end
+            end else if (!scrub_covers_group(channel, group)) begin
+                if (check_fill_order && pending_fill_group[channel] >= 0) begin
+                    fail($sformatf("ch%0d two fills without a request between them", channel));
+                end
+                pending_fill_group[channel] = group;
+                fill_ahead[channel] = 1'b1;
+                fill_return_ns[line_key(channel, group)] = edge_time(channel, command.data_edge);
+            end else begin
+                scrub_check_reads[line_key(channel, group)]++;
+                if (writeback_group[channel] == int'(group)) begin
+                    if (!(last_command[channel].check && last_command[channel].write
+                          && last_command[channel].line == line)) begin
+                        fail($sformatf("ch%0d scrub check read of dirty group %h has no write-back directly ahead",
+                                       channel, group));
+                    end
+                    writeback_group[channel] = -1;
+                end
+            end
+        end else begin
+            int match = -1;
+            foreach (fg_q[channel][index]) begin
+                if (fg_q[channel][index].write == write && fg_q[channel][index].line == line) begin
+                    match = index;
+                    break;
+                end
+                if (!fg_q[channel][index].optional) begin
+                    break;
+                end
+            end
+            if (match >= 0) begin
+                foreground_t head;
+                repeat (match) begin
+                    void'(fg_q[channel].pop_front());
+                end
+                head = fg_q[channel][0];
+                if (head.dropped && accept_ns > quiet_from[channel]) begin
+                    fail($sformatf("ch%0d write of line %h taken before the DFI reset issued after it",
+                                   channel, line));
+                end
+                void'(fg_q[channel].pop_front());
+                command.kind = CMD_FOREGROUND;
+                command.id = head.id;
+                command.data = head.data;
+                if (check_fill_order && pending_fill_group[channel] >= 0
+                    && pending_fill_group[channel] != int'(line >> 3)) begin
+                    fail($sformatf("ch%0d fill of group %h is not ahead of its request (line %h)",
+                                   channel, pending_fill_group[channel], line));
+                end
+                if (!write) begin
+                    longint group_key = line_key(channel, line >> 3);
+                    read_edge_ns[head.id] = edge_time(channel, command.data_edge);
+                    read_hit[head.id] = !fill_ahead[channel] && fill_return_ns.exists(group_key)
+                                        && req_accept_ns.exists(head.id)
+                                        && fill_return_ns[group_key] < req_accept_ns[head.id];
+                end
+                if (write) begin
+                    fg_write_cmds[line_key(channel, line)]++;
+                end
+                pending_fill_group[channel] = -1;
+                fill_ahead[channel] = 1'b0;
+            end else if (scrub_covers(channel, line)) begin
+                longint key = line_key(channel, line);
+                command.kind = CMD_SCRUB;
+                if (write) begin
+                    scrub_writes[key]++;
+                    command.late = fg_write_cmds.exists(key) && fg_write_cmds[key] > 0;
+                end else begin
+                    scrub_reads[key]++;
+                    scrub_read_ns[key] = edge_time(channel, command.data_edge);
+                end
+            end else begin
+                fail($sformatf("ch%0d unexpected %s command for line %h", channel,
+                               write ? "write" : "read", line));
+                command.kind = CMD_SCRUB;
+            end
+        end
+
+        if (write) begin
+            wr_sched[channel].push_back(command);
+        end else begin
+            rd_sched[channel].push_back(command);
+        end
+        order_q[channel].push_back(command);
+        last_command[channel] = command;
+        last_slot[channel] = slot;
+        resolve_reads(channel);
+    endfunction
+
+    // A foreground request taken by the block
+    function automatic void accept_request(int channel, request_t request, real accept_ns);
+        foreground_t entry;
+        logic [28:0] line = request.addr[33:5];
+        longint key = line_key(channel, line);
+        int id = next_id++;
+        requests_taken[channel]++;
+        if (channel == trace_channel) begin
+            note($sformatf("ch%0d request %0d %s line %h data %h", channel, id, request.write ? "write" : "read",
+                           line, request.data));
+        end
+        entry.id = id;
+        entry.write = request.write;
+        entry.line = line;
+        entry.data = request.data;
+        entry.optional = 1'b0;
+        entry.dropped = 1'b0;
+        req_accept_ns[id] = accept_ns;
+        if (accept_ns >= disturbed_from[channel] && accept_ns <= disturbed_until[channel]) begin
+            entry.optional = 1'b1;
+        end
+
+        if (request.write) begin
+            remember(key, data_of(key));
+            ref_data[key] = request.data;
+            ref_dflip[key] = '0;
+            ref_cflip[key] = '0;
+            ref_unknown[key] = entry.optional;
+            dirty_line[key] = 1'b1;
+            group_written[line_key(channel, line >> 3)] = 1'b1;
+        end else begin
+            response_t expected;
+            int ce_words;
+            int ue_words;
+            int first_word;
+            logic [7:0] first_syndrome;
+            expected.id = id;
+            expected.addr = {line, 5'd0};
+            expected.may_error = entry.optional;
+            expected.must_error = !chan_ready_model[channel];
+            expected.unchecked = unknown_of(key);
+            expected.accepted_ns = accept_ns;
+            expect_line(channel, line, expected.data, expected.status, ce_words, ue_words,
+                        first_word, first_syndrome);
+            expected.ce_words = ce_words;
+            expected.ue_words = ue_words;
+            if (expected.unchecked) begin
+                // stale check bytes after a reset can give any count
+                exp_ce_max[channel] += 4;
+                exp_ue_max[channel] += 4;
+            end else if (!expected.must_error) begin
+                exp_ce_max[channel] += ce_words;
+                exp_ue_max[channel] += ue_words;
+                if (!expected.may_error) begin
+                    exp_ce_min[channel] += ce_words;
+                    exp_ue_min[channel] += ue_words;
+                end
+            end
+            if (expected.must_error) begin
+                entry.optional = 1'b1;
+            end
+            rsp_q[channel].push_back(expected);
+        end
+        fg_q[channel].push_back(entry);
+    endfunction
+
+    function automatic void check_response(int channel, real first_ns);
+        response_t expected;
+        responses[channel]++;
+        if (rsp_q[channel].size() == 0) begin
+            fail($sformatf("ch%0d response with no read outstanding (addr %h status %0d)",
+                           channel, ctl_rsp_addr[channel], ctl_rsp_status[channel]));
+            return;
+        end
+        expected = rsp_q[channel].pop_front();
+        if (channel == trace_channel) begin
+            note($sformatf("ch%0d response %0d status %0d", channel, expected.id, ctl_rsp_status[channel]));
+        end
+        if (ctl_rsp_addr[channel] !== expected.addr) begin
+            fail($sformatf("ch%0d response address %h, expected %h", channel,
+                           ctl_rsp_addr[channel], expected.addr));
+        end
+        if (expected.must_error) begin
+            if (ctl_rsp_status[channel] !== ST_ERROR) begin
+                fail($sformatf("ch%0d read of %h answered %0d, expected ERROR", channel,
+                               expected.addr, ctl_rsp_status[channel]));
+            end
+        end else if (ctl_rsp_status[channel] === ST_ERROR && expected.may_error) begin
+            // an outstanding read caught by a reset
+        end else if (!expected.unchecked) begin
+            if (ctl_rsp_status[channel] !== expected.status) begin
+                fail($sformatf("ch%0d read of %h status %0d, expected %0d", channel, expected.addr,
+                               ctl_rsp_status[channel], expected.status));
+            end
+            if (ctl_rsp_data[channel] !== expected.data) begin
+                fail($sformatf("ch%0d read of %h data %h, expected %h", channel, expected.addr,
+                               ctl_rsp_data[channel], expected.data));
+            end
+        end
+        if (read_edge_ns.exists(expected.id)) begin
+            if (read_hit[expected.id] && measure_window) begin
+                real latency = (first_ns - read_edge_ns[expected.id]) / core_period - 1.0;
+                hit_reads++;
+                if (latency > worst_hit_latency) begin
+                    worst_hit_latency = latency;
+                end
+            end
+            read_edge_ns.delete(expected.id);
+            read_hit.delete(expected.id);
+        end
+        req_accept_ns.delete(expected.id);
+    endfunction
+
+    // SCRUB COMMANDS
+    function automatic void accept_scrub(scrub_t command);
+        int lines = (command.lines == 0) ? 1 : command.lines;
+        logic [28:0] first = command.addr[33:5];
+        longint ce_before = exp_ce_max[command.channel];
+        longint ue_before = exp_ue_max[command.channel];
+        int allowed;
+        for (int offset = 0; offset < lines; offset++) begin
+            logic [255:0] data;
+            logic [1:0] status;
+            int ce_words;
+            int ue_words;
+            int first_word;
+            logic [7:0] first_syndrome;
+            logic [28:0] line = first + offset;
+            expect_line(command.channel, line, data, status, ce_words, ue_words, first_word, first_syndrome);
+            exp_ce_min[command.channel] += ce_words;
+            exp_ce_max[command.channel] += ce_words;
+            exp_ue_min[command.channel] += ue_words;
+            exp_ue_max[command.channel] += ue_words;
+            fg_write_cmds.delete(line_key(command.channel, line));
+            group_written[line_key(command.channel, line >> 3)] = 1'b1;
+        end
+        // status bits allowed: 1 none found, 2 corrected, 4 uncorrectable
+        if (exp_ue_max[command.channel] > ue_before) begin
+            allowed = 4;
+        end else if (exp_ce_max[command.channel] > ce_before) begin
+            allowed = 2;
+        end else begin
+            allowed = 1;
+        end
+        if (command.channel == trace_channel) begin
+            note($sformatf("ch%0d scrub of %0d lines from %h taken, status set %b", command.channel, lines,
+                           first, allowed[3:0]));
+        end
+        if (scrub_cancel_expected) begin
+            allowed = allowed | 1;
+        end
+        scr_expect.push_back(allowed);
+        scr_expect_channel.push_back(command.channel);
+        scr_active.push_back(command);
+        range_first[command.channel].push_back(first);
+        range_last[command.channel].push_back(first + lines - 1);
+        scr_accept_ns.push_back(next_core_edge());
+    endfunction
+
+    // After a scrub's done, correctable words of its lines are clean again
+    function automatic void scrub_settled(int channel, logic [28:0] first, int lines);
+        for (int offset = 0; offset < lines; offset++) begin
+            longint key = line_key(channel, first + offset);
+            logic [255:0] stored = data_of(key) ^ dflip_of(key);
+            logic [31:0]  check = encode_line(data_of(key)) ^ cflip_of(key);
+            for (int word = 0; word < 4; word++) begin
+                logic [63:0] fixed;
+                logic [7:0]  syndrome;
+                int kind = decode_word(stored[64*word +: 64], check[8*word +: 8], fixed, syndrome);
+                if (kind == WORD_DATA || kind == WORD_CHECK) begin
+                    logic [255:0] dflip = dflip_of(key);
+                    logic [31:0] cflip = cflip_of(key);
+                    dflip[64*word +: 64] = '0;
+                    cflip[8*word +: 8] = '0;
+                    ref_dflip[key] = dflip;
+                    ref_cflip[key] = cflip;
+                end
+            end
+        end
+    endfunction
+
+    // CORE CYCLE: drive on the falling edge, decide the transfers of the coming rising edge
+    int  cycle_slot [CHANNELS];
+
+    function automatic void core_drive();
+        real edge_ns = next_core_edge();
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (req_taken[channel] || !ctl_req_valid[channel]) begin
+                req_taken[channel] = 1'b0;
+                ctl_req_valid[channel] = 1'b0;
+                if (req_q[channel].size() > 0 && $realtime >= req_not_before[channel]
+                    && $urandom_range(99) < req_valid_pct[channel]) begin
+                    req_shown[channel] = req_q[channel].pop_front();
+                    ctl_req_valid[channel] = 1'b1;
+                    ctl_req_write[channel] = req_shown[channel].write;
+                    ctl_req_addr[channel] = req_shown[channel].addr;
+                    ctl_req_data[channel] = req_shown[channel].data;
+                end
+            end
+            ctl_rsp_ready[channel] = !rsp_hold[channel] && ($urandom_range(99) < rsp_ready_pct[channel]);
+            ctl_cmd_ready[channel] = 1'b0;
+            if (ctl_cmd_valid[channel] === 1'b1 && $urandom_range(99) < cmd_ready_pct[channel]) begin
+                ctl_cmd_ready[channel] = command_slot(channel, ctl_cmd_write[channel], edge_ns,
+                                                           cycle_slot[channel]);
+            end
+        end
+        if (scr_taken || !scr_req_valid) begin
+            scr_taken = 1'b0;
+            scr_req_valid = 1'b0;
+            if (scr_q.size() > 0 && $realtime >= scr_not_before) begin
+                scr_req_valid = 1'b1;
+                scr_req_channel = scr_q[0].channel[2:0];
+                scr_req_addr = scr_q[0].addr;
+                scr_req_lines = scr_q[0].lines[15:0];
+            end
+        end
+
+    endfunction
+
+    function automatic void core_sample();
+        real edge_ns = next_core_edge();
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            bit quiet = edge_ns >= quiet_from[channel] && edge_ns <= quiet_until[channel];
+            if (!core_in_reset
+                && $isunknown({ctl_req_ready[channel], ctl_rsp_valid[channel], ctl_cmd_valid[channel]})) begin
+                fail($sformatf("ch%0d controller link control output unknown", channel));
+            end
+            if (quiet && ctl_req_ready[channel] === 1'b1) begin
+                fail($sformatf("ch%0d ctl_req_ready high in reset or drain", channel));
+            end
+            if (quiet && ctl_cmd_valid[channel] === 1'b1) begin
+                fail($sformatf("ch%0d ctl_cmd_valid high in reset or drain", channel));
+            end
+            if (ctl_req_valid[channel] && ctl_req_ready[channel] === 1'b1) begin
+                accept_request(channel, req_shown[channel], edge_ns);
+                req_taken[channel] = 1'b1;
+            end else if (ctl_req_valid[channel]) begin
+                req_stalls[channel]++;
+            end
+            if (ctl_rsp_valid[channel] === 1'b1 && !rsp_seen[channel]) begin
+                rsp_seen[channel] = 1'b1;
+                rsp_first_ns[channel] = edge_ns - core_period;
+            end
+            if (ctl_rsp_valid[channel] === 1'b1 && ctl_rsp_ready[channel]) begin
+                check_response(channel, rsp_first_ns[channel]);
+                rsp_seen[channel] = 1'b0;
+            end
+            if (ctl_cmd_valid[channel] === 1'b1 && ctl_cmd_ready[channel]) begin
+                accept_command(channel, ctl_cmd_write[channel], ctl_cmd_check[channel],
+                               ctl_cmd_addr[channel], cycle_slot[channel], edge_ns);
+                lat_fraction[channel] = $urandom_range(1000) / 1000.0;
+            end
+        end
+
+        if (scr_req_valid && edge_ns >= quiet_from[scr_req_channel] && edge_ns <= quiet_until[scr_req_channel]
+            && scr_req_ready === 1'b1) begin
+            fail($sformatf("scr_req_ready high for channel %0d in reset or drain", scr_req_channel));
+        end
+        if (scr_req_valid && scr_req_ready === 1'b1) begin
+            scrub_t command = scr_q.pop_front();
+            accept_scrub(command);
+            scr_taken = 1'b1;
+        end
+        if (!core_in_reset && $isunknown({scr_req_ready, scr_done_valid, cfg_phase})) begin
+            fail("scrub port or cfg_phase output unknown");
+        end
+        if (scr_done_valid === 1'b1) begin
+            scr_dones++;
+            scr_done_ns.push_back(edge_ns);
+            if (scr_expect.size() == 0) begin
+                fail($sformatf("scr_done with status %0d and no scrub command active", scr_done_status));
+            end else begin
+                int allowed = scr_expect.pop_front();
+                scrub_t command = scr_active.pop_front();
+                void'(scr_expect_channel.pop_front());
+                if (!allowed[scr_done_status]) begin
+                    fail($sformatf("scr_done status %0d for channel %0d, allowed set %b", scr_done_status,
+                                   command.channel, allowed[3:0]));
+                end
+                if (scr_done_status != ST_ERROR) begin
+                    scrub_settled(command.channel, command.addr[33:5], command.lines == 0 ? 1 : command.lines);
+                end
+            end
+        end
+    endfunction
+
+
+    // CONTROLLER MODEL, DFI SIDE
+    // Every wrcmd pulse is answered, WRLAT cycles later, by two cycles of write data.
+    function automatic bit latency_allowed(int channel, int latency, bit alone, real wrcmd_ns);
+        if (!wrlat_changing) begin
+            return latency == wrlat_now;
+        end
+        if (latency == wrlat_old && !wrlat_switched[channel]) begin
+            return 1'b1;
+        end
+        // the new value is loaded only with no write waiting
+        return latency == wrlat_now && wrcmd_ns > wrlat_change_ns && (alone || wrlat_switched[channel]);
+    endfunction
+
+    function automatic void finish_write(int channel, write_t write, bit complete);
+        longint key = line_key(channel, write.line);
+        bit all_masked = (write.captured_mask == 32'hFFFF_FFFF);
+        if (channel == trace_channel) begin
+            note($sformatf("ch%0d write data line %h kind %0d mask %h data %h", channel, write.line,
+                           write.kind, write.captured_mask, write.captured));
+        end
+        if (!complete) begin
+            if (!write.tolerant) begin
+                fail($sformatf("ch%0d write of line %h not answered on the DFI", channel, write.line));
+            end
+        end else if (all_masked) begin
+            if (!(write.must_mask || write.tolerant || write.kind == CMD_ORPHAN || write.kind == CMD_DROPPED)) begin
+                fail($sformatf("ch%0d write of line %h answered fully masked", channel, write.line));
+            end
+        end else begin
+            logic [255:0] word_now = dram_get(key);
+            if (write.kind == CMD_ORPHAN || (write.must_mask && !write.tolerant)) begin
+                fail($sformatf("ch%0d wrcmd in drain or with no line waiting got unmasked data", channel));
+            end
+            if (write.kind == CMD_FOREGROUND && write.tolerant) begin
+                // a burst cut by a reset: each half is its data or fully masked
+                for (int half = 0; half < 2; half++) begin
+                    if (write.captured_mask[16*half +: 16] != 16'hFFFF
+                        && (write.captured_mask[16*half +: 16] != 16'h0000
+                            || write.captured[128*half +: 128] !== write.data[128*half +: 128])) begin
+                        fail($sformatf("ch%0d write of line %h cut by a reset drove half %0d as %h mask %h",
+                                       channel, write.line, half, write.captured[128*half +: 128],
+                                       write.captured_mask[16*half +: 16]));
+                    end
+                end
+            end else if (write.kind == CMD_FOREGROUND && scrub_covers(channel, write.line)) begin
+                // A foreground write and a scrub write-back of one line cannot be told apart by
+                // their commands, so either may come first; DRAM must end with the foreground data.
+                for (int word = 0; word < 4; word++) begin
+                    if (write.captured_mask[8*word +: 8] != 8'h00
+                        || !recent_word(key, word, write.captured[64*word +: 64])) begin
+                        fail($sformatf("ch%0d write of line %h word %0d is %h mask %h", channel, write.line,
+                                       word, write.captured[64*word +: 64], write.captured_mask[8*word +: 8]));
+                    end
+                end
+            end else if (write.kind == CMD_FOREGROUND) begin
+                if (write.captured_mask != 32'd0 || write.captured !== write.data) begin
+                    fail($sformatf("ch%0d write of line %h drove %h mask %h, expected %h", channel,
+                                   write.line, write.captured, write.captured_mask, write.data));
+                end
+            end else if (write.kind == CMD_SCRUB) begin
+                for (int word = 0; word < 4; word++) begin
+                    logic [7:0] mask = write.captured_mask[8*word +: 8];
+                    logic [63:0] value = write.captured[64*word +: 64];
+                    if (mask != 8'h00 && mask != 8'hFF) begin
+                        fail($sformatf("ch%0d scrub write-back of line %h masks part of word %0d",
+                                       channel, write.line, word));
+                    end else if (mask == 8'h00 && !recent_word(key, word, value)) begin
+                        fail($sformatf("ch%0d scrub write-back of line %h word %0d is %h, expected %h",
+                                       channel, write.line, word, value, data_of(key)[64*word +: 64]));
+                    end else if (mask == 8'h00 && value !== data_of(key)[64*word +: 64] && write.late) begin
+                        fail($sformatf("ch%0d scrub write-back of line %h after a foreground write to it",
+                                       channel, write.line));
+                        break;
+                    end
+                end
+            end else if (write.kind == CMD_CHECK) begin
+                logic [28:0] group = group_of_check_line(write.line);
+                for (int byte_index = 0; byte_index < 32; byte_index++) begin
+                    longint data_key = line_key(channel, {group[25:0], 3'd0} + byte_index / 4);
+                    int word = byte_index % 4;
+                    logic [7:0] value = write.captured[8*byte_index +: 8];
+                    if (!write.captured_mask[byte_index] && !write.tolerant
+                        && value !== word_now[8*byte_index +: 8]
+                        && !recent_check(data_key, word, value) && !unknown_of(data_key)) begin
+                        fail($sformatf("ch%0d check-line write of group %h byte %0d is %h, expected %h",
+                                       channel, group, byte_index, value,
+                                       encode_word(data_of(data_key)[64*word +: 64])));
+                    end
+                end
+            end
+            for (int byte_index = 0; byte_index < 32; byte_index++) begin
+                if (!write.captured_mask[byte_index]) begin
+                    word_now[8*byte_index +: 8] = write.captured[8*byte_index +: 8];
+                end
+            end
+            if (write.kind != CMD_ORPHAN) begin
+                dram[key] = word_now;
+            end
+            if (write.kind == CMD_SCRUB) begin
                 logic [255:0] dflip = dflip_of(key);
                 logic [31:0] cflip = cflip_of(key);
-                dflip[64*word +: 64] = '0;
-                cflip[8*word +: 8] = '0;
+                // a word written back with the newest data is clean again; an older value is left
+                // for the foreground write behind it
+                for (int word = 0; word < 4; word++) begin
+                    if (write.captured_mask[8*word +: 8] == 8'h00
+                        && word_now[64*word +: 64] === data_of(key)[64*word +: 64]) begin
+                        dflip[64*word +: 64] = '0;
+                        cflip[8*word +: 8] = 8'd0;
+                    end
+                end
                 ref_dflip[key] = dflip;
                 ref_cflip[key] = cflip;
             end
         end
-    end
-endfunction
-
-// CORE CYCLE: drive on the falling edge, decide the transfers of the coming rising edge
-int  cycle_slot [CHANNELS];
-
-function automatic void core_drive();
-    real edge_ns = next_core_edge();
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (req_taken[channel] || !ctl_req_valid[channel]) begin
-            req_taken[channel] = 1'b0;
-            ctl_req_valid[channel] = 1'b0;
-            if (req_q[channel].size() > 0 && $realtime >= req_not_before[channel]
-                && $urandom_range(99) < req_valid_pct[channel]) begin
-                req_shown[channel] = req_q[channel].pop_front();
-                ctl_req_valid[channel] = 1'b1;
-                ctl_req_write[channel] = req_shown[channel].write;
-                ctl_req_addr[channel] = req_shown[channel].addr;
-                ctl_req_data[channel] = req_shown[channel].data;
-            end
-        end
-        ctl_rsp_ready[channel] = !rsp_hold[channel] && ($urandom_range(99) < rsp_ready_pct[channel]);
-        ctl_cmd_ready[channel] = 1'b0;
-        if (ctl_cmd_valid[channel] === 1'b1 && $urandom_range(99) < cmd_ready_pct[channel]) begin
-            ctl_cmd_ready[channel] = command_slot(channel, ctl_cmd_write[channel], edge_ns,
-                                                       cycle_slot[channel]);
-        end
-    end
-    if (scr_taken || !scr_req_valid) begin
-        scr_taken = 1'b0;
-        scr_req_valid = 1'b0;
-        if (scr_q.size() > 0 && $realtime >= scr_not_before) begin
-            scr_req_valid = 1'b1;
-            scr_req_channel = scr_q[0].channel[2:0];
-            scr_req_addr = scr_q[0].addr;
-            scr_req_lines = scr_q[0].lines[15:0];
-        end
-    end
-
-endfunction
-
-function automatic void core_sample();
-    real edge_ns = next_core_edge();
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        bit quiet = edge_ns >= quiet_from[channel] && edge_ns <= quiet_until[channel];
-        if (!core_in_reset && $isunknown({ctl_req_ready[channel], ctl_rsp_valid[channel], ctl_cmd_valid[channel]})) begin
-            fail($sformatf("ch%0d controller link control output unknown", channel));
-        end
-        if (quiet && ctl_req_ready[channel] === 1'b1) begin
-            fail($sformatf("ch%0d ctl_req_ready high in reset or drain", channel));
-        end
-        if (quiet && ctl_cmd_valid[channel] === 1'b1) begin
-            fail($sformatf("ch%0d ctl_cmd_valid high in reset or drain", channel));
-        end
-        if (ctl_req_valid[channel] && ctl_req_ready[channel] === 1'b1) begin
-            accept_request(channel, req_shown[channel], edge_ns);
-            req_taken[channel] = 1'b1;
-        end else if (ctl_req_valid[channel]) begin
-            req_stalls[channel]++;
-        end
-        if (ctl_rsp_valid[channel] === 1'b1 && !rsp_seen[channel]) begin
-            rsp_seen[channel] = 1'b1;
-            rsp_first_ns[channel] = edge_ns - core_period;
-        end
-        if (ctl_rsp_valid[channel] === 1'b1 && ctl_rsp_ready[channel]) begin
-            check_response(channel, rsp_first_ns[channel]);
-            rsp_seen[channel] = 1'b0;
-        end
-        if (ctl_cmd_valid[channel] === 1'b1 && ctl_cmd_ready[channel]) begin
-            accept_command(channel, ctl_cmd_write[channel], ctl_cmd_check[channel],
-                           ctl_cmd_addr[channel], cycle_slot[channel], edge_ns);
-            lat_fraction[channel] = $urandom_range(1000) / 1000.0;
-        end
-    end
-
-    if (scr_req_valid && edge_ns >= quiet_from[scr_req_channel] && edge_ns <= quiet_until[scr_req_channel]
-        && scr_req_ready === 1'b1) begin
-        fail($sformatf("scr_req_ready high for channel %0d in reset or drain", scr_req_channel));
-    end
-    if (scr_req_valid && scr_req_ready === 1'b1) begin
-        scrub_t command = scr_q.pop_front();
-        accept_scrub(command);
-        scr_taken = 1'b1;
-    end
-    if (!core_in_reset && $isunknown({scr_req_ready, scr_done_valid, cfg_phase})) begin
-        fail("scrub port or cfg_phase output unknown");
-    end
-    if (scr_done_valid === 1'b1) begin
-        scr_dones++;
-        scr_done_ns.push_back(edge_ns);
-        if (scr_expect.size() == 0) begin
-            fail($sformatf("scr_done with status %0d and no scrub command active", scr_done_status));
-        end else begin
-            int allowed = scr_expect.pop_front();
-            scrub_t command = scr_active.pop_front();
-            void'(scr_expect_channel.pop_front());
-            if (!allowed[scr_done_status]) begin
-                fail($sformatf("scr_done status %0d for channel %0d, allowed set %b", scr_done_status,
-                               command.channel, allowed[3:0]));
-            end
-            if (scr_done_status != ST_ERROR) begin
-                scrub_settled(command.channel, command.addr[33:5], command.lines == 0 ? 1 : command.lines);
-            end
-        end
-    end
-endfunction
-
-
-// CONTROLLER MODEL, DFI SIDE
-// Every wrcmd pulse is answered, WRLAT cycles later, by two cycles of write data.
-function automatic bit latency_allowed(int channel, int latency, bit alone, real wrcmd_ns);
-    if (!wrlat_changing) begin
-        return latency == wrlat_now;
-    end
-    if (latency == wrlat_old && !wrlat_switched[channel]) begin
-        return 1'b1;
-    end
-    // the new value is loaded only with no write waiting
-    return latency == wrlat_now && wrcmd_ns > wrlat_change_ns && (alone || wrlat_switched[channel]);
-endfunction
-
-function automatic void finish_write(int channel, write_t write, bit complete);
-    longint key = line_key(channel, write.line);
-    bit all_masked = (write.captured_mask == 32'hFFFF_FFFF);
-    if (channel == trace_channel) begin
-        note($sformatf("ch%0d write data line %h kind %0d mask %h data %h", channel, write.line,
-                       write.kind, write.captured_mask, write.captured));
-    end
-    if (!complete) begin
-        if (!write.tolerant) begin
-            fail($sformatf("ch%0d write of line %h not answered on the DFI", channel, write.line));
-        end
-    end else if (all_masked) begin
-        if (!(write.must_mask || write.tolerant || write.kind == CMD_ORPHAN || write.kind == CMD_DROPPED)) begin
-            fail($sformatf("ch%0d write of line %h answered fully masked", channel, write.line));
-        end
-    end else begin
-        logic [255:0] word_now = dram_get(key);
-        if (write.kind == CMD_ORPHAN || (write.must_mask && !write.tolerant)) begin
-            fail($sformatf("ch%0d wrcmd in drain or with no line waiting got unmasked data", channel));
-        end
-        if (write.kind == CMD_FOREGROUND && write.tolerant) begin
-            // a burst cut by a reset: each half is its data or fully masked
-            for (int half = 0; half < 2; half++) begin
-                if (write.captured_mask[16*half +: 16] != 16'hFFFF
-                    && (write.captured_mask[16*half +: 16] != 16'h0000
-                        || write.captured[128*half +: 128] !== write.data[128*half +: 128])) begin
-                    fail($sformatf("ch%0d write of line %h cut by a reset drove half %0d as %h mask %h",
-                                   channel, write.line, half, write.captured[128*half +: 128],
-                                   write.captured_mask[16*half +: 16]));
-                end
-            end
-        end else if (write.kind == CMD_FOREGROUND && scrub_covers(channel, write.line)) begin
-            // A foreground write and a scrub write-back of one line cannot be told apart by
-            // their commands, so either may come first; DRAM must end with the foreground data.
-            for (int word = 0; word < 4; word++) begin
-                if (write.captured_mask[8*word +: 8] != 8'h00
-                    || !recent_word(key, word, write.captured[64*word +: 64])) begin
-                    fail($sformatf("ch%0d write of line %h word %0d is %h mask %h", channel, write.line,
-                                   word, write.captured[64*word +: 64], write.captured_mask[8*word +: 8]));
-                end
-            end
-        end else if (write.kind == CMD_FOREGROUND) begin
-            if (write.captured_mask != 32'd0 || write.captured !== write.data) begin
-                fail($sformatf("ch%0d write of line %h drove %h mask %h, expected %h", channel,
-                               write.line, write.captured, write.captured_mask, write.data));
-            end
-        end else if (write.kind == CMD_SCRUB) begin
-            for (int word = 0; word < 4; word++) begin
-                logic [7:0] mask = write.captured_mask[8*word +: 8];
-                logic [63:0] value = write.captured[64*word +: 64];
-                if (mask != 8'h00 && mask != 8'hFF) begin
-                    fail($sformatf("ch%0d scrub write-back of line %h masks part of word %0d",
-                                   channel, write.line, word));
-                end else if (mask == 8'h00 && !recent_word(key, word, value)) begin
-                    fail($sformatf("ch%0d scrub write-back of line %h word %0d is %h, expected %h",
-                                   channel, write.line, word, value, data_of(key)[64*word +: 64]));
-                end else if (mask == 8'h00 && value !== data_of(key)[64*word +: 64] && write.late) begin
-                    fail($sformatf("ch%0d scrub write-back of line %h after a foreground write to it",
-                                   channel, write.line));
-                    break;
-                end
-            end
-        end else if (write.kind == CMD_CHECK) begin
-            logic [28:0] group = group_of_check_line(write.line);
-            for (int byte_index = 0; byte_index < 32; byte_index++) begin
-                longint data_key = line_key(channel, {group[25:0], 3'd0} + byte_index / 4);
-                int word = byte_index % 4;
-                logic [7:0] value = write.captured[8*byte_index +: 8];
-                if (!write.captured_mask[byte_index] && !write.tolerant
-                    && value !== word_now[8*byte_index +: 8]
-                    && !recent_check(data_key, word, value) && !unknown_of(data_key)) begin
-                    fail($sformatf("ch%0d check-line write of group %h byte %0d is %h, expected %h",
-                                   channel, group, byte_index, value,
-                                   encode_word(data_of(data_key)[64*word +: 64])));
-                end
-            end
-        end
-        for (int byte_index = 0; byte_index < 32; byte_index++) begin
-            if (!write.captured_mask[byte_index]) begin
-                word_now[8*byte_index +: 8] = write.captured[8*byte_index +: 8];
-            end
-        end
         if (write.kind != CMD_ORPHAN) begin
-            dram[key] = word_now;
-        end
-        if (write.kind == CMD_SCRUB) begin
-            logic [255:0] dflip = dflip_of(key);
-            logic [31:0] cflip = cflip_of(key);
-            // a word written back with the newest data is clean again; an older value is left
-            // for the foreground write behind it
-            for (int word = 0; word < 4; word++) begin
-                if (write.captured_mask[8*word +: 8] == 8'h00
-                    && word_now[64*word +: 64] === data_of(key)[64*word +: 64]) begin
-                    dflip[64*word +: 64] = '0;
-                    cflip[8*word +: 8] = 8'd0;
-                end
+            if (order_q[channel].size() == 0 || !order_q[channel][0].write) begin
+                fail($sformatf("ch%0d write data out of command order", channel));
+            end else begin
+                void'(order_q[channel].pop_front());
             end
-            ref_dflip[key] = dflip;
-            ref_cflip[key] = cflip;
+            resolve_reads(channel);
         end
-    end
-    if (write.kind != CMD_ORPHAN) begin
-        if (order_q[channel].size() == 0 || !order_q[channel][0].write) begin
-            fail($sformatf("ch%0d write data out of command order", channel));
-        end else begin
-            void'(order_q[channel].pop_front());
-        end
-        resolve_reads(channel);
-    end
-endfunction
+    endfunction
 
-task automatic dfi_cycle(int channel);
-    int cycle = edge_floor(channel, $realtime);
-    int next = cycle + 1;
-    bit in_window = measure_window && edge_time(channel, next) >= window_start
-                    && edge_time(channel, next) < window_end;
-    logic enable = dfi_wrdata_en[channel];
+    task automatic dfi_cycle(int channel);
+        int cycle = edge_floor(channel, $realtime);
+        int next = cycle + 1;
+        bit in_window = measure_window && edge_time(channel, next) >= window_start
+                        && edge_time(channel, next) < window_end;
+        logic enable = dfi_wrdata_en[channel];
 
-    // write data of this cycle, registered by the PHY on the next edge
-    if (rst_dfi_n[channel] && !core_in_reset && $isunknown(enable)) begin
-        fail($sformatf("ch%0d dfi_wrdata_en unknown", channel));
-    end
-    if (enable === 1'b1 && in_window) begin
-        window_beats[channel]++;
-    end
-    if (wr_wait[channel].size() == 0) begin
-        if (enable === 1'b1) begin
-            fail($sformatf("ch%0d dfi_wrdata_en with no write command waiting", channel));
+        // write data of this cycle, registered by the PHY on the next edge
+        if (rst_dfi_n[channel] && !core_in_reset && $isunknown(enable)) begin
+            fail($sformatf("ch%0d dfi_wrdata_en unknown", channel));
         end
-    end else if (wr_wait[channel][0].beats == 0) begin
-        int latency = cycle - wr_wait[channel][0].wrcmd_edge;
-        if (enable === 1'b1) begin
-            if (latency_allowed(channel, latency, wr_wait[channel][0].alone,
-                                edge_time(channel, wr_wait[channel][0].wrcmd_edge))) begin
-                if (wrlat_changing && latency == wrlat_now && latency != wrlat_old) begin
-                    wrlat_switched[channel] = 1'b1;
+        if (enable === 1'b1 && in_window) begin
+            window_beats[channel]++;
+        end
+        if (wr_wait[channel].size() == 0) begin
+            if (enable === 1'b1) begin
+                fail($sformatf("ch%0d dfi_wrdata_en with no write command waiting", channel));
+            end
+        end else if (wr_wait[channel][0].beats == 0) begin
+            int latency = cycle - wr_wait[channel][0].wrcmd_edge;
+            if (enable === 1'b1) begin
+                if (latency_allowed(channel, latency, wr_wait[channel][0].alone,
+                                    edge_time(channel, wr_wait[channel][0].wrcmd_edge))) begin
+                    if (wrlat_changing && latency == wrlat_now && latency != wrlat_old) begin
+                        wrlat_switched[channel] = 1'b1;
+                    end
+                    wr_wait[channel][0].latency = latency;
+                    wr_wait[channel][0].beats = 1;
+                    wr_wait[channel][0].captured[127:0] = dfi_wrdata[channel];
+                    wr_wait[channel][0].captured_mask[15:0] = dfi_wrdata_mask[channel];
+                end else begin
+                    if (!wr_wait[channel][0].tolerant) begin
+                        fail($sformatf("ch%0d dfi_wrdata_en %0d cycles after wrcmd (WRLAT %0d)", channel,
+                                       latency, wrlat_now));
+                    end
+                    finish_write(channel, wr_wait[channel].pop_front(), 1'b0);
                 end
-                wr_wait[channel][0].latency = latency;
-                wr_wait[channel][0].beats = 1;
-                wr_wait[channel][0].captured[127:0] = dfi_wrdata[channel];
-                wr_wait[channel][0].captured_mask[15:0] = dfi_wrdata_mask[channel];
+            end else if (latency >= 16 || (!wrlat_changing && latency >= wrlat_now)) begin
+                finish_write(channel, wr_wait[channel].pop_front(), 1'b0);
+            end
+        end else begin
+            if (enable === 1'b1) begin
+                write_t write = wr_wait[channel].pop_front();
+                write.captured[255:128] = dfi_wrdata[channel];
+                write.captured_mask[31:16] = dfi_wrdata_mask[channel];
+                write.beats = 2;
+                finish_write(channel, write, 1'b1);
             end else begin
                 if (!wr_wait[channel][0].tolerant) begin
-                    fail($sformatf("ch%0d dfi_wrdata_en %0d cycles after wrcmd (WRLAT %0d)", channel,
-                                   latency, wrlat_now));
+                    fail($sformatf("ch%0d write burst of line %h cut after one beat", channel,
+                                   wr_wait[channel][0].line));
                 end
                 finish_write(channel, wr_wait[channel].pop_front(), 1'b0);
             end
-        end else if (latency >= 16 || (!wrlat_changing && latency >= wrlat_now)) begin
-            finish_write(channel, wr_wait[channel].pop_front(), 1'b0);
         end
-    end else begin
-        if (enable === 1'b1) begin
-            write_t write = wr_wait[channel].pop_front();
-            write.captured[255:128] = dfi_wrdata[channel];
-            write.captured_mask[31:16] = dfi_wrdata_mask[channel];
-            write.beats = 2;
-            finish_write(channel, write, 1'b1);
-        end else begin
-            if (!wr_wait[channel][0].tolerant) begin
-                fail($sformatf("ch%0d write burst of line %h cut after one beat", channel,
-                               wr_wait[channel][0].line));
-            end
-            finish_write(channel, wr_wait[channel].pop_front(), 1'b0);
-        end
-    end
 
-    // inputs for the next edge
-    dfi_wrcmd[channel] = 1'b0;
-    dfi_rddata_valid[channel] = 1'b0;
-    if (rd_sched[channel].size() > 0 && rd_beat[channel] == 1) begin
-        dfi_rddata_valid[channel] = 1'b1;
-        dfi_rddata[channel] = snap_q[channel][0][255:128];
-        void'(snap_q[channel].pop_front());
-        void'(rd_sched[channel].pop_front());
-        rd_beat[channel] = 0;
-    end else if (!dfi_hold[channel]) begin
-        if (rd_sched[channel].size() > 0 && rd_sched[channel][0].data_edge - 1 <= next) begin
-            if (rd_sched[channel][0].data_edge - 1 < next) begin
-                fail($sformatf("ch%0d read slot missed by the model", channel));
-            end
-            if (snap_q[channel].size() == 0) begin
-                fail($sformatf("ch%0d read data not resolved in time", channel));
-                snap_q[channel].push_back('0);
-            end
-            dfi_rddata_valid[channel] = 1'b1;
-            dfi_rddata[channel] = snap_q[channel][0][127:0];
-            rd_beat[channel] = 1;
-        end else if (orphan_read_edge[channel] == next || orphan_read_edge[channel] + 1 == next) begin
-            dfi_rddata_valid[channel] = 1'b1;
-        end
-    end
-    if (!dfi_hold[channel]) begin
-        if (wr_sched[channel].size() > 0 && wr_sched[channel][0].data_edge <= next) begin
-            command_t command = wr_sched[channel].pop_front();
-            write_t write;
-            if (command.data_edge < next) begin
-                fail($sformatf("ch%0d write slot missed by the model", channel));
-            end
-            write.id = command.id;
-            write.late = command.late;
-            write.line = command.line;
-            write.kind = command.kind;
-            write.data = command.data;
-            write.wrcmd_edge = next;
-            write.latency = 0;
-            write.beats = 0;
-            write.tolerant = ($realtime < tolerant_until[channel]);
-            write.must_mask = (next_core_edge() < quiet_until[channel]) || command.kind == CMD_DROPPED;
-            write.alone = (wr_wait[channel].size() == 0);
-            write.captured = '0;
-            write.captured_mask = '1;
-            wr_wait[channel].push_back(write);
-            dfi_wrcmd[channel] = 1'b1;
-        end else if (orphan_wrcmd_edge[channel] == next) begin
-            write_t write;
-            write.id = -1;
-            write.late = 1'b0;
-            write.line = '0;
-            write.kind = CMD_ORPHAN;
-            write.data = '0;
-            write.wrcmd_edge = next;
-            write.latency = 0;
-            write.beats = 0;
-            write.tolerant = orphan_tolerant[channel];
-            write.must_mask = 1'b1;
-            write.alone = (wr_wait[channel].size() == 0);
-            write.captured = '0;
-            write.captured_mask = '1;
-            wr_wait[channel].push_back(write);
-            dfi_wrcmd[channel] = 1'b1;
-        end
-    end
-    if (dfi_rddata_valid[channel] && in_window) begin
-        window_beats[channel]++;
-    end
-endtask
-
-
-// After a PHY reset the controller carries on with its queue, a few cycles after the release.
-function automatic void dfi_resume(int channel, int first_edge);
-    int earliest = 1 << 30;
-    if (rd_sched[channel].size() > 0 && rd_beat[channel] == 0) begin
-        earliest = rd_sched[channel][0].data_edge - 1;
-    end
-    if (wr_sched[channel].size() > 0 && wr_sched[channel][0].data_edge < earliest) begin
-        earliest = wr_sched[channel][0].data_edge;
-    end
-    if (earliest < first_edge) begin
-        int shift = first_edge - earliest;
-        shift += shift % 2;
-        foreach (rd_sched[channel][index]) begin
-            rd_sched[channel][index].data_edge += shift;
-        end
-        foreach (wr_sched[channel][index]) begin
-            wr_sched[channel][index].data_edge += shift;
-        end
-        last_slot[channel] += shift;
-    end
-    dfi_hold[channel] = 1'b0;
-endfunction
-
-// AXI4-LITE DRIVER
-// clk_cfg is clk_core divided by two inside the block, and cfg_phase is high in the core cycle
-// that ends on a clk_cfg rising edge. AXI inputs change on the falling clk_core edge of the
-// other core cycle, just after a clk_cfg rising edge, so they hold for a whole clk_cfg cycle.
-// AXI outputs are read on the falling clk_core edge before a clk_cfg rising edge.
-task automatic cfg_drive_point();
-    int cycles = 0;
-    @(negedge clk_core);
-    while (cfg_phase !== 1'b0 && cycles < 4) begin
-        @(negedge clk_core);
-        cycles++;
-    end
-    if (cfg_phase !== 1'b0) begin
-        fail($sformatf("cfg_phase stays %b", cfg_phase));
-    end
-endtask
-
-task automatic cfg_sample_point();
-    int cycles = 0;
-    -> inputs_changed;
-    @(negedge clk_core);
-    while (cfg_phase !== 1'b1 && cycles < 4) begin
-        @(negedge clk_core);
-        cycles++;
-    end
-    if (cfg_phase !== 1'b1) begin
-        fail($sformatf("cfg_phase stays %b", cfg_phase));
-    end
-    #0;
-endtask
-
-task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
-    bit address_done = 0;
-    bit data_done = 0;
-    int wait_cycles = 0;
-    cfg_drive_point();
-    axi_awvalid = 1'b1;
-    axi_awaddr = addr;
-    axi_wvalid = !axi_random || $urandom_range(1);
-    axi_wdata = data;
-    axi_wstrb = strobe;
-    while (!(address_done && data_done)) begin
-        cfg_sample_point();
-        if (axi_awvalid && axi_awready === 1'b1) begin
-            address_done = 1;
-        end
-        if (axi_wvalid && axi_wready === 1'b1) begin
-            data_done = 1;
-        end
-        cfg_drive_point();
-        if (address_done) begin
-            axi_awvalid = 1'b0;
-        end
-        axi_wvalid = !data_done;
-        if (++wait_cycles > 200) begin
-            fail($sformatf("AXI write of %h not taken", addr));
-            axi_awvalid = 1'b0;
-            axi_wvalid = 1'b0;
-            return;
-        end
-    end
-    axi_bready = !axi_random || $urandom_range(1);
-    wait_cycles = 0;
-    forever begin
-        cfg_sample_point();
-        if (axi_bvalid === 1'b1 && axi_bready) begin
-            if (axi_bresp !== 2'b00) begin
-                fail($sformatf("AXI write of %h bresp %b", addr, axi_bresp));
-            end
-            break;
-        end
-        cfg_drive_point();
-        axi_bready = !axi_random || $urandom_range(1);
-        if (++wait_cycles > 200) begin
-            fail($sformatf("AXI write of %h has no response", addr));
-            break;
-        end
-    end
-    cfg_drive_point();
-    axi_bready = 1'b0;
-    -> inputs_changed;
-endtask
-
-task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
-    int wait_cycles = 0;
-    data = 'x;
-    cfg_drive_point();
-    axi_arvalid = 1'b1;
-    axi_araddr = addr;
-    forever begin
-        cfg_sample_point();
-        if (axi_arready === 1'b1) begin
-            break;
-        end
-        if (++wait_cycles > 200) begin
-            fail($sformatf("AXI read of %h not taken", addr));
-            cfg_drive_point();
-            axi_arvalid = 1'b0;
-            return;
-        end
-    end
-    cfg_drive_point();
-    axi_arvalid = 1'b0;
-    axi_rready = !axi_random || $urandom_range(1);
-    wait_cycles = 0;
-    forever begin
-        cfg_sample_point();
-        if (axi_rvalid === 1'b1 && axi_rready) begin
-            data = axi_rdata;
-            if (axi_rresp !== 2'b00) begin
-                fail($sformatf("AXI read of %h rresp %b", addr, axi_rresp));
-            end
-            break;
-        end
-        cfg_drive_point();
-        axi_rready = !axi_random || $urandom_range(1);
-        if (++wait_cycles > 200) begin
-            fail($sformatf("AXI read of %h has no data", addr));
-            break;
-        end
-    end
-    cfg_drive_point();
-    axi_rready = 1'b0;
-    -> inputs_changed;
-endtask
-
-task automatic expect_register(logic [11:0] addr, logic [31:0] expected, logic [31:0] care = '1);
-    logic [31:0] value;
-    axi_read(addr, value);
-    if ((value & care) !== (expected & care)) begin
-        fail($sformatf("register %h reads %h, expected %h (bits %h)", addr, value, expected, care));
-    end
-endtask
-
-// SEQUENCE HELPERS
-task automatic wait_core(int cycles);
-    repeat (cycles) @(negedge clk_core);
-endtask
-
-function automatic void send(int channel, logic write, logic [28:0] line, logic [255:0] data = '0);
-    request_t request;
-    request.write = write;
-    request.addr = {line, 5'd0};
-    request.data = data;
-    req_q[channel].push_back(request);
-endfunction
-
-function automatic logic [255:0] random_line();
-    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-endfunction
-
-function automatic bit channel_idle(int channel);
-    bit only_optional = 1'b1;
-    foreach (fg_q[channel][index]) begin
-        if (!fg_q[channel][index].optional) begin
-            only_optional = 1'b0;
-        end
-    end
-    return req_q[channel].size() == 0 && rsp_q[channel].size() == 0 && only_optional
-           && order_q[channel].size() == 0 && rd_sched[channel].size() == 0
-           && wr_sched[channel].size() == 0 && wr_wait[channel].size() == 0
-           && !ctl_req_valid[channel];
-endfunction
-
-task automatic wait_idle(int limit_cycles, bit [7:0] mask = 8'hFF);
-    int cycles = 0;
-    bit idle;
-    do begin
-        wait_core(1);
-        idle = 1'b1;
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            if (mask[channel]) begin
-                if (!channel_idle(channel)) begin
-                    idle = 1'b0;
-                end
-            end
-        end
-        cycles++;
-    end while (!idle && cycles < limit_cycles);
-    if (!idle) begin
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            if (mask[channel] && !channel_idle(channel)) begin
-                fail($sformatf("ch%0d not idle after %0d cycles: %0d requests, %0d reads, %0d commands, %0d writes",
-                               channel, limit_cycles, req_q[channel].size(), rsp_q[channel].size(),
-                               fg_q[channel].size(), wr_wait[channel].size() + wr_sched[channel].size()));
-            end
-        end
-    end
-    wait_core(4);
-endtask
-
-// Lines written straight into DRAM, with good check bytes, into a group the lane has never seen
-function automatic void preload_group(int channel, logic [28:0] group);
-    longint check_key = line_key(channel, check_line_of(group));
-    logic [255:0] check_line = dram_get(check_key);
-    for (int position = 0; position < 8; position++) begin
-        logic [28:0] line = {group[25:0], 3'd0} + position;
-        longint key = line_key(channel, line);
-        logic [255:0] data = random_line();
-        dram[key] = data;
-        ref_data[key] = data;
-        ref_history.delete(key);
-        ref_dflip[key] = '0;
-        ref_cflip[key] = '0;
-        ref_unknown[key] = 1'b0;
-        check_line[32*position +: 32] = encode_line(data);
-    end
-    dram[check_key] = check_line;
-endfunction
-
-function automatic void flip_data_bit(int channel, logic [28:0] line, int word, int bit_index);
-    longint key = line_key(channel, line);
-    logic [255:0] value = dram_get(key);
-    logic [255:0] dflip = dflip_of(key);
-    value[64*word + bit_index] = ~value[64*word + bit_index];
-    dflip[64*word + bit_index] = ~dflip[64*word + bit_index];
-    dram[key] = value;
-    ref_dflip[key] = dflip;
-    if (!ref_data.exists(key)) begin
-        ref_data[key] = '0;
-    end
-endfunction
-
-function automatic void flip_check_bit(int channel, logic [28:0] line, int word, int bit_index);
-    logic [28:0] group = line >> 3;
-    longint check_key = line_key(channel, check_line_of(group));
-    longint key = line_key(channel, line);
-    logic [255:0] value = dram_get(check_key);
-    logic [31:0] cflip = cflip_of(key);
-    int position = 32 * line[2:0] + 8 * word + bit_index;
-    value[position] = ~value[position];
-    cflip[8*word + bit_index] = ~cflip[8*word + bit_index];
-    dram[check_key] = value;
-    ref_cflip[key] = cflip;
-    if (!ref_data.exists(key)) begin
-        ref_data[key] = '0;
-    end
-endfunction
-
-// Every tracked line against DRAM, after the lanes have written back their dirty check bytes
-task automatic clean_and_check(int limit_cycles = 600);
-    logic [31:0] status;
-    int cycles = 0;
-    int compared = 0;
-    wait_idle(2000);
-    axi_write(REG_CTRL, {30'd0, 1'b1, patrol_reg});
-    do begin
-        axi_read(REG_STATUS, status);
-        cycles += 8;
-    end while (status[7:0] != 8'hFF && cycles < limit_cycles);
-    if (status[7:0] != 8'hFF) begin
-        fail($sformatf("STATUS.CLEAN_DONE %h after %0d cycles of CLEAN", status[7:0], limit_cycles));
-    end
-    wait_idle(400);
-    axi_write(REG_CTRL, {30'd0, 1'b0, patrol_reg});
-    foreach (ref_data[key]) begin
-        int channel = int'(key >> 32);
-        logic [28:0] line = key[28:0];
-        logic [255:0] check_line = dram_get(line_key(channel, check_line_of(line >> 3)));
-        logic [31:0] expected_check = encode_line(ref_data[key]) ^ cflip_of(key);
-        if (unknown_of(key)) begin
-            continue;
-        end
-        compared++;
-        if (dram_get(key) !== (ref_data[key] ^ dflip_of(key))) begin
-            fail($sformatf("ch%0d DRAM line %h holds %h, expected %h", channel, line, dram_get(key),
-                           ref_data[key] ^ dflip_of(key)));
-        end
-        if (check_line[32*line[2:0] +: 32] !== expected_check) begin
-            fail($sformatf("ch%0d DRAM check bytes of line %h are %h, expected %h", channel, line,
-                           check_line[32*line[2:0] +: 32], expected_check));
-        end
-    end
-    dirty_line.delete();
-    note($sformatf("DRAM compared on %0d lines", compared));
-endtask
-
-task automatic check_counters();
-    logic [31:0] value;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        axi_read(REG_CE_COUNT + 4 * channel, value);
-        if (value < exp_ce_min[channel] || value > exp_ce_max[channel]) begin
-            fail($sformatf("CE_COUNT%0d is %0d, expected %0d to %0d", channel, value,
-                           exp_ce_min[channel], exp_ce_max[channel]));
-        end
-        axi_read(REG_UE_COUNT + 4 * channel, value);
-        if (value < exp_ue_min[channel] || value > exp_ue_max[channel]) begin
-            fail($sformatf("UE_COUNT%0d is %0d, expected %0d to %0d", channel, value,
-                           exp_ue_min[channel], exp_ue_max[channel]));
-        end
-        if (exp_ce_max[channel] != 0) begin
-            axi_write(REG_CE_COUNT + 4 * channel, 32'd0);
-        end
-        if (exp_ue_max[channel] != 0) begin
-            axi_write(REG_UE_COUNT + 4 * channel, 32'd0);
-        end
-        exp_ce_min[channel] = 0;
-        exp_ce_max[channel] = 0;
-        exp_ue_min[channel] = 0;
-        exp_ue_max[channel] = 0;
-    end
-endtask
-
-// RESETS
-// Reads still outstanding may be answered with ERROR, commands not yet issued may never appear,
-// and lines written since the last clean lose their check bytes with the lane's cache.
-function automatic void forget_channel(int channel, bit core);
-    foreach (rsp_q[channel][index]) begin
-        if (!rsp_q[channel][index].may_error && !rsp_q[channel][index].must_error
-            && !rsp_q[channel][index].unchecked) begin
-            exp_ce_min[channel] -= rsp_q[channel][index].ce_words;
-            exp_ue_min[channel] -= rsp_q[channel][index].ue_words;
-        end
-        rsp_q[channel][index].may_error = 1'b1;
-    end
-    foreach (fg_q[channel][index]) begin
-        fg_q[channel][index].optional = 1'b1;
-        if (fg_q[channel][index].write) begin
-            fg_q[channel][index].dropped = !core;
-            ref_unknown[line_key(channel, fg_q[channel][index].line)] = 1'b1;
-        end
-    end
-    foreach (wr_sched[channel][index]) begin
-        ref_unknown[line_key(channel, wr_sched[channel][index].line)] = 1'b1;
-    end
-    foreach (wr_wait[channel][index]) begin
-        wr_wait[channel][index].tolerant = 1'b1;
-        ref_unknown[line_key(channel, wr_wait[channel][index].line)] = 1'b1;
-    end
-    foreach (dirty_line[key]) begin
-        if (int'(key >> 32) == channel) begin
-            ref_unknown[key] = 1'b1;
-        end
-    end
-    pending_fill_group[channel] = -1;
-    fill_ahead[channel] = 1'b0;
-endfunction
-
-task automatic reset_core(int cycles);
-    real release_ns;
-    note("core reset asserted");
-    core_in_reset = 1'b1;
-    core_reset_ns = $realtime;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        quiet_from[channel] = $realtime + 6 * core_period;
-        quiet_until[channel] = 1.0e12;
-        forget_channel(channel, 1'b1);
-    end
-    rst_core_n = 1'b0;
-    -> inputs_changed;
-    // The lane's write buffer is emptied, so writes not yet answered get fully masked data
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        tolerant_until[channel] = $realtime + 10 * core_period;
-        disturbed_from[channel] = $realtime;
-        disturbed_until[channel] = $realtime + 6 * core_period;
-        foreach (wr_sched[channel][index]) begin
-            wr_sched[channel][index].kind = CMD_DROPPED;
-        end
-    end
-    wait_core(6);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        forget_channel(channel, 1'b1);
-        foreach (wr_sched[channel][index]) begin
-            wr_sched[channel][index].kind = CMD_DROPPED;
-        end
-        rsp_q[channel].delete();
-        fg_q[channel].delete();
-    end
-    scr_expect.delete();
-    scr_expect_channel.delete();
-    scr_active.delete();
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        range_first[channel].delete();
-        range_last[channel].delete();
-        exp_ce_min[channel] = 0;
-        exp_ce_max[channel] = 0;
-        exp_ue_min[channel] = 0;
-        exp_ue_max[channel] = 0;
-    end
-    wait_core(cycles - 6);
-    rst_core_n = 1'b1;
-    -> inputs_changed;
-    release_ns = $realtime;
-    core_in_reset = 1'b0;
-    chan_ready_model = 8'h00;
-    wrlat_now = 8;
-    drain_now = 256;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        quiet_until[channel] = release_ns + drain_now * core_period;
-    end
-    note("core reset released");
-endtask
-
-task automatic reset_dfi(int channel, int dfi_cycles);
-    real release_ns;
-    note($sformatf("DFI reset of channel %0d asserted", channel));
-    quiet_from[channel] = $realtime + 6 * DFI_PERIOD + 4 * core_period;
-    quiet_until[channel] = 1.0e12;
-    @(negedge clk_dfi[channel]);
-    dfi_hold[channel] = 1'b1;
-    rst_dfi_n[channel] = 1'b0;
-    -> inputs_changed;
-    disturbed_from[channel] = $realtime;
-    disturbed_until[channel] = 1.0e12;
-    forget_channel(channel, 1'b0);
-    foreach (scr_expect_channel[index]) begin
-        if (scr_expect_channel[index] == channel) begin
-            scr_expect[index] = 8;
-        end
-    end
-    repeat (dfi_cycles) @(negedge clk_dfi[channel]);
-    rst_dfi_n[channel] = 1'b1;
-    -> inputs_changed;
-    release_ns = $realtime;
-    disturbed_until[channel] = release_ns;
-    forget_channel(channel, 1'b0);
-    chan_ready_model[channel] = 1'b0;
-    quiet_until[channel] = release_ns + drain_now * core_period;
-    // An orphan wrcmd and read burst in the first cycle after the release, then the queue
-    orphan_tolerant[channel] = 1'b1;
-    orphan_wrcmd_edge[channel] = edge_floor(channel, $realtime) + 1;
-    orphan_read_edge[channel] = edge_floor(channel, $realtime) + 1;
-    foreach (wr_sched[channel][index]) begin
-        wr_sched[channel][index].kind = CMD_DROPPED;
-    end
-    dfi_resume(channel, edge_floor(channel, $realtime) + 8);
-    note($sformatf("DFI reset of channel %0d released", channel));
-endtask
-
-// The first requests after a reset: offered from the first core cycle after the release
-task automatic access_after_reset(int channel, logic [28:0] line);
-    send(channel, 1'b1, line, random_line());
-    send(channel, 1'b0, line);
-endtask
-
-// CONFIGURATION
-task automatic configure();
-    axi_write(REG_CHECK_BASE_LO, CHECK_BASE[31:0]);
-    axi_write(REG_CHECK_BASE_HI, {30'd0, CHECK_BASE[33:32]});
-    axi_write(REG_CHAN_READY, 32'hFF);
-    chan_ready_model = 8'hFF;
-endtask
-
-task automatic wait_ready(int limit_cycles = 600);
-    logic [31:0] status;
-    int cycles = 0;
-    do begin
-        axi_read(REG_STATUS, status);
-        cycles += 8;
-    end while (status[15:8] != 8'h00 && cycles < limit_cycles);
-    if (status[15:8] != 8'h00) begin
-        fail($sformatf("STATUS.CHAN_BUSY %h long after reset", status[15:8]));
-    end
-endtask
-
-task automatic power_on();
-    rst_core_n = 1'b0;
-    -> inputs_changed;
-    core_in_reset = 1'b1;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        rst_dfi_n[channel] = 1'b0;
-        -> inputs_changed;
-        quiet_from[channel] = 0.0;
-        quiet_until[channel] = 1.0e12;
-    end
-    wait_core(12);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        rst_dfi_n[channel] = 1'b1;
-        -> inputs_changed;
-    end
-    wait_core(12);
-    rst_core_n = 1'b1;
-    -> inputs_changed;
-    core_in_reset = 1'b0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        quiet_until[channel] = $realtime + 256 * core_period;
-    end
-endtask
-
-task automatic init_state();
-    errors = 0;
-    next_id = 0;
-    worst_hit_latency = 0.0;
-    hit_reads = 0;
-    measure_window = 1'b0;
-    patrol_on = 1'b0;
-    patrol_reg = 1'b0;
-    patrol_lines = 0;
-    scrub_cancel_expected = 1'b0;
-    chan_ready_model = 8'h00;
-    wrlat_now = 8;
-    wrlat_old = 8;
-    wrlat_changing = 1'b0;
-    drain_now = 256;
-    check_fill_order = 1'b1;
-    scr_taken = 1'b0;
-    scr_not_before = 0.0;
-    scr_dones = 0;
-    axi_random = 1'b0;
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_cap_en = 2'b00;
-    scan_in = '0;
-    scr_req_valid = 1'b0;
-    scr_req_channel = '0;
-    scr_req_addr = '0;
-    scr_req_lines = '0;
-    axi_awvalid = 1'b0;
-    axi_awaddr = '0;
-    axi_wvalid = 1'b0;
-    axi_wdata = '0;
-    axi_wstrb = '0;
-    axi_bready = 1'b0;
-    axi_arvalid = 1'b0;
-    axi_araddr = '0;
-    axi_rready = 1'b0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        lat_exact[channel] = 1'b0;
-        read_limit[channel] = READ_LOOP;
-        write_limit[channel] = WRITE_LOOP;
-        read_offset[channel] = 16 + $urandom_range(10);
-        cmd_ready_pct[channel] = 100;
-        rsp_ready_pct[channel] = 100;
-        rsp_hold[channel] = 1'b0;
-        req_valid_pct[channel] = 100;
-        req_not_before[channel] = 0.0;
-        req_taken[channel] = 1'b0;
-        rd_beat[channel] = 0;
-        last_slot[channel] = -100;
-        lat_fraction[channel] = 0.5;
-        dfi_hold[channel] = 1'b0;
-        orphan_read_edge[channel] = -100;
-        orphan_wrcmd_edge[channel] = -100;
-        orphan_tolerant[channel] = 1'b0;
-        pending_fill_group[channel] = -1;
-        fill_ahead[channel] = 1'b0;
-        rsp_seen[channel] = 1'b0;
-        exp_ce_min[channel] = 0;
-        exp_ce_max[channel] = 0;
-        exp_ue_min[channel] = 0;
-        exp_ue_max[channel] = 0;
-        responses[channel] = 0;
-        requests_taken[channel] = 0;
-        req_stalls[channel] = 0;
-        commands[channel] = 0;
-        window_beats[channel] = 0;
-        wrlat_switched[channel] = 1'b0;
-        disturbed_from[channel] = 1.0e12;
-        disturbed_until[channel] = 0.0;
-        tolerant_until[channel] = 0.0;
-        writeback_group[channel] = -1;
-        last_command[channel].check = 1'b0;
-        last_command[channel].write = 1'b0;
-        last_command[channel].line = '0;
-        ctl_req_valid[channel] = 1'b0;
-        ctl_req_write[channel] = 1'b0;
-        ctl_req_addr[channel] = '0;
-        ctl_req_data[channel] = '0;
-        ctl_rsp_ready[channel] = 1'b0;
-        ctl_cmd_ready[channel] = 1'b0;
-        dfi_rddata[channel] = '0;
-        dfi_rddata_valid[channel] = 1'b0;
+        // inputs for the next edge
         dfi_wrcmd[channel] = 1'b0;
-    end
-endtask
-
-// TRAFFIC
-// Hot groups take most requests, so most reads hit; every cold_every-th request goes to a cold group.
-function automatic void mixed_traffic(int channel, int count, logic [28:0] hot_line, int hot_groups,
-                                      logic [28:0] cold_line, int cold_groups, int cold_every,
-                                      int read_pct);
-    int cold_next = 0;
-    for (int index = 0; index < count; index++) begin
-        logic [28:0] line;
-        bit write = $urandom_range(99) >= read_pct;
-        if (cold_every > 0 && index % cold_every == cold_every - 1) begin
-            line = cold_line + 8 * (cold_next % cold_groups) + $urandom_range(7);
-            cold_next++;
-        end else begin
-            line = hot_line + $urandom_range(8 * hot_groups - 1);
+        dfi_rddata_valid[channel] = 1'b0;
+        if (rd_sched[channel].size() > 0 && rd_beat[channel] == 1) begin
+            dfi_rddata_valid[channel] = 1'b1;
+            dfi_rddata[channel] = snap_q[channel][0][255:128];
+            void'(snap_q[channel].pop_front());
+            void'(rd_sched[channel].pop_front());
+            rd_beat[channel] = 0;
+        end else if (!dfi_hold[channel]) begin
+            if (rd_sched[channel].size() > 0 && rd_sched[channel][0].data_edge - 1 <= next) begin
+                if (rd_sched[channel][0].data_edge - 1 < next) begin
+                    fail($sformatf("ch%0d read slot missed by the model", channel));
+                end
+                if (snap_q[channel].size() == 0) begin
+                    fail($sformatf("ch%0d read data not resolved in time", channel));
+                    snap_q[channel].push_back('0);
+                end
+                dfi_rddata_valid[channel] = 1'b1;
+                dfi_rddata[channel] = snap_q[channel][0][127:0];
+                rd_beat[channel] = 1;
+            end else if (orphan_read_edge[channel] == next || orphan_read_edge[channel] + 1 == next) begin
+                dfi_rddata_valid[channel] = 1'b1;
+            end
         end
-        send(channel, write, line, random_line());
-    end
-endfunction
-
-function automatic void set_latencies(bit exact, int read_cycles = READ_LOOP, int write_cycles = WRITE_LOOP);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        lat_exact[channel] = exact;
-        read_limit[channel] = read_cycles;
-        write_limit[channel] = write_cycles;
-        if (exact) begin
-            read_offset[channel] = $rtoi((read_cycles - write_cycles) * core_period / DFI_PERIOD + 0.5);
-        end else begin
-            read_offset[channel] = 16 + $urandom_range(10);
+        if (!dfi_hold[channel]) begin
+            if (wr_sched[channel].size() > 0 && wr_sched[channel][0].data_edge <= next) begin
+                command_t command = wr_sched[channel].pop_front();
+                write_t write;
+                if (command.data_edge < next) begin
+                    fail($sformatf("ch%0d write slot missed by the model", channel));
+                end
+                write.id = command.id;
+                write.late = command.late;
+                write.line = command.line;
+                write.kind = command.kind;
+                write.data = command.data;
+                write.wrcmd_edge = next;
+                write.latency = 0;
+                write.beats = 0;
+                write.tolerant = ($realtime < tolerant_until[channel]);
+                write.must_mask = (next_core_edge() < quiet_until[channel]) || command.kind == CMD_DROPPED;
+                write.alone = (wr_wait[channel].size() == 0);
+                write.captured = '0;
+                write.captured_mask = '1;
+                wr_wait[channel].push_back(write);
+                dfi_wrcmd[channel] = 1'b1;
+            end else if (orphan_wrcmd_edge[channel] == next) begin
+                write_t write;
+                write.id = -1;
+                write.late = 1'b0;
+                write.line = '0;
+                write.kind = CMD_ORPHAN;
+                write.data = '0;
+                write.wrcmd_edge = next;
+                write.latency = 0;
+                write.beats = 0;
+                write.tolerant = orphan_tolerant[channel];
+                write.must_mask = 1'b1;
+                write.alone = (wr_wait[channel].size() == 0);
+                write.captured = '0;
+                write.captured_mask = '1;
+                wr_wait[channel].push_back(write);
+                dfi_wrcmd[channel] = 1'b1;
+            end
         end
-    end
-endfunction
-
-function automatic void scrub(int channel, logic [28:0] first, int lines);
-    scrub_t command;
-    command.channel = channel;
-    command.addr = {first, 5'd0};
-    command.lines = lines;
-    scr_q.push_back(command);
-endfunction
-
-task automatic wait_scrubs(int limit_cycles);
-    int cycles = 0;
-    while ((scr_q.size() != 0 || scr_expect.size() != 0 || scr_req_valid) && cycles < limit_cycles) begin
-        wait_core(1);
-        cycles++;
-    end
-    if (scr_expect.size() != 0 || scr_q.size() != 0) begin
-        fail($sformatf("%0d scrub commands not done after %0d cycles", scr_expect.size() + scr_q.size(),
-                       limit_cycles));
-    end
-endtask
-
-task automatic expect_log(bit valid, bit overflow, logic [1:0] status, int channel, bit source,
-                          int word, logic [7:0] syndrome, logic [28:0] line);
-    logic [31:0] value;
-    axi_read(REG_LOG_STATUS, value);
-    if (value[0] !== valid || value[1] !== overflow) begin
-        fail($sformatf("LOG_STATUS %h: VALID %b OVERFLOW %b, expected %b %b", value, value[0],
-                       value[1], valid, overflow));
-    end
-    if (valid && (value[3:2] !== status || value[6:4] !== channel[2:0] || value[7] !== source
-                  || value[9:8] !== word[1:0] || value[23:16] !== syndrome)) begin
-        fail($sformatf("LOG_STATUS %h, expected status %0d channel %0d source %0d word %0d syndrome %h",
-                       value, status, channel, source, word, syndrome));
-    end
-    if (valid) begin
-        logic [33:0] addr = {line, 5'd0};
-        expect_register(REG_LOG_ADDR_LO, {addr[31:5], 5'd0});
-        expect_register(REG_LOG_ADDR_HI, {30'd0, addr[33:32]});
-    end
-endtask
-
-task automatic expect_irq(logic expected);
-    cfg_sample_point();
-    if (irq !== expected) begin
-        fail($sformatf("irq is %b, expected %b", irq, expected));
-    end
-endtask
-
-function automatic void preload_groups(int channel, logic [28:0] first_group, int groups);
-    for (int group = 0; group < groups; group++) begin
-        preload_group(channel, first_group + group);
-    end
-endfunction
-
-// Hot data of channel n sits at a line of its own, so runs never share groups by accident
-function automatic logic [28:0] hot_base(int channel);
-    return 29'h0001_0000 + 29'h0000_1000 * channel;
-endfunction
-
-// TESTS
-// Warm-up with cold groups, then a steady stream of hits in a fixed pattern of five requests,
-// then cold groups again. The steady stream gives every slot the same read and write mix, so a
-// window of a multiple of ten DFI cycles counts whole beats, although read data follows its
-// command later than write data does.
-task automatic test_workload();
-    int  window_cycles = 600;
-    int  warm_requests = 120;
-    int  steady_requests = 420;
-    real total_bytes = 0.0;
-    bit  pattern [5] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
-    configure();
-    wait_ready();
-    set_latencies(1'b1);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        send(channel, 1'b0, hot_base(channel));
-        send(channel, 1'b0, hot_base(channel) + 8);
-        mixed_traffic(channel, warm_requests - 2, hot_base(channel), 2, hot_base(channel) + 29'h200, 12, 16, 60);
-        for (int index = 0; index < steady_requests; index++) begin
-            send(channel, pattern[index % 5], hot_base(channel) + $urandom_range(15), random_line());
+        if (dfi_rddata_valid[channel] && in_window) begin
+            window_beats[channel]++;
         end
-        mixed_traffic(channel, 40, hot_base(channel), 2, hot_base(channel) + 29'h200, 12, 8, 60);
-    end
-    measure_window = 1'b1;
-    window_start = 1.0e12;
-    window_end = 1.0e12;
-    begin
-        bit steady;
+    endtask
+
+
+    // After a PHY reset the controller carries on with its queue, a few cycles after the release.
+    function automatic void dfi_resume(int channel, int first_edge);
+        int earliest = 1 << 30;
+        if (rd_sched[channel].size() > 0 && rd_beat[channel] == 0) begin
+            earliest = rd_sched[channel][0].data_edge - 1;
+        end
+        if (wr_sched[channel].size() > 0 && wr_sched[channel][0].data_edge < earliest) begin
+            earliest = wr_sched[channel][0].data_edge;
+        end
+        if (earliest < first_edge) begin
+            int shift = first_edge - earliest;
+            shift += shift % 2;
+            foreach (rd_sched[channel][index]) begin
+                rd_sched[channel][index].data_edge += shift;
+            end
+            foreach (wr_sched[channel][index]) begin
+                wr_sched[channel][index].data_edge += shift;
+            end
+            last_slot[channel] += shift;
+        end
+        dfi_hold[channel] = 1'b0;
+    endfunction
+
+    // AXI4-LITE DRIVER
+    // clk_cfg is clk_core divided by two inside the block, and cfg_phase is high in the core cycle
+    // that ends on a clk_cfg rising edge. AXI inputs change on the falling clk_core edge of the
+    // other core cycle, just after a clk_cfg rising edge, so they hold for a whole clk_cfg cycle.
+    // AXI outputs are read on the falling clk_core edge before a clk_cfg rising edge.
+    task automatic cfg_drive_point();
+        int cycles = 0;
+        @(negedge clk_core);
+        while (cfg_phase !== 1'b0 && cycles < 4) begin
+            @(negedge clk_core);
+            cycles++;
+        end
+        if (cfg_phase !== 1'b0) begin
+            fail($sformatf("cfg_phase stays %b", cfg_phase));
+        end
+    endtask
+
+    task automatic cfg_sample_point();
+        int cycles = 0;
+        -> inputs_changed;
+        @(negedge clk_core);
+        while (cfg_phase !== 1'b1 && cycles < 4) begin
+            @(negedge clk_core);
+            cycles++;
+        end
+        if (cfg_phase !== 1'b1) begin
+            fail($sformatf("cfg_phase stays %b", cfg_phase));
+        end
+        #0;
+    endtask
+
+    task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+        bit address_done = 0;
+        bit data_done = 0;
+        int wait_cycles = 0;
+        cfg_drive_point();
+        axi_awvalid = 1'b1;
+        axi_awaddr = addr;
+        axi_wvalid = !axi_random || $urandom_range(1);
+        axi_wdata = data;
+        axi_wstrb = strobe;
+        while (!(address_done && data_done)) begin
+            cfg_sample_point();
+            if (axi_awvalid && axi_awready === 1'b1) begin
+                address_done = 1;
+            end
+            if (axi_wvalid && axi_wready === 1'b1) begin
+                data_done = 1;
+            end
+            cfg_drive_point();
+            if (address_done) begin
+                axi_awvalid = 1'b0;
+            end
+            axi_wvalid = !data_done;
+            if (++wait_cycles > 200) begin
+                fail($sformatf("AXI write of %h not taken", addr));
+                axi_awvalid = 1'b0;
+                axi_wvalid = 1'b0;
+                return;
+            end
+        end
+        axi_bready = !axi_random || $urandom_range(1);
+        wait_cycles = 0;
+        forever begin
+            cfg_sample_point();
+            if (axi_bvalid === 1'b1 && axi_bready) begin
+                if (axi_bresp !== 2'b00) begin
+                    fail($sformatf("AXI write of %h bresp %b", addr, axi_bresp));
+                end
+                break;
+            end
+            cfg_drive_point();
+            axi_bready = !axi_random || $urandom_range(1);
+            if (++wait_cycles > 200) begin
+                fail($sformatf("AXI write of %h has no response", addr));
+                break;
+            end
+        end
+        cfg_drive_point();
+        axi_bready = 1'b0;
+        -> inputs_changed;
+    endtask
+
+    task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
+        int wait_cycles = 0;
+        data = 'x;
+        cfg_drive_point();
+        axi_arvalid = 1'b1;
+        axi_araddr = addr;
+        forever begin
+            cfg_sample_point();
+            if (axi_arready === 1'b1) begin
+                break;
+            end
+            if (++wait_cycles > 200) begin
+                fail($sformatf("AXI read of %h not taken", addr));
+                cfg_drive_point();
+                axi_arvalid = 1'b0;
+                return;
+            end
+        end
+        cfg_drive_point();
+        axi_arvalid = 1'b0;
+        axi_rready = !axi_random || $urandom_range(1);
+        wait_cycles = 0;
+        forever begin
+            cfg_sample_point();
+            if (axi_rvalid === 1'b1 && axi_rready) begin
+                data = axi_rdata;
+                if (axi_rresp !== 2'b00) begin
+                    fail($sformatf("AXI read of %h rresp %b", addr, axi_rresp));
+                end
+                break;
+            end
+            cfg_drive_point();
+            axi_rready = !axi_random || $urandom_range(1);
+            if (++wait_cycles > 200) begin
+                fail($sformatf("AXI read of %h has no data", addr));
+                break;
+            end
+        end
+        cfg_drive_point();
+        axi_rready = 1'b0;
+        -> inputs_changed;
+    endtask
+
+    task automatic expect_register(logic [11:0] addr, logic [31:0] expected, logic [31:0] care = '1);
+        logic [31:0] value;
+        axi_read(addr, value);
+        if ((value & care) !== (expected & care)) begin
+            fail($sformatf("register %h reads %h, expected %h (bits %h)", addr, value, expected, care));
+        end
+    endtask
+
+    // SEQUENCE HELPERS
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(negedge clk_core);
+    endtask
+
+    function automatic void send(int channel, logic write, logic [28:0] line, logic [255:0] data = '0);
+        request_t request;
+        request.write = write;
+        request.addr = {line, 5'd0};
+        request.data = data;
+        req_q[channel].push_back(request);
+    endfunction
+
+    function automatic logic [255:0] random_line();
+        return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    function automatic bit channel_idle(int channel);
+        bit only_optional = 1'b1;
+        foreach (fg_q[channel][index]) begin
+            if (!fg_q[channel][index].optional) begin
+                only_optional = 1'b0;
+            end
+        end
+        return req_q[channel].size() == 0 && rsp_q[channel].size() == 0 && only_optional
+               && order_q[channel].size() == 0 && rd_sched[channel].size() == 0
+               && wr_sched[channel].size() == 0 && wr_wait[channel].size() == 0
+               && !ctl_req_valid[channel];
+    endfunction
+
+    task automatic wait_idle(int limit_cycles, bit [7:0] mask = 8'hFF);
+        int cycles = 0;
+        bit idle;
         do begin
             wait_core(1);
-            steady = 1'b1;
+            idle = 1'b1;
             for (int channel = 0; channel < CHANNELS; channel++) begin
-                if (requests_taken[channel] < warm_requests + 40) begin
-                    steady = 1'b0;
+                if (mask[channel]) begin
+                    if (!channel_idle(channel)) begin
+                        idle = 1'b0;
+                    end
                 end
             end
-        end while (!steady);
-    end
-    window_start = $realtime + 40 * DFI_PERIOD;
-    window_end = window_start + window_cycles * DFI_PERIOD;
-    #(window_end - $realtime + 2 * DFI_PERIOD);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        total_bytes += 16.0 * window_beats[channel];
-        if (window_beats[channel] != window_cycles) begin
-            note($sformatf("ch%0d carried data in %0d beats over %0d DFI cycles", channel,
-                           window_beats[channel], window_cycles));
+            cycles++;
+        end while (!idle && cycles < limit_cycles);
+        if (!idle) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                if (mask[channel] && !channel_idle(channel)) begin
+                    fail($sformatf("ch%0d not idle after %0d cycles: %0d requests, %0d reads, %0d commands, %0d writes",
+                                   channel, limit_cycles, req_q[channel].size(), rsp_q[channel].size(),
+                                   fg_q[channel].size(), wr_wait[channel].size() + wr_sched[channel].size()));
+                end
+            end
         end
-        if (requests_taken[channel] >= warm_requests + steady_requests) begin
-            fail($sformatf("ch%0d steady stream ended inside the window", channel));
-        end
-    end
-    $display("FIGURE throughput_gbps %0.2f", total_bytes / (window_cycles * DFI_PERIOD));
-    wait_idle(3000);
-    measure_window = 1'b0;
-    if (hit_reads == 0) begin
-        fail("no read hit measured");
-    end
-    $display("FIGURE hit_latency_cycles %0.2f", worst_hit_latency);
-    note($sformatf("%0d hit reads measured", hit_reads));
-    check_counters();
-    clean_and_check();
-endtask
+        wait_core(4);
+    endtask
 
-task automatic test_ready_random();
-    configure();
-    wait_ready();
-    axi_random = 1'b1;
-    set_latencies(1'b0);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        logic [28:0] line = hot_base(channel) + 29'h40;
-        cmd_ready_pct[channel] = 55 + 5 * channel;
-        rsp_ready_pct[channel] = 50 + 5 * channel;
-        req_valid_pct[channel] = 60 + 5 * channel;
-        // a write then a read of one line, and a read then a write
+    // Lines written straight into DRAM, with good check bytes, into a group the lane has never seen
+    function automatic void preload_group(int channel, logic [28:0] group);
+        longint check_key = line_key(channel, check_line_of(group));
+        logic [255:0] check_line = dram_get(check_key);
+        for (int position = 0; position < 8; position++) begin
+            logic [28:0] line = {group[25:0], 3'd0} + position;
+            longint key = line_key(channel, line);
+            logic [255:0] data = random_line();
+            dram[key] = data;
+            ref_data[key] = data;
+            ref_history.delete(key);
+            ref_dflip[key] = '0;
+            ref_cflip[key] = '0;
+            ref_unknown[key] = 1'b0;
+            check_line[32*position +: 32] = encode_line(data);
+        end
+        dram[check_key] = check_line;
+    endfunction
+
+    function automatic void flip_data_bit(int channel, logic [28:0] line, int word, int bit_index);
+        longint key = line_key(channel, line);
+        logic [255:0] value = dram_get(key);
+        logic [255:0] dflip = dflip_of(key);
+        value[64*word + bit_index] = ~value[64*word + bit_index];
+        dflip[64*word + bit_index] = ~dflip[64*word + bit_index];
+        dram[key] = value;
+        ref_dflip[key] = dflip;
+        if (!ref_data.exists(key)) begin
+            ref_data[key] = '0;
+        end
+    endfunction
+
+    function automatic void flip_check_bit(int channel, logic [28:0] line, int word, int bit_index);
+        logic [28:0] group = line >> 3;
+        longint check_key = line_key(channel, check_line_of(group));
+        longint key = line_key(channel, line);
+        logic [255:0] value = dram_get(check_key);
+        logic [31:0] cflip = cflip_of(key);
+        int position = 32 * line[2:0] + 8 * word + bit_index;
+        value[position] = ~value[position];
+        cflip[8*word + bit_index] = ~cflip[8*word + bit_index];
+        dram[check_key] = value;
+        ref_cflip[key] = cflip;
+        if (!ref_data.exists(key)) begin
+            ref_data[key] = '0;
+        end
+    endfunction
+
+    // Every tracked line against DRAM, after the lanes have written back their dirty check bytes
+    task automatic clean_and_check(int limit_cycles = 600);
+        logic [31:0] status;
+        int cycles = 0;
+        int compared = 0;
+        wait_idle(2000);
+        axi_write(REG_CTRL, {30'd0, 1'b1, patrol_reg});
+        do begin
+            axi_read(REG_STATUS, status);
+            cycles += 8;
+        end while (status[7:0] != 8'hFF && cycles < limit_cycles);
+        if (status[7:0] != 8'hFF) begin
+            fail($sformatf("STATUS.CLEAN_DONE %h after %0d cycles of CLEAN", status[7:0], limit_cycles));
+        end
+        wait_idle(400);
+        axi_write(REG_CTRL, {30'd0, 1'b0, patrol_reg});
+        foreach (ref_data[key]) begin
+            int channel = int'(key >> 32);
+            logic [28:0] line = key[28:0];
+            logic [255:0] check_line = dram_get(line_key(channel, check_line_of(line >> 3)));
+            logic [31:0] expected_check = encode_line(ref_data[key]) ^ cflip_of(key);
+            if (unknown_of(key)) begin
+                continue;
+            end
+            compared++;
+            if (dram_get(key) !== (ref_data[key] ^ dflip_of(key))) begin
+                fail($sformatf("ch%0d DRAM line %h holds %h, expected %h", channel, line, dram_get(key),
+                               ref_data[key] ^ dflip_of(key)));
+            end
+            if (check_line[32*line[2:0] +: 32] !== expected_check) begin
+                fail($sformatf("ch%0d DRAM check bytes of line %h are %h, expected %h", channel, line,
+                               check_line[32*line[2:0] +: 32], expected_check));
+            end
+        end
+        dirty_line.delete();
+        note($sformatf("DRAM compared on %0d lines", compared));
+    endtask
+
+    task automatic check_counters();
+        logic [31:0] value;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            axi_read(REG_CE_COUNT + 4 * channel, value);
+            if (value < exp_ce_min[channel] || value > exp_ce_max[channel]) begin
+                fail($sformatf("CE_COUNT%0d is %0d, expected %0d to %0d", channel, value,
+                               exp_ce_min[channel], exp_ce_max[channel]));
+            end
+            axi_read(REG_UE_COUNT + 4 * channel, value);
+            if (value < exp_ue_min[channel] || value > exp_ue_max[channel]) begin
+                fail($sformatf("UE_COUNT%0d is %0d, expected %0d to %0d", channel, value,
+                               exp_ue_min[channel], exp_ue_max[channel]));
+            end
+            if (exp_ce_max[channel] != 0) begin
+                axi_write(REG_CE_COUNT + 4 * channel, 32'd0);
+            end
+            if (exp_ue_max[channel] != 0) begin
+                axi_write(REG_UE_COUNT + 4 * channel, 32'd0);
+            end
+            exp_ce_min[channel] = 0;
+            exp_ce_max[channel] = 0;
+            exp_ue_min[channel] = 0;
+            exp_ue_max[channel] = 0;
+        end
+    endtask
+
+    // RESETS
+    // Reads still outstanding may be answered with ERROR, commands not yet issued may never appear,
+    // and lines written since the last clean lose their check bytes with the lane's cache.
+    function automatic void forget_channel(int channel, bit core);
+        foreach (rsp_q[channel][index]) begin
+            if (!rsp_q[channel][index].may_error && !rsp_q[channel][index].must_error
+                && !rsp_q[channel][index].unchecked) begin
+                exp_ce_min[channel] -= rsp_q[channel][index].ce_words;
+                exp_ue_min[channel] -= rsp_q[channel][index].ue_words;
+            end
+            rsp_q[channel][index].may_error = 1'b1;
+        end
+        foreach (fg_q[channel][index]) begin
+            fg_q[channel][index].optional = 1'b1;
+            if (fg_q[channel][index].write) begin
+                fg_q[channel][index].dropped = !core;
+                ref_unknown[line_key(channel, fg_q[channel][index].line)] = 1'b1;
+            end
+        end
+        foreach (wr_sched[channel][index]) begin
+            ref_unknown[line_key(channel, wr_sched[channel][index].line)] = 1'b1;
+        end
+        foreach (wr_wait[channel][index]) begin
+            wr_wait[channel][index].tolerant = 1'b1;
+            ref_unknown[line_key(channel, wr_wait[channel][index].line)] = 1'b1;
+        end
+        foreach (dirty_line[key]) begin
+            if (int'(key >> 32) == channel) begin
+                ref_unknown[key] = 1'b1;
+            end
+        end
+        pending_fill_group[channel] = -1;
+        fill_ahead[channel] = 1'b0;
+    endfunction
+
+    task automatic reset_core(int cycles);
+        real release_ns;
+        note("core reset asserted");
+        core_in_reset = 1'b1;
+        core_reset_ns = $realtime;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            quiet_from[channel] = $realtime + 6 * core_period;
+            quiet_until[channel] = 1.0e12;
+            forget_channel(channel, 1'b1);
+        end
+        rst_core_n = 1'b0;
+        -> inputs_changed;
+        // The lane's write buffer is emptied, so writes not yet answered get fully masked data
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            tolerant_until[channel] = $realtime + 10 * core_period;
+            disturbed_from[channel] = $realtime;
+            disturbed_until[channel] = $realtime + 6 * core_period;
+            foreach (wr_sched[channel][index]) begin
+                wr_sched[channel][index].kind = CMD_DROPPED;
+            end
+        end
+        wait_core(6);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            forget_channel(channel, 1'b1);
+            foreach (wr_sched[channel][index]) begin
+                wr_sched[channel][index].kind = CMD_DROPPED;
+            end
+            rsp_q[channel].delete();
+            fg_q[channel].delete();
+        end
+        scr_expect.delete();
+        scr_expect_channel.delete();
+        scr_active.delete();
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            range_first[channel].delete();
+            range_last[channel].delete();
+            exp_ce_min[channel] = 0;
+            exp_ce_max[channel] = 0;
+            exp_ue_min[channel] = 0;
+            exp_ue_max[channel] = 0;
+        end
+        wait_core(cycles - 6);
+        rst_core_n = 1'b1;
+        -> inputs_changed;
+        release_ns = $realtime;
+        core_in_reset = 1'b0;
+        chan_ready_model = 8'h00;
+        wrlat_now = 8;
+        drain_now = 256;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            quiet_until[channel] = release_ns + drain_now * core_period;
+        end
+        note("core reset released");
+    endtask
+
+    task automatic reset_dfi(int channel, int dfi_cycles);
+        real release_ns;
+        note($sformatf("DFI reset of channel %0d asserted", channel));
+        quiet_from[channel] = $realtime + 6 * DFI_PERIOD + 4 * core_period;
+        quiet_until[channel] = 1.0e12;
+        @(negedge clk_dfi[channel]);
+        dfi_hold[channel] = 1'b1;
+        rst_dfi_n[channel] = 1'b0;
+        -> inputs_changed;
+        disturbed_from[channel] = $realtime;
+        disturbed_until[channel] = 1.0e12;
+        forget_channel(channel, 1'b0);
+        foreach (scr_expect_channel[index]) begin
+            if (scr_expect_channel[index] == channel) begin
+                scr_expect[index] = 8;
+            end
+        end
+        repeat (dfi_cycles) @(negedge clk_dfi[channel]);
+        rst_dfi_n[channel] = 1'b1;
+        -> inputs_changed;
+        release_ns = $realtime;
+        disturbed_until[channel] = release_ns;
+        forget_channel(channel, 1'b0);
+        chan_ready_model[channel] = 1'b0;
+        quiet_until[channel] = release_ns + drain_now * core_period;
+        // An orphan wrcmd and read burst in the first cycle after the release, then the queue
+        orphan_tolerant[channel] = 1'b1;
+        orphan_wrcmd_edge[channel] = edge_floor(channel, $realtime) + 1;
+        orphan_read_edge[channel] = edge_floor(channel, $realtime) + 1;
+        foreach (wr_sched[channel][index]) begin
+            wr_sched[channel][index].kind = CMD_DROPPED;
+        end
+        dfi_resume(channel, edge_floor(channel, $realtime) + 8);
+        note($sformatf("DFI reset of channel %0d released", channel));
+    endtask
+
+    // The first requests after a reset: offered from the first core cycle after the release
+    task automatic access_after_reset(int channel, logic [28:0] line);
         send(channel, 1'b1, line, random_line());
         send(channel, 1'b0, line);
-        send(channel, 1'b0, line + 1);
-        send(channel, 1'b1, line + 1, random_line());
-        send(channel, 1'b0, line + 1);
-        mixed_traffic(channel, 150, hot_base(channel), 3, hot_base(channel) + 29'h200, 6, 9, 55);
-    end
-    preload_groups(2, 29'h0004_0000 >> 3, 2);
-    preload_groups(6, 29'h0004_0000 >> 3, 2);
-    scrub(2, 29'h0004_0000, 16);
-    scrub(6, 29'h0004_0000, 16);
-    fork
-        wait_idle(4000);
-        wait_scrubs(4000);
-        repeat (12) begin
-            expect_register(REG_ID, ID_VALUE);
-            expect_register(REG_CHAN_READY, 32'hFF);
+    endtask
+
+    // CONFIGURATION
+    task automatic configure();
+        axi_write(REG_CHECK_BASE_LO, CHECK_BASE[31:0]);
+        axi_write(REG_CHECK_BASE_HI, {30'd0, CHECK_BASE[33:32]});
+        axi_write(REG_CHAN_READY, 32'hFF);
+        chan_ready_model = 8'hFF;
+    endtask
+
+    task automatic wait_ready(int limit_cycles = 600);
+        logic [31:0] status;
+        int cycles = 0;
+        do begin
+            axi_read(REG_STATUS, status);
+            cycles += 8;
+        end while (status[15:8] != 8'h00 && cycles < limit_cycles);
+        if (status[15:8] != 8'h00) begin
+            fail($sformatf("STATUS.CHAN_BUSY %h long after reset", status[15:8]));
         end
-    join
-    axi_random = 1'b0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        cmd_ready_pct[channel] = 100;
-        rsp_ready_pct[channel] = 100;
-        req_valid_pct[channel] = 100;
-    end
-    check_counters();
-    clean_and_check();
-endtask
+    endtask
 
-task automatic test_backpressure();
-    bit running = 1'b1;
-    configure();
-    wait_ready();
-    set_latencies(1'b1);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        send(channel, 1'b0, hot_base(channel));
-        send(channel, 1'b0, hot_base(channel) + 8);
-        mixed_traffic(channel, 260, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 24, 100);
-    end
-    wait_core(120);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        fork
-            automatic int index = channel;
-            begin
-                wait_core(7 * index);
-                while (running) begin
-                    rsp_hold[index] = 1'b1;
-                    wait_core(40 + $urandom_range(24));
-                    rsp_hold[index] = 1'b0;
-                    wait_core(16 + $urandom_range(24));
-                end
-            end
-        join_none
-    end
-    wait_idle(5000);
-    running = 1'b0;
-    wait_core(100);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (req_stalls[channel] == 0) begin
-            fail($sformatf("ch%0d never held a request back under response back-pressure", channel));
-        end
-    end
-    check_counters();
-endtask
-
-task automatic test_reset_core();
-    logic [31:0] value;
-    set_latencies(1'b0);
-    configure();
-    wait_ready();
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        mixed_traffic(channel, 60, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 8, 50);
-    end
-    clean_and_check();
-    // mid-traffic reset with reads and writes in flight and a scrub running
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        mixed_traffic(channel, 160, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 8, 50);
-    end
-    preload_groups(4, 29'h0004_0000 >> 3, 8);
-    scrub(4, 29'h0004_0000, 64);
-    wait_core(150);
-    // requests already offered stay on their links through the reset
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        req_q[channel].delete();
-    end
-    scr_q.delete();
-    reset_core(16);
-    // first cycle after the release: requests on every channel and a register read
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        send(channel, 1'b0, hot_base(channel) + 29'h300);
-        access_after_reset(channel, hot_base(channel) + 29'h100 + channel);
-    end
-    expect_register(REG_ID, ID_VALUE);
-    expect_register(REG_CHAN_READY, 32'h00);
-    expect_register(REG_STATUS, 32'h0000_FF00, 32'h0000_FF00);
-    expect_register(REG_IRQ_STATUS, 32'h0);
-    expect_register(REG_CE_COUNT + 4 * 4, 32'h0);
-    expect_register(REG_LOG_STATUS, 32'h0);
-    axi_write(REG_CHECK_BASE_LO, CHECK_BASE[31:0]);
-    axi_write(REG_CHECK_BASE_HI, {30'd0, CHECK_BASE[33:32]});
-    // a planned reset: software sets CHAN_READY at once, but channel 7 is left clear
-    axi_write(REG_CHAN_READY, 32'h7F);
-    chan_ready_model = 8'h7F;
-    wait_idle(2000);
-    axi_write(REG_CHAN_READY, 32'hFF);
-    chan_ready_model = 8'hFF;
-    send(7, 1'b0, hot_base(7) + 29'h300);
-    send(7, 1'b0, hot_base(7) + 29'h107);
-    wait_idle(1000);
-    check_counters();
-    clean_and_check();
-endtask
-
-task automatic test_reset_dfi();
-    int channel = 3;
-    set_latencies(1'b0);
-    configure();
-    wait_ready();
-    axi_write(REG_DRAIN, 160);
-    drain_now = 160;
-    for (int index = 0; index < CHANNELS; index++) begin
-        mixed_traffic(index, 60, hot_base(index), 2, hot_base(index) + 29'h200, 4, 8, 50);
-    end
-    clean_and_check();
-    for (int index = 0; index < CHANNELS; index++) begin
-        mixed_traffic(index, 160, hot_base(index), 2, hot_base(index) + 29'h200, 4, 8, 50);
-    end
-    preload_groups(channel, 29'h0004_0000 >> 3, 16);
-    scrub(channel, 29'h0004_0000, 128);
-    wait_core(150);
-    req_q[channel].delete();
-    reset_dfi(channel, 12);
-    // first core cycle after the release
-    send(channel, 1'b0, hot_base(channel) + 29'h300);
-    access_after_reset(channel, hot_base(channel) + 29'h100);
-    expect_register(REG_CHAN_READY, 32'hFF & ~(32'h1 << channel));
-    expect_register(REG_STATUS, 32'h1 << (8 + channel), 32'h1 << (8 + channel));
-    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_CHAN_RESET, 32'h1 << IRQ_CHAN_RESET);
-    wait_idle(3000);
-    wait_scrubs(2000);
-    axi_write(REG_IRQ_STATUS, 32'h1F);
-    axi_write(REG_CHAN_READY, 32'hFF);
-    chan_ready_model = 8'hFF;
-    send(channel, 1'b0, hot_base(channel) + 29'h300);
-    send(channel, 1'b0, hot_base(channel) + 29'h100);
-    wait_idle(1000);
-    expect_register(REG_IRQ_STATUS, 32'h0);
-    check_counters();
-    clean_and_check();
-endtask
-
-task automatic test_collisions();
-    logic [28:0] trial_line [CHANNELS];
-    configure();
-    wait_ready();
-    set_latencies(1'b0);
-
-    // DR-1: a read in flight and then a write of its line, on a cached and an uncached group
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        logic [28:0] line = hot_base(channel) + 3;
-        preload_groups(channel, hot_base(channel) >> 3, 4);
-        send(channel, 1'b0, line);
-    end
-    wait_idle(1000);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        logic [28:0] hit_line = hot_base(channel) + 3;
-        logic [28:0] miss_line = hot_base(channel) + 8 * (1 + channel % 3) + 5;
-        send(channel, 1'b0, hit_line);
-        send(channel, 1'b1, hit_line, random_line());
-        send(channel, 1'b0, hit_line);
-        send(channel, 1'b0, miss_line);
-        send(channel, 1'b1, miss_line, random_line());
-        send(channel, 1'b0, miss_line);
-        send(channel, 1'b1, hit_line + 1, random_line());
-        send(channel, 1'b0, hit_line + 1);
-    end
-    wait_idle(1500);
-
-    // DR-3: scrub of a group whose check line is dirty, under writes that evict it
-    note("DR-3 scrub of a dirty group under evicting writes");
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        logic [28:0] group_line = 29'h0004_0000 + 29'h100 * channel;
-        preload_groups(channel, group_line >> 3, 1);
-        send(channel, 1'b1, group_line + 2, random_line());
-    end
-    wait_idle(1000);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        scrub(channel, 29'h0004_0000 + 29'h100 * channel, 8);
-    end
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        req_not_before[channel] = $realtime + (channel % 4) * 12 * core_period;
-        for (int group = 0; group < 10; group++) begin
-            send(channel, 1'b1, 29'h0004_0040 + 29'h100 * channel + 8 * group + channel % 8, random_line());
-        end
-    end
-    wait_idle(2000);
-    wait_scrubs(2000);
-
-    // DR-4: foreground write against the scrub write-back of its line, swept over the cycle
-    note("DR-4 foreground write against scrub write-back");
-    scrub_cancel_expected = 1'b1;
-    for (int round = 0; round < 4; round++) begin
+    task automatic power_on();
+        rst_core_n = 1'b0;
+        -> inputs_changed;
+        core_in_reset = 1'b1;
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            trial_line[channel] = 29'h0006_0000 + 29'h100 * channel + 8 * round + 1;
-            preload_groups(channel, trial_line[channel] >> 3, 1);
-            flip_data_bit(channel, trial_line[channel], 1, 13 + round);
-            scrub(channel, trial_line[channel], 1);
+            rst_dfi_n[channel] = 1'b0;
+            -> inputs_changed;
+            quiet_from[channel] = 0.0;
+            quiet_until[channel] = 1.0e12;
         end
-        // the forks are waited for inside a process of their own, which has no other children
-        fork
-            begin
+        wait_core(12);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            rst_dfi_n[channel] = 1'b1;
+            -> inputs_changed;
+        end
+        wait_core(12);
+        rst_core_n = 1'b1;
+        -> inputs_changed;
+        core_in_reset = 1'b0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            quiet_until[channel] = $realtime + 256 * core_period;
+        end
+    endtask
+
+    task automatic init_state();
+        errors = 0;
+        next_id = 0;
+        worst_hit_latency = 0.0;
+        hit_reads = 0;
+        measure_window = 1'b0;
+        patrol_on = 1'b0;
+        patrol_reg = 1'b0;
+        patrol_lines = 0;
+        scrub_cancel_expected = 1'b0;
+        chan_ready_model = 8'h00;
+        wrlat_now = 8;
+        wrlat_old = 8;
+        wrlat_changing = 1'b0;
+        drain_now = 256;
+        check_fill_order = 1'b1;
+        scr_taken = 1'b0;
+        scr_not_before = 0.0;
+        scr_dones = 0;
+        axi_random = 1'b0;
+        scan_mode = 1'b0;
+        scan_en = 1'b0;
+        scan_cap_en = 2'b00;
+        scan_in = '0;
+        scr_req_valid = 1'b0;
+        scr_req_channel = '0;
+        scr_req_addr = '0;
+        scr_req_lines = '0;
+        axi_awvalid = 1'b0;
+        axi_awaddr = '0;
+        axi_wvalid = 1'b0;
+        axi_wdata = '0;
+        axi_wstrb = '0;
+        axi_bready = 1'b0;
+        axi_arvalid = 1'b0;
+        axi_araddr = '0;
+        axi_rready = 1'b0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            lat_exact[channel] = 1'b0;
+            read_limit[channel] = READ_LOOP;
+            write_limit[channel] = WRITE_LOOP;
+            read_offset[channel] = 16 + $urandom_range(10);
+            cmd_ready_pct[channel] = 100;
+            rsp_ready_pct[channel] = 100;
+            rsp_hold[channel] = 1'b0;
+            req_valid_pct[channel] = 100;
+            req_not_before[channel] = 0.0;
+            req_taken[channel] = 1'b0;
+            rd_beat[channel] = 0;
+            last_slot[channel] = -100;
+            lat_fraction[channel] = 0.5;
+            dfi_hold[channel] = 1'b0;
+            orphan_read_edge[channel] = -100;
+            orphan_wrcmd_edge[channel] = -100;
+            orphan_tolerant[channel] = 1'b0;
+            pending_fill_group[channel] = -1;
+            fill_ahead[channel] = 1'b0;
+            rsp_seen[channel] = 1'b0;
+            exp_ce_min[channel] = 0;
+            exp_ce_max[channel] = 0;
+            exp_ue_min[channel] = 0;
+            exp_ue_max[channel] = 0;
+            responses[channel] = 0;
+            requests_taken[channel] = 0;
+            req_stalls[channel] = 0;
+            commands[channel] = 0;
+            window_beats[channel] = 0;
+            wrlat_switched[channel] = 1'b0;
+            disturbed_from[channel] = 1.0e12;
+            disturbed_until[channel] = 0.0;
+            tolerant_until[channel] = 0.0;
+            writeback_group[channel] = -1;
+            last_command[channel].check = 1'b0;
+            last_command[channel].write = 1'b0;
+            last_command[channel].line = '0;
+            ctl_req_valid[channel] = 1'b0;
+            ctl_req_write[channel] = 1'b0;
+            ctl_req_addr[channel] = '0;
+            ctl_req_data[channel] = '0;
+            ctl_rsp_ready[channel] = 1'b0;
+            ctl_cmd_ready[channel] = 1'b0;
+            dfi_rddata[channel] = '0;
+            dfi_rddata_valid[channel] = 1'b0;
+            dfi_wrcmd[channel] = 1'b0;
+        end
+    endtask
+
+    // TRAFFIC
+    // Hot groups take most requests, so most reads hit; every cold_every-th request goes to a cold group.
+    function automatic void mixed_traffic(int channel, int count, logic [28:0] hot_line, int hot_groups,
+                                          logic [28:0] cold_line, int cold_groups, int cold_every,
+                                          int read_pct);
+        int cold_next = 0;
+        for (int index = 0; index < count; index++) begin
+            logic [28:0] line;
+            bit write = $urandom_range(99) >= read_pct;
+            if (cold_every > 0 && index % cold_every == cold_every - 1) begin
+                line = cold_line + 8 * (cold_next % cold_groups) + $urandom_range(7);
+                cold_next++;
+            end else begin
+                line = hot_line + $urandom_range(8 * hot_groups - 1);
+            end
+            send(channel, write, line, random_line());
+        end
+    endfunction
+
+    function automatic void set_latencies(bit exact, int read_cycles = READ_LOOP, int write_cycles = WRITE_LOOP);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            lat_exact[channel] = exact;
+            read_limit[channel] = read_cycles;
+            write_limit[channel] = write_cycles;
+            if (exact) begin
+                read_offset[channel] = $rtoi((read_cycles - write_cycles) * core_period / DFI_PERIOD + 0.5);
+            end else begin
+                read_offset[channel] = 16 + $urandom_range(10);
+            end
+        end
+    endfunction
+
+    function automatic void scrub(int channel, logic [28:0] first, int lines);
+        scrub_t command;
+        command.channel = channel;
+        command.addr = {first, 5'd0};
+        command.lines = lines;
+        scr_q.push_back(command);
+    endfunction
+
+    task automatic wait_scrubs(int limit_cycles);
+        int cycles = 0;
+        while ((scr_q.size() != 0 || scr_expect.size() != 0 || scr_req_valid) && cycles < limit_cycles) begin
+            wait_core(1);
+            cycles++;
+        end
+        if (scr_expect.size() != 0 || scr_q.size() != 0) begin
+            fail($sformatf("%0d scrub commands not done after %0d cycles", scr_expect.size() + scr_q.size(),
+                           limit_cycles));
+        end
+    endtask
+
+    task automatic expect_log(bit valid, bit overflow, logic [1:0] status, int channel, bit source,
+                              int word, logic [7:0] syndrome, logic [28:0] line);
+        logic [31:0] value;
+        axi_read(REG_LOG_STATUS, value);
+        if (value[0] !== valid || value[1] !== overflow) begin
+            fail($sformatf("LOG_STATUS %h: VALID %b OVERFLOW %b, expected %b %b", value, value[0],
+                           value[1], valid, overflow));
+        end
+        if (valid && (value[3:2] !== status || value[6:4] !== channel[2:0] || value[7] !== source
+                      || value[9:8] !== word[1:0] || value[23:16] !== syndrome)) begin
+            fail($sformatf("LOG_STATUS %h, expected status %0d channel %0d source %0d word %0d syndrome %h",
+                           value, status, channel, source, word, syndrome));
+        end
+        if (valid) begin
+            logic [33:0] addr = {line, 5'd0};
+            expect_register(REG_LOG_ADDR_LO, {addr[31:5], 5'd0});
+            expect_register(REG_LOG_ADDR_HI, {30'd0, addr[33:32]});
+        end
+    endtask
+
+    task automatic expect_irq(logic expected);
+        cfg_sample_point();
+        if (irq !== expected) begin
+            fail($sformatf("irq is %b, expected %b", irq, expected));
+        end
+    endtask
+
+    function automatic void preload_groups(int channel, logic [28:0] first_group, int groups);
+        for (int group = 0; group < groups; group++) begin
+            preload_group(channel, first_group + group);
+        end
+    endfunction
+
+    // Hot data of channel n sits at a line of its own, so runs never share groups by accident
+    function automatic logic [28:0] hot_base(int channel);
+        return 29'h0001_0000 + 29'h0000_1000 * channel;
+    endfunction
+
+    // TESTS
+    // Warm-up with cold groups, then a steady stream of hits in a fixed pattern of five requests,
+    // then cold groups again. The steady stream gives every slot the same read and write mix, so a
+    // window of a multiple of ten DFI cycles counts whole beats, although read data follows its
+    // command later than write data does.
+    task automatic test_workload();
+        int  window_cycles = 600;
+        int  warm_requests = 120;
+        int  steady_requests = 420;
+        real total_bytes = 0.0;
+        bit  pattern [5] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+        configure();
+        wait_ready();
+        set_latencies(1'b1);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            send(channel, 1'b0, hot_base(channel));
+            send(channel, 1'b0, hot_base(channel) + 8);
+            mixed_traffic(channel, warm_requests - 2, hot_base(channel), 2, hot_base(channel) + 29'h200, 12, 16, 60);
+            for (int index = 0; index < steady_requests; index++) begin
+                send(channel, pattern[index % 5], hot_base(channel) + $urandom_range(15), random_line());
+            end
+            mixed_traffic(channel, 40, hot_base(channel), 2, hot_base(channel) + 29'h200, 12, 8, 60);
+        end
+        measure_window = 1'b1;
+        window_start = 1.0e12;
+        window_end = 1.0e12;
+        begin
+            bit steady;
+            do begin
+                wait_core(1);
+                steady = 1'b1;
                 for (int channel = 0; channel < CHANNELS; channel++) begin
-                    fork
-                        automatic int index = channel;
-                        automatic int offset = 2 + round * CHANNELS + index;
-                        automatic longint key = line_key(index, trial_line[index]);
-                        begin
-                            int cycles = 0;
-                            while (!scrub_read_ns.exists(key) && cycles < 1500) begin
-                                wait_core(1);
-                                cycles++;
-                            end
-                            if (!scrub_read_ns.exists(key)) begin
-                                fail($sformatf("ch%0d no scrub read of line %h", index, trial_line[index]));
-                            end else begin
-                                req_not_before[index] = scrub_read_ns[key] + offset * core_period;
-                                send(index, 1'b1, trial_line[index], random_line());
-                            end
-                        end
-                    join_none
+                    if (requests_taken[channel] < warm_requests + 40) begin
+                        steady = 1'b0;
+                    end
                 end
-                wait fork;
+            end while (!steady);
+        end
+        window_start = $realtime + 40 * DFI_PERIOD;
+        window_end = window_start + window_cycles * DFI_PERIOD;
+        #(window_end - $realtime + 2 * DFI_PERIOD);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            total_bytes += 16.0 * window_beats[channel];
+            if (window_beats[channel] != window_cycles) begin
+                note($sformatf("ch%0d carried data in %0d beats over %0d DFI cycles", channel,
+                               window_beats[channel], window_cycles));
+            end
+            if (requests_taken[channel] >= warm_requests + steady_requests) begin
+                fail($sformatf("ch%0d steady stream ended inside the window", channel));
+            end
+        end
+        $display("FIGURE throughput_gbps %0.2f", total_bytes / (window_cycles * DFI_PERIOD));
+        wait_idle(3000);
+        measure_window = 1'b0;
+        if (hit_reads == 0) begin
+            fail("no read hit measured");
+        end
+        $display("FIGURE hit_latency_cycles %0.2f", worst_hit_latency);
+        note($sformatf("%0d hit reads measured", hit_reads));
+        check_counters();
+        clean_and_check();
+    endtask
+
+    task automatic test_ready_random();
+        configure();
+        wait_ready();
+        axi_random = 1'b1;
+        set_latencies(1'b0);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            logic [28:0] line = hot_base(channel) + 29'h40;
+            cmd_ready_pct[channel] = 55 + 5 * channel;
+            rsp_ready_pct[channel] = 50 + 5 * channel;
+            req_valid_pct[channel] = 60 + 5 * channel;
+            // a write then a read of one line, and a read then a write
+            send(channel, 1'b1, line, random_line());
+            send(channel, 1'b0, line);
+            send(channel, 1'b0, line + 1);
+            send(channel, 1'b1, line + 1, random_line());
+            send(channel, 1'b0, line + 1);
+            mixed_traffic(channel, 150, hot_base(channel), 3, hot_base(channel) + 29'h200, 6, 9, 55);
+        end
+        preload_groups(2, 29'h0004_0000 >> 3, 2);
+        preload_groups(6, 29'h0004_0000 >> 3, 2);
+        scrub(2, 29'h0004_0000, 16);
+        scrub(6, 29'h0004_0000, 16);
+        fork
+            wait_idle(4000);
+            wait_scrubs(4000);
+            repeat (12) begin
+                expect_register(REG_ID, ID_VALUE);
+                expect_register(REG_CHAN_READY, 32'hFF);
             end
         join
+        axi_random = 1'b0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            cmd_ready_pct[channel] = 100;
+            rsp_ready_pct[channel] = 100;
+            req_valid_pct[channel] = 100;
+        end
+        check_counters();
+        clean_and_check();
+    endtask
+
+    task automatic test_backpressure();
+        bit running = 1'b1;
+        configure();
+        wait_ready();
+        set_latencies(1'b1);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            send(channel, 1'b0, hot_base(channel));
+            send(channel, 1'b0, hot_base(channel) + 8);
+            mixed_traffic(channel, 260, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 24, 100);
+        end
+        wait_core(120);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            fork
+                automatic int index = channel;
+                begin
+                    wait_core(7 * index);
+                    while (running) begin
+                        rsp_hold[index] = 1'b1;
+                        wait_core(40 + $urandom_range(24));
+                        rsp_hold[index] = 1'b0;
+                        wait_core(16 + $urandom_range(24));
+                    end
+                end
+            join_none
+        end
+        wait_idle(5000);
+        running = 1'b0;
+        wait_core(100);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (req_stalls[channel] == 0) begin
+                fail($sformatf("ch%0d never held a request back under response back-pressure", channel));
+            end
+        end
+        check_counters();
+    endtask
+
+    task automatic test_reset_core();
+        logic [31:0] value;
+        set_latencies(1'b0);
+        configure();
+        wait_ready();
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            mixed_traffic(channel, 60, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 8, 50);
+        end
+        clean_and_check();
+        // mid-traffic reset with reads and writes in flight and a scrub running
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            mixed_traffic(channel, 160, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 8, 50);
+        end
+        preload_groups(4, 29'h0004_0000 >> 3, 8);
+        scrub(4, 29'h0004_0000, 64);
+        wait_core(150);
+        // requests already offered stay on their links through the reset
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            req_q[channel].delete();
+        end
+        scr_q.delete();
+        reset_core(16);
+        // first cycle after the release: requests on every channel and a register read
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            send(channel, 1'b0, hot_base(channel) + 29'h300);
+            access_after_reset(channel, hot_base(channel) + 29'h100 + channel);
+        end
+        expect_register(REG_ID, ID_VALUE);
+        expect_register(REG_CHAN_READY, 32'h00);
+        expect_register(REG_STATUS, 32'h0000_FF00, 32'h0000_FF00);
+        expect_register(REG_IRQ_STATUS, 32'h0);
+        expect_register(REG_CE_COUNT + 4 * 4, 32'h0);
+        expect_register(REG_LOG_STATUS, 32'h0);
+        axi_write(REG_CHECK_BASE_LO, CHECK_BASE[31:0]);
+        axi_write(REG_CHECK_BASE_HI, {30'd0, CHECK_BASE[33:32]});
+        // a planned reset: software sets CHAN_READY at once, but channel 7 is left clear
+        axi_write(REG_CHAN_READY, 32'h7F);
+        chan_ready_model = 8'h7F;
+        wait_idle(2000);
+        axi_write(REG_CHAN_READY, 32'hFF);
+        chan_ready_model = 8'hFF;
+        send(7, 1'b0, hot_base(7) + 29'h300);
+        send(7, 1'b0, hot_base(7) + 29'h107);
+        wait_idle(1000);
+        check_counters();
+        clean_and_check();
+    endtask
+
+    task automatic test_reset_dfi();
+        int channel = 3;
+        set_latencies(1'b0);
+        configure();
+        wait_ready();
+        axi_write(REG_DRAIN, 160);
+        drain_now = 160;
+        for (int index = 0; index < CHANNELS; index++) begin
+            mixed_traffic(index, 60, hot_base(index), 2, hot_base(index) + 29'h200, 4, 8, 50);
+        end
+        clean_and_check();
+        for (int index = 0; index < CHANNELS; index++) begin
+            mixed_traffic(index, 160, hot_base(index), 2, hot_base(index) + 29'h200, 4, 8, 50);
+        end
+        preload_groups(channel, 29'h0004_0000 >> 3, 16);
+        scrub(channel, 29'h0004_0000, 128);
+        wait_core(150);
+        req_q[channel].delete();
+        reset_dfi(channel, 12);
+        // first core cycle after the release
+        send(channel, 1'b0, hot_base(channel) + 29'h300);
+        access_after_reset(channel, hot_base(channel) + 29'h100);
+        expect_register(REG_CHAN_READY, 32'hFF & ~(32'h1 << channel));
+        expect_register(REG_STATUS, 32'h1 << (8 + channel), 32'h1 << (8 + channel));
+        expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_CHAN_RESET, 32'h1 << IRQ_CHAN_RESET);
+        wait_idle(3000);
+        wait_scrubs(2000);
+        axi_write(REG_IRQ_STATUS, 32'h1F);
+        axi_write(REG_CHAN_READY, 32'hFF);
+        chan_ready_model = 8'hFF;
+        send(channel, 1'b0, hot_base(channel) + 29'h300);
+        send(channel, 1'b0, hot_base(channel) + 29'h100);
+        wait_idle(1000);
+        expect_register(REG_IRQ_STATUS, 32'h0);
+        check_counters();
+        clean_and_check();
+    endtask
+
+    task automatic test_collisions();
+        logic [28:0] trial_line [CHANNELS];
+        configure();
+        wait_ready();
+        set_latencies(1'b0);
+
+        // DR-1: a read in flight and then a write of its line, on a cached and an uncached group
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            logic [28:0] line = hot_base(channel) + 3;
+            preload_groups(channel, hot_base(channel) >> 3, 4);
+            send(channel, 1'b0, line);
+        end
+        wait_idle(1000);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            logic [28:0] hit_line = hot_base(channel) + 3;
+            logic [28:0] miss_line = hot_base(channel) + 8 * (1 + channel % 3) + 5;
+            send(channel, 1'b0, hit_line);
+            send(channel, 1'b1, hit_line, random_line());
+            send(channel, 1'b0, hit_line);
+            send(channel, 1'b0, miss_line);
+            send(channel, 1'b1, miss_line, random_line());
+            send(channel, 1'b0, miss_line);
+            send(channel, 1'b1, hit_line + 1, random_line());
+            send(channel, 1'b0, hit_line + 1);
+        end
+        wait_idle(1500);
+
+        // DR-3: scrub of a group whose check line is dirty, under writes that evict it
+        note("DR-3 scrub of a dirty group under evicting writes");
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            logic [28:0] group_line = 29'h0004_0000 + 29'h100 * channel;
+            preload_groups(channel, group_line >> 3, 1);
+            send(channel, 1'b1, group_line + 2, random_line());
+        end
+        wait_idle(1000);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            scrub(channel, 29'h0004_0000 + 29'h100 * channel, 8);
+        end
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            req_not_before[channel] = $realtime + (channel % 4) * 12 * core_period;
+            for (int group = 0; group < 10; group++) begin
+                send(channel, 1'b1, 29'h0004_0040 + 29'h100 * channel + 8 * group + channel % 8, random_line());
+            end
+        end
         wait_idle(2000);
         wait_scrubs(2000);
-        // a cancelled line is not counted; one whose write-back went out first is
-        begin
-            string outcome = "";
+
+        // DR-4: foreground write against the scrub write-back of its line, swept over the cycle
+        note("DR-4 foreground write against scrub write-back");
+        scrub_cancel_expected = 1'b1;
+        for (int round = 0; round < 4; round++) begin
             for (int channel = 0; channel < CHANNELS; channel++) begin
-                longint key = line_key(channel, trial_line[channel]);
-                bit written_back = scrub_writes.exists(key) && scrub_writes[key] > 0;
-                if (!written_back) begin
-                    exp_ce_min[channel]--;
-                    exp_ce_max[channel]--;
+                trial_line[channel] = 29'h0006_0000 + 29'h100 * channel + 8 * round + 1;
+                preload_groups(channel, trial_line[channel] >> 3, 1);
+                flip_data_bit(channel, trial_line[channel], 1, 13 + round);
+                scrub(channel, trial_line[channel], 1);
+            end
+            // the forks are waited for inside a process of their own, which has no other children
+            fork
+                begin
+                    for (int channel = 0; channel < CHANNELS; channel++) begin
+                        fork
+                            automatic int index = channel;
+                            automatic int offset = 2 + round * CHANNELS + index;
+                            automatic longint key = line_key(index, trial_line[index]);
+                            begin
+                                int cycles = 0;
+                                while (!scrub_read_ns.exists(key) && cycles < 1500) begin
+                                    wait_core(1);
+                                    cycles++;
+                                end
+                                if (!scrub_read_ns.exists(key)) begin
+                                    fail($sformatf("ch%0d no scrub read of line %h", index, trial_line[index]));
+                                end else begin
+                                    req_not_before[index] = scrub_read_ns[key] + offset * core_period;
+                                    send(index, 1'b1, trial_line[index], random_line());
+                                end
+                            end
+                        join_none
+                    end
+                    wait fork;
                 end
-                outcome = {outcome, $sformatf(" %0d:%s", 2 + round * CHANNELS + channel,
-                                              written_back ? "kept" : "cancelled")};
-            end
-            note({"DR-4 offsets:", outcome});
-        end
-    end
-    scrub_cancel_expected = 1'b0;
-    check_counters();
-    clean_and_check();
-endtask
-
-task automatic test_errors();
-    logic [28:0] group [CHANNELS];
-    logic [28:0] first;
-    configure();
-    wait_ready();
-    set_latencies(1'b0);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        group[channel] = (29'h0005_0000 + 29'h100 * channel) >> 3;
-        preload_groups(channel, group[channel], 2);
-    end
-
-    // Every error is in DRAM before the lane first reads its group, so the cached check bytes
-    // carry the check-bit errors too
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        logic [28:0] line = {group[channel][25:0], 3'd0};
-        flip_data_bit(channel, line + 1, 0, 0);
-        flip_data_bit(channel, line + 1, 1, 63);
-        flip_data_bit(channel, line + 1, 2, 17);
-        flip_data_bit(channel, line + 1, 3, 56);
-        flip_check_bit(channel, line + 2, 1, 4);
-        flip_data_bit(channel, line + 3, 0, 3);
-        flip_data_bit(channel, line + 3, 0, 9);
-        flip_data_bit(channel, line + 3, 3, 60);
-        flip_data_bit(channel, line + 4, 1, 5);
-        flip_data_bit(channel, line + 4, 1, 6);
-        flip_data_bit(channel, line + 4, 2, 7);
-        flip_check_bit(channel, line + 4, 2, 2);
-        flip_check_bit(channel, line + 6, 0, 7);
-        flip_check_bit(channel, line + 6, 3, 0);
-        flip_data_bit(channel, line + 7, 2, 1);
-        flip_data_bit(channel, line + 7, 2, 2);
-        flip_data_bit(channel, line + 7, 2, 3);
-        flip_data_bit(channel, line + 8, 0, 40);
-        flip_data_bit(channel, line + 9, 3, 30);
-        flip_data_bit(channel, line + 9, 3, 31);
-    end
-
-    // one corrected word, alone, so the log holds it
-    first = {group[3][25:0], 3'd0};
-    flip_data_bit(3, first, 2, 37);
-    send(3, 1'b0, first);
-    wait_idle(1000);
-    expect_log(1'b1, 1'b0, ST_CORRECTED, 3, 1'b0, 2, columns[37], first);
-    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_CE);
-
-    // error lines read on every channel in the same cycles, then again from the cache
-    for (int pass = 0; pass < 2; pass++) begin
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            for (int position = 1; position < 8; position++) begin
-                send(channel, 1'b0, {group[channel][25:0], 3'd0} + position);
+            join
+            wait_idle(2000);
+            wait_scrubs(2000);
+            // a cancelled line is not counted; one whose write-back went out first is
+            begin
+                string outcome = "";
+                for (int channel = 0; channel < CHANNELS; channel++) begin
+                    longint key = line_key(channel, trial_line[channel]);
+                    bit written_back = scrub_writes.exists(key) && scrub_writes[key] > 0;
+                    if (!written_back) begin
+                        exp_ce_min[channel]--;
+                        exp_ce_max[channel]--;
+                    end
+                    outcome = {outcome, $sformatf(" %0d:%s", 2 + round * CHANNELS + channel,
+                                                  written_back ? "kept" : "cancelled")};
+                end
+                note({"DR-4 offsets:", outcome});
             end
         end
-    end
-    wait_idle(2000);
-    expect_log(1'b1, 1'b1, ST_CORRECTED, 3, 1'b0, 2, columns[37], first);
-    expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_CE) | (32'h1 << IRQ_UE) | (32'h1 << IRQ_LOG_OVERFLOW));
-    check_counters();
+        scrub_cancel_expected = 1'b0;
+        check_counters();
+        clean_and_check();
+    endtask
 
-    // a cleared log takes the next line, an uncorrectable one, and keeps it
-    axi_write(REG_LOG_STATUS, 32'h1);
-    expect_log(1'b0, 1'b0, 0, 0, 0, 0, 0, 0);
-    send(6, 1'b0, {group[6][25:0], 3'd0} + 9);
-    wait_idle(1000);
-    expect_log(1'b1, 1'b0, ST_UNCORRECTABLE, 6, 1'b0, 3,
-               columns[30] ^ columns[31], {group[6][25:0], 3'd0} + 9);
-    send(1, 1'b0, {group[1][25:0], 3'd0} + 8);
-    wait_idle(1000);
-    expect_log(1'b1, 1'b1, ST_UNCORRECTABLE, 6, 1'b0, 3,
-               columns[30] ^ columns[31], {group[6][25:0], 3'd0} + 9);
-
-    // interrupt line and W1C
-    expect_irq(1'b0);
-    axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_UE);
-    expect_irq(1'b1);
-    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_UE);
-    expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_CE) | (32'h1 << IRQ_LOG_OVERFLOW));
-    expect_irq(1'b0);
-    axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_LOG_OVERFLOW);
-    expect_irq(1'b1);
-    axi_write(REG_IRQ_STATUS, 32'h1F);
-    expect_irq(1'b0);
-    expect_register(REG_IRQ_STATUS, 32'h0);
-    axi_write(REG_IRQ_ENABLE, 32'h0);
-    check_counters();
-    clean_and_check();
-endtask
-
-task automatic test_scrub();
-    logic [28:0] group_line = 29'h0004_0000;
-    logic [28:0] line_a = group_line + 1;
-    logic [28:0] span_line = 29'h0005_0000;
-    logic [28:0] pair_line = 29'h0006_0000;
-    logic [28:0] gap_line = 29'h0007_0000;
-    logic [31:0] value;
-    real scrub_times [$];
-    configure();
-    wait_ready();
-    set_latencies(1'b0);
-
-    // one line with a corrected and an uncorrectable word, a check-bit error, a data-bit error
-    preload_groups(2, group_line >> 3, 1);
-    flip_data_bit(2, line_a, 0, 11);
-    flip_data_bit(2, line_a, 1, 20);
-    flip_data_bit(2, line_a, 1, 21);
-    flip_check_bit(2, group_line + 4, 3, 6);
-    flip_data_bit(2, group_line + 6, 2, 50);
-    scrub(2, group_line, 8);
-
-    // windows split at 56 lines from the start, and a command of zero lines
-    preload_groups(5, span_line >> 3, 13);
-    scrub(5, span_line + 4, 70);
-    scrub(5, span_line + 100, 0);
-
-    // two commands for one channel
-    preload_groups(0, pair_line >> 3, 3);
-    scrub(0, pair_line, 16);
-    scrub(0, pair_line + 16, 8);
-    wait_scrubs(3000);
-    wait_idle(1000);
-    for (int offset = -2; offset < 76; offset++) begin
-        longint key = line_key(5, span_line + offset);
-        int expected = (offset >= 4 && offset < 74) ? 1 : 0;
-        int seen = scrub_reads.exists(key) ? scrub_reads[key] : 0;
-        if (seen != expected) begin
-            fail($sformatf("ch5 line %h scrubbed %0d times, expected %0d", span_line + offset, seen, expected));
+    task automatic test_errors();
+        logic [28:0] group [CHANNELS];
+        logic [28:0] first;
+        configure();
+        wait_ready();
+        set_latencies(1'b0);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            group[channel] = (29'h0005_0000 + 29'h100 * channel) >> 3;
+            preload_groups(channel, group[channel], 2);
         end
-    end
-    for (int group = 0; group < 10; group++) begin
-        if (!scrub_check_reads.exists(line_key(5, (span_line >> 3) + group))) begin
-            fail($sformatf("ch5 check line of group %0d never read by the scrub", group));
-        end
-    end
-    if (!scrub_reads.exists(line_key(5, span_line + 100)) || scrub_writes.exists(line_key(5, span_line + 100))) begin
-        fail("ch5 scrub of zero lines did not read exactly its line");
-    end
-    if (scr_accept_ns.size() >= 5 && scr_done_ns.size() >= 5) begin
-        // acceptance order: ch2, ch5, ch5, ch0, ch0; the second ch0 command waits for the first
-        real first_done = 0.0;
-        int dones = 0;
-        foreach (scr_done_ns[index]) begin
-            dones++;
-        end
-        if (scr_accept_ns[4] < scr_done_ns[0]) begin
-            fail("second scrub command of channel 0 accepted before any command was done");
-        end
-    end
 
-    // the uncorrectable word stays, its check byte too, and a foreground read still sees it
-    clean_and_check();
-    send(2, 1'b0, line_a);
-    wait_idle(1000);
-    check_counters();
-
-    // SCRUB_GAP under foreground load
-    axi_write(REG_SCRUB_GAP, 24);
-    preload_groups(1, gap_line >> 3, 2);
-    send(1, 1'b0, hot_base(1));
-    wait_idle(500);
-    mixed_traffic(1, 90, hot_base(1), 1, 0, 1, 0, 100);
-    wait_core(40);
-    scrub(1, gap_line, 16);
-    wait_scrubs(2000);
-    wait_idle(2000);
-    for (int offset = 0; offset < 16; offset++) begin
-        if (!scrub_reads.exists(line_key(1, gap_line + offset))) begin
-            fail($sformatf("ch1 line %h not scrubbed", gap_line + offset));
+        // Every error is in DRAM before the lane first reads its group, so the cached check bytes
+        // carry the check-bit errors too
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            logic [28:0] line = {group[channel][25:0], 3'd0};
+            flip_data_bit(channel, line + 1, 0, 0);
+            flip_data_bit(channel, line + 1, 1, 63);
+            flip_data_bit(channel, line + 1, 2, 17);
+            flip_data_bit(channel, line + 1, 3, 56);
+            flip_check_bit(channel, line + 2, 1, 4);
+            flip_data_bit(channel, line + 3, 0, 3);
+            flip_data_bit(channel, line + 3, 0, 9);
+            flip_data_bit(channel, line + 3, 3, 60);
+            flip_data_bit(channel, line + 4, 1, 5);
+            flip_data_bit(channel, line + 4, 1, 6);
+            flip_data_bit(channel, line + 4, 2, 7);
+            flip_check_bit(channel, line + 4, 2, 2);
+            flip_check_bit(channel, line + 6, 0, 7);
+            flip_check_bit(channel, line + 6, 3, 0);
+            flip_data_bit(channel, line + 7, 2, 1);
+            flip_data_bit(channel, line + 7, 2, 2);
+            flip_data_bit(channel, line + 7, 2, 3);
+            flip_data_bit(channel, line + 8, 0, 40);
+            flip_data_bit(channel, line + 9, 3, 30);
+            flip_data_bit(channel, line + 9, 3, 31);
         end
-    end
-    axi_write(REG_SCRUB_GAP, 16);
 
-    // patrol over lines 0 to 23 of every channel, one corrected word on channel 4
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        preload_groups(channel, 0, 3);
-    end
-    flip_data_bit(4, 9, 3, 22);
-    exp_ce_min[4] += 1;
-    exp_ce_max[4] += 1;
-    patrol_on = 1'b1;
-    patrol_lines = 24;
-    fg_write_cmds.delete();
-    axi_write(REG_PATROL_LINES, 24);
-    axi_write(REG_CTRL, 32'h1);
-    patrol_reg = 1'b1;
-    scr_dones = 0;
-    begin
-        int cycles = 0;
-        do begin
-            axi_read(REG_CE_COUNT + 4 * 4, value);
-            cycles += 8;
-        end while (value == 0 && cycles < 2000);
-        if (value == 0) begin
-            fail("patrol did not correct the word on channel 4");
-        end
-    end
-    wait_core(150);
-    axi_write(REG_CTRL, 32'h0);
-    patrol_reg = 1'b0;
-    wait_core(150);
-    scrub_settled(4, 9, 1);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        for (int line = 0; line < 24; line++) begin
-            if (!scrub_reads.exists(line_key(channel, line))) begin
-                fail($sformatf("ch%0d patrol never read line %0d", channel, line));
+        // one corrected word, alone, so the log holds it
+        first = {group[3][25:0], 3'd0};
+        flip_data_bit(3, first, 2, 37);
+        send(3, 1'b0, first);
+        wait_idle(1000);
+        expect_log(1'b1, 1'b0, ST_CORRECTED, 3, 1'b0, 2, columns[37], first);
+        expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_CE);
+
+        // error lines read on every channel in the same cycles, then again from the cache
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                for (int position = 1; position < 8; position++) begin
+                    send(channel, 1'b0, {group[channel][25:0], 3'd0} + position);
+                end
             end
         end
-    end
-    if (scr_dones != 0) begin
-        fail("patrol windows gave scr_done");
-    end
-    check_counters();
-    clean_and_check();
-endtask
+        wait_idle(2000);
+        expect_log(1'b1, 1'b1, ST_CORRECTED, 3, 1'b0, 2, columns[37], first);
+        expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_CE) | (32'h1 << IRQ_UE) | (32'h1 << IRQ_LOG_OVERFLOW));
+        check_counters();
 
-task automatic test_wrlat_change();
-    int values [5] = '{12, 3, 15, 2, 8};
-    configure();
-    wait_ready();
-    set_latencies(1'b0);
-    for (int step = 0; step < 5; step++) begin
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            mixed_traffic(channel, 50, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 10, 30);
+        // a cleared log takes the next line, an uncorrectable one, and keeps it
+        axi_write(REG_LOG_STATUS, 32'h1);
+        expect_log(1'b0, 1'b0, 0, 0, 0, 0, 0, 0);
+        send(6, 1'b0, {group[6][25:0], 3'd0} + 9);
+        wait_idle(1000);
+        expect_log(1'b1, 1'b0, ST_UNCORRECTABLE, 6, 1'b0, 3,
+                   columns[30] ^ columns[31], {group[6][25:0], 3'd0} + 9);
+        send(1, 1'b0, {group[1][25:0], 3'd0} + 8);
+        wait_idle(1000);
+        expect_log(1'b1, 1'b1, ST_UNCORRECTABLE, 6, 1'b0, 3,
+                   columns[30] ^ columns[31], {group[6][25:0], 3'd0} + 9);
+
+        // interrupt line and W1C
+        expect_irq(1'b0);
+        axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_UE);
+        expect_irq(1'b1);
+        axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_UE);
+        expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_CE) | (32'h1 << IRQ_LOG_OVERFLOW));
+        expect_irq(1'b0);
+        axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_LOG_OVERFLOW);
+        expect_irq(1'b1);
+        axi_write(REG_IRQ_STATUS, 32'h1F);
+        expect_irq(1'b0);
+        expect_register(REG_IRQ_STATUS, 32'h0);
+        axi_write(REG_IRQ_ENABLE, 32'h0);
+        check_counters();
+        clean_and_check();
+    endtask
+
+    task automatic test_scrub();
+        logic [28:0] group_line = 29'h0004_0000;
+        logic [28:0] line_a = group_line + 1;
+        logic [28:0] span_line = 29'h0005_0000;
+        logic [28:0] pair_line = 29'h0006_0000;
+        logic [28:0] gap_line = 29'h0007_0000;
+        logic [31:0] value;
+        real scrub_times [$];
+        configure();
+        wait_ready();
+        set_latencies(1'b0);
+
+        // one line with a corrected and an uncorrectable word, a check-bit error, a data-bit error
+        preload_groups(2, group_line >> 3, 1);
+        flip_data_bit(2, line_a, 0, 11);
+        flip_data_bit(2, line_a, 1, 20);
+        flip_data_bit(2, line_a, 1, 21);
+        flip_check_bit(2, group_line + 4, 3, 6);
+        flip_data_bit(2, group_line + 6, 2, 50);
+        scrub(2, group_line, 8);
+
+        // windows split at 56 lines from the start, and a command of zero lines
+        preload_groups(5, span_line >> 3, 13);
+        scrub(5, span_line + 4, 70);
+        scrub(5, span_line + 100, 0);
+
+        // two commands for one channel
+        preload_groups(0, pair_line >> 3, 3);
+        scrub(0, pair_line, 16);
+        scrub(0, pair_line + 16, 8);
+        wait_scrubs(3000);
+        wait_idle(1000);
+        for (int offset = -2; offset < 76; offset++) begin
+            longint key = line_key(5, span_line + offset);
+            int expected = (offset >= 4 && offset < 74) ? 1 : 0;
+            int seen = scrub_reads.exists(key) ? scrub_reads[key] : 0;
+            if (seen != expected) begin
+                fail($sformatf("ch5 line %h scrubbed %0d times, expected %0d", span_line + offset, seen, expected));
+            end
         end
-        wait_core(60);
-        wrlat_old = wrlat_now;
-        wrlat_now = values[step];
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            wrlat_switched[channel] = 1'b0;
+        for (int group = 0; group < 10; group++) begin
+            if (!scrub_check_reads.exists(line_key(5, (span_line >> 3) + group))) begin
+                fail($sformatf("ch5 check line of group %0d never read by the scrub", group));
+            end
         end
-        wrlat_change_ns = $realtime;
-        wrlat_changing = 1'b1;
-        axi_write(REG_WRLAT, values[step]);
-        wait_idle(3000);
+        if (!scrub_reads.exists(line_key(5, span_line + 100))
+            || scrub_writes.exists(line_key(5, span_line + 100))) begin
+            fail("ch5 scrub of zero lines did not read exactly its line");
+        end
+        if (scr_accept_ns.size() >= 5 && scr_done_ns.size() >= 5) begin
+            // acceptance order: ch2, ch5, ch5, ch0, ch0; the second ch0 command waits for the first
+            real first_done = 0.0;
+            int dones = 0;
+            foreach (scr_done_ns[index]) begin
+                dones++;
+            end
+            if (scr_accept_ns[4] < scr_done_ns[0]) begin
+                fail("second scrub command of channel 0 accepted before any command was done");
+            end
+        end
+
+        // the uncorrectable word stays, its check byte too, and a foreground read still sees it
+        clean_and_check();
+        send(2, 1'b0, line_a);
+        wait_idle(1000);
+        check_counters();
+
+        // SCRUB_GAP under foreground load
+        axi_write(REG_SCRUB_GAP, 24);
+        preload_groups(1, gap_line >> 3, 2);
+        send(1, 1'b0, hot_base(1));
+        wait_idle(500);
+        mixed_traffic(1, 90, hot_base(1), 1, 0, 1, 0, 100);
         wait_core(40);
-        wrlat_changing = 1'b0;
-        expect_register(REG_WRLAT, values[step]);
-    end
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        mixed_traffic(channel, 30, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 10, 30);
-    end
-    check_counters();
-    clean_and_check();
-endtask
-
-task automatic test_registers();
-    logic [31:0] value;
-    logic [28:0] line = 29'h0005_0000;
-    logic [28:0] high_line = 29'h0800_0040;
-    logic [11:0] unlisted [8] = '{12'h028, 12'h02C, 12'h038, 12'h03C, 12'h08C, 12'h0A0, 12'h400, 12'hFFC};
-
-    // reset values, read in the drain after power-on
-    expect_register(REG_ID, ID_VALUE);
-    expect_register(REG_CTRL, 32'h0);
-    expect_register(REG_STATUS, 32'h0000_FF00, 32'h00FF_FF00);
-    expect_register(REG_CHAN_READY, 32'h0);
-    expect_register(REG_CHECK_BASE_LO, 32'h0);
-    expect_register(REG_CHECK_BASE_HI, 32'h0);
-    expect_register(REG_WRLAT, 32'd8);
-    expect_register(REG_DRAIN, 32'd256);
-    expect_register(REG_SCRUB_GAP, 32'd16);
-    expect_register(REG_PATROL_LINES, 32'h0);
-    expect_register(REG_IRQ_STATUS, 32'h0);
-    expect_register(REG_IRQ_ENABLE, 32'h0);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        expect_register(REG_CE_COUNT + 4 * channel, 32'h0);
-        expect_register(REG_UE_COUNT + 4 * channel, 32'h0);
-    end
-    expect_register(REG_LOG_STATUS, 32'h0);
-    expect_register(REG_LOG_ADDR_LO, 32'h0);
-    expect_register(REG_LOG_ADDR_HI, 32'h0);
-    expect_irq(1'b0);
-
-    // read-write fields; bits outside the fields are assumed to read as zero
-    axi_write(REG_CHECK_BASE_LO, 32'hFFFF_FFFF);
-    expect_register(REG_CHECK_BASE_LO, 32'hFFFF_FFE0);
-    axi_write(REG_CHECK_BASE_HI, 32'hFFFF_FFFF);
-    expect_register(REG_CHECK_BASE_HI, 32'h3);
-    axi_write(REG_CHAN_READY, 32'hFFFF_FF5A);
-    expect_register(REG_CHAN_READY, 32'h5A);
-    axi_write(REG_WRLAT, 32'hFFFF_FFF5);
-    expect_register(REG_WRLAT, 32'h5);
-    axi_write(REG_WRLAT, 32'd15);
-    expect_register(REG_WRLAT, 32'd15);
-    axi_write(REG_DRAIN, 32'hFFFF_FFFF);
-    expect_register(REG_DRAIN, 32'h3FF);
-    axi_write(REG_SCRUB_GAP, 32'hFFFF_FFA5);
-    expect_register(REG_SCRUB_GAP, 32'hA5);
-    axi_write(REG_PATROL_LINES, 32'hFFFF_FFFF);
-    expect_register(REG_PATROL_LINES, 32'h1FFF_FFFF);
-    axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    expect_register(REG_IRQ_ENABLE, 32'h1F);
-    axi_write(REG_CTRL, 32'hFFFF_FFFE);
-    expect_register(REG_CTRL, 32'h2);
-    axi_write(REG_CTRL, 32'h0);
-    // write strobes are ignored
-    axi_write(REG_SCRUB_GAP, 32'h0000_0033, 4'h0);
-    expect_register(REG_SCRUB_GAP, 32'h33);
-    // read-only and unlisted offsets
-    axi_write(REG_ID, 32'h0);
-    expect_register(REG_ID, ID_VALUE);
-    axi_write(REG_LOG_STATUS, 32'hFFFF_FFFE);
-    expect_register(REG_LOG_STATUS, 32'h0);
-    foreach (unlisted[index]) begin
-        axi_write(unlisted[index], 32'hFFFF_FFFF);
-        expect_register(unlisted[index], 32'h0);
-    end
-    axi_write(REG_IRQ_ENABLE, 32'h0);
-    axi_write(REG_WRLAT, 32'd8);
-    axi_write(REG_SCRUB_GAP, 32'd16);
-    axi_write(REG_PATROL_LINES, 32'h0);
-    axi_write(REG_DRAIN, 32'd120);
-    drain_now = 120;
-    configure();
-    wait_ready();
-    set_latencies(1'b0);
-
-    // CHAN_READY: reads of a channel whose bit is clear get ERROR, writes are carried out
-    axi_write(REG_CHAN_READY, 32'hFB);
-    chan_ready_model = 8'hFB;
-    send(2, 1'b1, line, random_line());
-    send(2, 1'b0, line);
-    wait_idle(1000);
-    axi_write(REG_CHAN_READY, 32'hFF);
-    chan_ready_model = 8'hFF;
-    send(2, 1'b0, line);
-    wait_idle(1000);
-
-    // counters clear on a write, not on a read
-    preload_groups(0, line >> 3, 1);
-    flip_data_bit(0, line + 1, 0, 1);
-    flip_data_bit(0, line + 2, 1, 2);
-    flip_data_bit(0, line + 2, 1, 3);
-    send(0, 1'b0, line + 1);
-    send(0, 1'b0, line + 2);
-    wait_idle(1000);
-    expect_register(REG_CE_COUNT, 32'd1);
-    expect_register(REG_CE_COUNT, 32'd1);
-    expect_register(REG_UE_COUNT, 32'd1);
-    axi_write(REG_CE_COUNT, 32'h0);
-    axi_write(REG_UE_COUNT, 32'h0);
-    expect_register(REG_CE_COUNT, 32'd0);
-    expect_register(REG_UE_COUNT, 32'd0);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        exp_ce_min[channel] = 0;
-        exp_ce_max[channel] = 0;
-        exp_ue_min[channel] = 0;
-        exp_ue_max[channel] = 0;
-    end
-
-    // log of an address above 4 GB, and interrupts of every kind
-    axi_write(REG_LOG_STATUS, 32'h1);
-    axi_write(REG_IRQ_STATUS, 32'h1F);
-    preload_groups(5, high_line >> 3, 1);
-    flip_check_bit(5, high_line + 3, 2, 5);
-    send(5, 1'b0, high_line + 3);
-    wait_idle(1000);
-    expect_log(1'b1, 1'b0, ST_CORRECTED, 5, 1'b0, 2, 8'h20, high_line + 3);
-    axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CE);
-    expect_irq(1'b1);
-    axi_write(REG_IRQ_ENABLE, 32'h1E);
-    expect_irq(1'b0);
-    preload_groups(7, (line >> 3) + 4, 1);
-    scrub(7, line + 32, 8);
-    wait_scrubs(1000);
-    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_SCRUB_DONE, 32'h1 << IRQ_SCRUB_DONE);
-    expect_irq(1'b1);
-    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_SCRUB_DONE);
-    expect_irq(1'b0);
-    flip_data_bit(5, high_line + 4, 1, 9);
-    send(5, 1'b0, high_line + 4);
-    wait_idle(1000);
-    expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_CE) | (32'h1 << IRQ_LOG_OVERFLOW));
-    expect_irq(1'b1);
-    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_LOG_OVERFLOW);
-    expect_irq(1'b0);
-
-    // SCRUB_ACTIVE while a command runs
-    preload_groups(6, (line >> 3) + 8, 8);
-    axi_write(REG_SCRUB_GAP, 32'd200);
-    for (int index = 0; index < 60; index++) begin
-        send(6, 1'b0, line + 64 + index % 32);
-    end
-    scrub(6, line + 64, 64);
-    wait_core(60);
-    expect_register(REG_STATUS, 32'h1 << (16 + 6), 32'h00FF_0000);
-    wait_scrubs(3000);
-    wait_idle(1000);
-    expect_register(REG_STATUS, 32'h0, 32'h00FF_0000);
-    axi_write(REG_SCRUB_GAP, 32'd16);
-
-    // DFI reset clears its CHAN_READY bit alone, raises CHAN_RESET, and lasts DRAIN cycles
-    reset_dfi(6, 10);
-    expect_register(REG_CHAN_READY, 32'hBF);
-    expect_register(REG_STATUS, 32'h1 << 14, 32'h0000_FF00);
-    send(6, 1'b1, line + 200, random_line());
-    wait_idle(1000);
-    expect_register(REG_STATUS, 32'h0, 32'h0000_FF00);
-    axi_write(REG_CHAN_READY, 32'hFF);
-    chan_ready_model = 8'hFF;
-    send(6, 1'b0, line + 200);
-    wait_idle(500);
-    expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_CHAN_RESET) | (32'h1 << IRQ_CE) | (32'h1 << IRQ_SCRUB_DONE));
-    expect_irq(1'b1);
-    axi_write(REG_IRQ_STATUS, 32'h1F);
-    expect_irq(1'b0);
-    axi_write(REG_IRQ_ENABLE, 32'h0);
-
-    // CLEAN with dirty lines on every channel
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        mixed_traffic(channel, 40, hot_base(channel), 4, hot_base(channel) + 29'h200, 4, 5, 20);
-    end
-    wait_idle(1500);
-    check_counters();
-    clean_and_check();
-endtask
-
-task automatic test_full();
-    logic [28:0] scrub_line = 29'h0008_0000;
-    logic [31:0] value;
-    configure();
-    wait_ready();
-    set_latencies(1'b0);
-
-    // cache full with evictions on channels 0 to 3
-    for (int channel = 0; channel < 4; channel++) begin
-        mixed_traffic(channel, 100, hot_base(channel), 12, 0, 1, 0, 50);
-    end
-    // read slots full: slow read return on 4 and 5, held responses on 6
-    note("read slots and write buffer full");
-    for (int channel = 4; channel < 7; channel++) begin
-        send(channel, 1'b0, hot_base(channel));
-        mixed_traffic(channel, 90, hot_base(channel), 2, 0, 1, 0, 100);
-    end
-    lat_exact[4] = 1'b1;
-    read_limit[4] = 160;
-    read_offset[4] = $rtoi((160 - WRITE_LOOP) * core_period / DFI_PERIOD + 0.5);
-    lat_exact[5] = 1'b1;
-    read_limit[5] = 200;
-    read_offset[5] = $rtoi((200 - WRITE_LOOP) * core_period / DFI_PERIOD + 0.5);
-    rsp_hold[6] = 1'b1;
-    // write buffer full: a slow write return on 7
-    lat_exact[7] = 1'b1;
-    write_limit[7] = 150;
-    read_offset[7] = 100;
-    read_limit[7] = 150 + 100;
-    mixed_traffic(7, 90, hot_base(7), 2, 0, 1, 0, 0);
-    wait_core(250);
-    rsp_hold[6] = 1'b0;
-    wait_idle(3000);
-    for (int channel = 4; channel < 8; channel++) begin
-        if (req_stalls[channel] == 0) begin
-            fail($sformatf("ch%0d never held a request back with its buffer full", channel));
-        end
-    end
-    set_latencies(1'b0);
-
-    // all locks taken by eight commands, patrol waiting, foreground traffic going on;
-    note("all locks taken, staging under load");
-    // channels 0 and 1 share a staging bank and have a corrected word in every line
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        preload_groups(channel, scrub_line >> 3, 7);
-        if (channel < 2) begin
-            for (int offset = 0; offset < 56; offset++) begin
-                flip_data_bit(channel, scrub_line + offset, offset % 4, (offset * 7) % 64);
+        scrub(1, gap_line, 16);
+        wait_scrubs(2000);
+        wait_idle(2000);
+        for (int offset = 0; offset < 16; offset++) begin
+            if (!scrub_reads.exists(line_key(1, gap_line + offset))) begin
+                fail($sformatf("ch1 line %h not scrubbed", gap_line + offset));
             end
         end
-        scrub(channel, scrub_line, 56);
-        preload_groups(channel, 0, 2);
-    end
-    patrol_on = 1'b1;
-    patrol_lines = 16;
-    fg_write_cmds.delete();
-    axi_write(REG_PATROL_LINES, 16);
-    axi_write(REG_CTRL, 32'h1);
-    patrol_reg = 1'b1;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        mixed_traffic(channel, 80, hot_base(channel), 2, 0, 1, 0, 60);
-    end
-    wait_scrubs(4000);
-    wait_idle(2000);
-    begin
-        int cycles = 0;
-        bit seen;
-        do begin
-            wait_core(20);
-            cycles += 20;
-            seen = 1'b1;
-            for (int channel = 0; channel < CHANNELS; channel++) begin
-                if (!scrub_reads.exists(line_key(channel, 15))) begin
-                    seen = 1'b0;
+        axi_write(REG_SCRUB_GAP, 16);
+
+        // patrol over lines 0 to 23 of every channel, one corrected word on channel 4
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            preload_groups(channel, 0, 3);
+        end
+        flip_data_bit(4, 9, 3, 22);
+        exp_ce_min[4] += 1;
+        exp_ce_max[4] += 1;
+        patrol_on = 1'b1;
+        patrol_lines = 24;
+        fg_write_cmds.delete();
+        axi_write(REG_PATROL_LINES, 24);
+        axi_write(REG_CTRL, 32'h1);
+        patrol_reg = 1'b1;
+        scr_dones = 0;
+        begin
+            int cycles = 0;
+            do begin
+                axi_read(REG_CE_COUNT + 4 * 4, value);
+                cycles += 8;
+            end while (value == 0 && cycles < 2000);
+            if (value == 0) begin
+                fail("patrol did not correct the word on channel 4");
+            end
+        end
+        wait_core(150);
+        axi_write(REG_CTRL, 32'h0);
+        patrol_reg = 1'b0;
+        wait_core(150);
+        scrub_settled(4, 9, 1);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            for (int line = 0; line < 24; line++) begin
+                if (!scrub_reads.exists(line_key(channel, line))) begin
+                    fail($sformatf("ch%0d patrol never read line %0d", channel, line));
                 end
             end
-        end while (!seen && cycles < 2000);
-        if (!seen) begin
-            fail("patrol did not run after the scrub commands released their locks");
         end
-    end
-    axi_write(REG_CTRL, 32'h0);
-    patrol_reg = 1'b0;
-    wait_core(200);
-    check_counters();
-    clean_and_check();
-endtask
-
-// Counterexamples of the protocol models, starting from the collision table of the interface
-task automatic test_model_cases();
-    logic [28:0] base = 29'h0004_0000;
-    configure();
-    wait_ready();
-    set_latencies(1'b0);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        preload_groups(channel, (base >> 3) + 32 * channel, 6);
-    end
-
-    // read in flight, then a write to its line, with the group cached (0) and not (1)
-    send(0, 1'b0, base + 1);
-    begin
-        logic [28:0] line0 = base + 1;
-        logic [28:0] line1 = base + 256 + 3;
-        wait_idle(800, 8'h01);
-        send(0, 1'b0, line0);
-        send(0, 1'b1, line0, random_line());
-        send(0, 1'b0, line0);
-        send(1, 1'b0, line1);
-        send(1, 1'b1, line1, random_line());
-        send(1, 1'b0, line1);
-    end
-
-    // write, then read of the same line
-    send(2, 1'b1, base + 512 + 6, random_line());
-    send(2, 1'b0, base + 512 + 6);
-
-    // scrub of a group cached dirty: the masked write-back goes directly ahead of the check read
-    send(3, 1'b1, base + 768 + 2, random_line());
-    send(4, 1'b1, base + 1024 + 2, random_line());
-    wait_idle(1000);
-    writeback_group[3] = (base + 768) >> 3;
-    scrub(3, base + 768, 8);
-    // eviction between a scrub check read and its return
-    scrub(4, base + 1024, 8);
-    wait_core(2);
-    for (int group = 1; group < 6; group++) begin
-        send(4, 1'b1, base + 1024 + 8 * group + group, random_line());
-        send(4, 1'b1, base + 1024 + 8 * group + 16 * 8 + group, random_line());
-    end
-
-    // uncorrectable word in a foreground read and in a scrub
-    flip_data_bit(5, base + 1280 + 1, 2, 3);
-    flip_data_bit(5, base + 1280 + 1, 2, 4);
-    flip_data_bit(5, base + 1280 + 8 + 2, 0, 30);
-    flip_data_bit(5, base + 1280 + 8 + 2, 0, 31);
-    send(5, 1'b0, base + 1280 + 1);
-    scrub(5, base + 1280 + 8, 8);
-
-    // check-bit error read by the foreground and merged by a scrub
-    flip_check_bit(6, base + 1536 + 1, 1, 3);
-    flip_check_bit(6, base + 1536 + 8 + 5, 2, 6);
-    send(6, 1'b0, base + 1536 + 1);
-    scrub(6, base + 1536 + 8, 8);
-
-    // two scrub commands for one channel
-    scrub(7, base + 1792, 8);
-    scrub(7, base + 1792 + 8, 8);
-    wait_scrubs(3000);
-    wait_idle(2000);
-    if (writeback_group[3] != -1) begin
-        fail("ch3 scrub of the dirty group never read its check line");
-    end
-    if (scrub_writes.exists(line_key(5, base + 1280 + 8 + 2))) begin
-        fail("ch5 line with an uncorrectable word was written back by the scrub");
-    end
-
-    // read slots full and write buffer full
-    send(0, 1'b0, base + 16);
-    wait_idle(500, 8'h01);
-    rsp_hold[0] = 1'b1;
-    for (int index = 0; index < 48; index++) begin
-        send(0, 1'b0, base + 16 + index % 8);
-    end
-    lat_exact[1] = 1'b1;
-    write_limit[1] = 160;
-    read_offset[1] = 120;
-    read_limit[1] = 260;
-    for (int index = 0; index < 48; index++) begin
-        send(1, 1'b1, base + 256 + 16 + index % 16, random_line());
-    end
-    wait_core(200);
-    rsp_hold[0] = 1'b0;
-    wait_idle(2000);
-    if (req_stalls[0] == 0 || req_stalls[1] == 0) begin
-        fail("read slots or write buffer never held a request back");
-    end
-    set_latencies(1'b0);
-    check_counters();
-    clean_and_check();
-endtask
-
-function automatic real watchdog_ns(string name);
-    return 12000.0 * core_period;
-endfunction
-
-task automatic run_test(string name);
-    case (name)
-        "workload":     test_workload();
-        "ready_random": test_ready_random();
-        "backpressure": test_backpressure();
-        "reset_core":   test_reset_core();
-        "reset_dfi":    test_reset_dfi();
-        "collisions":   test_collisions();
-        "errors":       test_errors();
-        "scrub":        test_scrub();
-        "wrlat_change": test_wrlat_change();
-        "registers":    test_registers();
-        "full":         test_full();
-        "model_cases":  test_model_cases();
-        default:        fail($sformatf("unknown test %s", name));
-    endcase
-endtask
-
-// CODE
-logic [7:0] columns [64];
-
-function automatic int ones8(logic [7:0] value);
-    int count = 0;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        count += value[bit_index];
-    end
-    return count;
-endfunction
-
-// Weight-3 patterns in increasing order for bits 0 to 55, then the first eight of weight 5
-function automatic void init_columns();
-    int next = 0;
-    for (int pattern = 0; pattern < 256; pattern++) begin
-        if (ones8(pattern[7:0]) == 3) begin
-            columns[next] = pattern[7:0];
-            next++;
+        if (scr_dones != 0) begin
+            fail("patrol windows gave scr_done");
         end
-    end
-    for (int pattern = 0; pattern < 256 && next < 64; pattern++) begin
-        if (ones8(pattern[7:0]) == 5) begin
-            columns[next] = pattern[7:0];
-            next++;
+        check_counters();
+        clean_and_check();
+    endtask
+
+    task automatic test_wrlat_change();
+        int values [5] = '{12, 3, 15, 2, 8};
+        configure();
+        wait_ready();
+        set_latencies(1'b0);
+        for (int step = 0; step < 5; step++) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                mixed_traffic(channel, 50, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 10, 30);
+            end
+            wait_core(60);
+            wrlat_old = wrlat_now;
+            wrlat_now = values[step];
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                wrlat_switched[channel] = 1'b0;
+            end
+            wrlat_change_ns = $realtime;
+            wrlat_changing = 1'b1;
+            axi_write(REG_WRLAT, values[step]);
+            wait_idle(3000);
+            wait_core(40);
+            wrlat_changing = 1'b0;
+            expect_register(REG_WRLAT, values[step]);
         end
-    end
-endfunction
-
-function automatic logic [7:0] encode_word(logic [63:0] data);
-    logic [7:0] check = 8'd0;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-        if (data[bit_index]) begin
-            check ^= columns[bit_index];
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            mixed_traffic(channel, 30, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 10, 30);
         end
-    end
-    return check;
-endfunction
+        check_counters();
+        clean_and_check();
+    endtask
 
-// Check bytes of a line, byte w for word w
-function automatic logic [31:0] encode_line(logic [255:0] data);
-    logic [31:0] check;
-    for (int word = 0; word < 4; word++) begin
-        check[8*word +: 8] = encode_word(data[64*word +: 64]);
-    end
-    return check;
-endfunction
+    task automatic test_registers();
+        logic [31:0] value;
+        logic [28:0] line = 29'h0005_0000;
+        logic [28:0] high_line = 29'h0800_0040;
+        logic [11:0] unlisted [8] = '{12'h028, 12'h02C, 12'h038, 12'h03C, 12'h08C, 12'h0A0, 12'h400, 12'hFFC};
 
-function automatic int decode_word(input logic [63:0] data, input logic [7:0] check,
-                                   output logic [63:0] fixed, output logic [7:0] syndrome);
-    syndrome = encode_word(data) ^ check;
-    fixed = data;
-    if (syndrome == 8'd0) begin
-        return WORD_OK;
-    end
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-        if (columns[bit_index] == syndrome) begin
-            fixed[bit_index] = ~data[bit_index];
-            return WORD_DATA;
+        // reset values, read in the drain after power-on
+        expect_register(REG_ID, ID_VALUE);
+        expect_register(REG_CTRL, 32'h0);
+        expect_register(REG_STATUS, 32'h0000_FF00, 32'h00FF_FF00);
+        expect_register(REG_CHAN_READY, 32'h0);
+        expect_register(REG_CHECK_BASE_LO, 32'h0);
+        expect_register(REG_CHECK_BASE_HI, 32'h0);
+        expect_register(REG_WRLAT, 32'd8);
+        expect_register(REG_DRAIN, 32'd256);
+        expect_register(REG_SCRUB_GAP, 32'd16);
+        expect_register(REG_PATROL_LINES, 32'h0);
+        expect_register(REG_IRQ_STATUS, 32'h0);
+        expect_register(REG_IRQ_ENABLE, 32'h0);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            expect_register(REG_CE_COUNT + 4 * channel, 32'h0);
+            expect_register(REG_UE_COUNT + 4 * channel, 32'h0);
         end
-    end
-    if (ones8(syndrome) == 1) begin
-        return WORD_CHECK;
-    end
-    return WORD_UE;
-endfunction
+        expect_register(REG_LOG_STATUS, 32'h0);
+        expect_register(REG_LOG_ADDR_LO, 32'h0);
+        expect_register(REG_LOG_ADDR_HI, 32'h0);
+        expect_irq(1'b0);
 
-task automatic main();
-    init_columns();
-    if (!$value$plusargs("test=%s", test_name)) begin
-        test_name = "workload";
-    end
-    if (!$value$plusargs("trace=%d", trace_channel)) begin
-        trace_channel = -1;
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-        seed = 1;
-    end
-    void'($urandom(seed));
-    init_state();
-    clocks_running = 1'b1;
-    fork
+        // read-write fields; bits outside the fields are assumed to read as zero
+        axi_write(REG_CHECK_BASE_LO, 32'hFFFF_FFFF);
+        expect_register(REG_CHECK_BASE_LO, 32'hFFFF_FFE0);
+        axi_write(REG_CHECK_BASE_HI, 32'hFFFF_FFFF);
+        expect_register(REG_CHECK_BASE_HI, 32'h3);
+        axi_write(REG_CHAN_READY, 32'hFFFF_FF5A);
+        expect_register(REG_CHAN_READY, 32'h5A);
+        axi_write(REG_WRLAT, 32'hFFFF_FFF5);
+        expect_register(REG_WRLAT, 32'h5);
+        axi_write(REG_WRLAT, 32'd15);
+        expect_register(REG_WRLAT, 32'd15);
+        axi_write(REG_DRAIN, 32'hFFFF_FFFF);
+        expect_register(REG_DRAIN, 32'h3FF);
+        axi_write(REG_SCRUB_GAP, 32'hFFFF_FFA5);
+        expect_register(REG_SCRUB_GAP, 32'hA5);
+        axi_write(REG_PATROL_LINES, 32'hFFFF_FFFF);
+        expect_register(REG_PATROL_LINES, 32'h1FFF_FFFF);
+        axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+        expect_register(REG_IRQ_ENABLE, 32'h1F);
+        axi_write(REG_CTRL, 32'hFFFF_FFFE);
+        expect_register(REG_CTRL, 32'h2);
+        axi_write(REG_CTRL, 32'h0);
+        // write strobes are ignored
+        axi_write(REG_SCRUB_GAP, 32'h0000_0033, 4'h0);
+        expect_register(REG_SCRUB_GAP, 32'h33);
+        // read-only and unlisted offsets
+        axi_write(REG_ID, 32'h0);
+        expect_register(REG_ID, ID_VALUE);
+        axi_write(REG_LOG_STATUS, 32'hFFFF_FFFE);
+        expect_register(REG_LOG_STATUS, 32'h0);
+        foreach (unlisted[index]) begin
+            axi_write(unlisted[index], 32'hFFFF_FFFF);
+            expect_register(unlisted[index], 32'h0);
+        end
+        axi_write(REG_IRQ_ENABLE, 32'h0);
+        axi_write(REG_WRLAT, 32'd8);
+        axi_write(REG_SCRUB_GAP, 32'd16);
+        axi_write(REG_PATROL_LINES, 32'h0);
+        axi_write(REG_DRAIN, 32'd120);
+        drain_now = 120;
+        configure();
+        wait_ready();
+        set_latencies(1'b0);
+
+        // CHAN_READY: reads of a channel whose bit is clear get ERROR, writes are carried out
+        axi_write(REG_CHAN_READY, 32'hFB);
+        chan_ready_model = 8'hFB;
+        send(2, 1'b1, line, random_line());
+        send(2, 1'b0, line);
+        wait_idle(1000);
+        axi_write(REG_CHAN_READY, 32'hFF);
+        chan_ready_model = 8'hFF;
+        send(2, 1'b0, line);
+        wait_idle(1000);
+
+        // counters clear on a write, not on a read
+        preload_groups(0, line >> 3, 1);
+        flip_data_bit(0, line + 1, 0, 1);
+        flip_data_bit(0, line + 2, 1, 2);
+        flip_data_bit(0, line + 2, 1, 3);
+        send(0, 1'b0, line + 1);
+        send(0, 1'b0, line + 2);
+        wait_idle(1000);
+        expect_register(REG_CE_COUNT, 32'd1);
+        expect_register(REG_CE_COUNT, 32'd1);
+        expect_register(REG_UE_COUNT, 32'd1);
+        axi_write(REG_CE_COUNT, 32'h0);
+        axi_write(REG_UE_COUNT, 32'h0);
+        expect_register(REG_CE_COUNT, 32'd0);
+        expect_register(REG_UE_COUNT, 32'd0);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            exp_ce_min[channel] = 0;
+            exp_ce_max[channel] = 0;
+            exp_ue_min[channel] = 0;
+            exp_ue_max[channel] = 0;
+        end
+
+        // log of an address above 4 GB, and interrupts of every kind
+        axi_write(REG_LOG_STATUS, 32'h1);
+        axi_write(REG_IRQ_STATUS, 32'h1F);
+        preload_groups(5, high_line >> 3, 1);
+        flip_check_bit(5, high_line + 3, 2, 5);
+        send(5, 1'b0, high_line + 3);
+        wait_idle(1000);
+        expect_log(1'b1, 1'b0, ST_CORRECTED, 5, 1'b0, 2, 8'h20, high_line + 3);
+        axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CE);
+        expect_irq(1'b1);
+        axi_write(REG_IRQ_ENABLE, 32'h1E);
+        expect_irq(1'b0);
+        preload_groups(7, (line >> 3) + 4, 1);
+        scrub(7, line + 32, 8);
+        wait_scrubs(1000);
+        expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_SCRUB_DONE, 32'h1 << IRQ_SCRUB_DONE);
+        expect_irq(1'b1);
+        axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_SCRUB_DONE);
+        expect_irq(1'b0);
+        flip_data_bit(5, high_line + 4, 1, 9);
+        send(5, 1'b0, high_line + 4);
+        wait_idle(1000);
+        expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_CE) | (32'h1 << IRQ_LOG_OVERFLOW));
+        expect_irq(1'b1);
+        axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_LOG_OVERFLOW);
+        expect_irq(1'b0);
+
+        // SCRUB_ACTIVE while a command runs
+        preload_groups(6, (line >> 3) + 8, 8);
+        axi_write(REG_SCRUB_GAP, 32'd200);
+        for (int index = 0; index < 60; index++) begin
+            send(6, 1'b0, line + 64 + index % 32);
+        end
+        scrub(6, line + 64, 64);
+        wait_core(60);
+        expect_register(REG_STATUS, 32'h1 << (16 + 6), 32'h00FF_0000);
+        wait_scrubs(3000);
+        wait_idle(1000);
+        expect_register(REG_STATUS, 32'h0, 32'h00FF_0000);
+        axi_write(REG_SCRUB_GAP, 32'd16);
+
+        // DFI reset clears its CHAN_READY bit alone, raises CHAN_RESET, and lasts DRAIN cycles
+        reset_dfi(6, 10);
+        expect_register(REG_CHAN_READY, 32'hBF);
+        expect_register(REG_STATUS, 32'h1 << 14, 32'h0000_FF00);
+        send(6, 1'b1, line + 200, random_line());
+        wait_idle(1000);
+        expect_register(REG_STATUS, 32'h0, 32'h0000_FF00);
+        axi_write(REG_CHAN_READY, 32'hFF);
+        chan_ready_model = 8'hFF;
+        send(6, 1'b0, line + 200);
+        wait_idle(500);
+        expect_register(REG_IRQ_STATUS, (32'h1 << IRQ_CHAN_RESET) | (32'h1 << IRQ_CE) | (32'h1 << IRQ_SCRUB_DONE));
+        expect_irq(1'b1);
+        axi_write(REG_IRQ_STATUS, 32'h1F);
+        expect_irq(1'b0);
+        axi_write(REG_IRQ_ENABLE, 32'h0);
+
+        // CLEAN with dirty lines on every channel
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            mixed_traffic(channel, 40, hot_base(channel), 4, hot_base(channel) + 29'h200, 4, 5, 20);
+        end
+        wait_idle(1500);
+        check_counters();
+        clean_and_check();
+    endtask
+
+    task automatic test_full();
+        logic [28:0] scrub_line = 29'h0008_0000;
+        logic [31:0] value;
+        configure();
+        wait_ready();
+        set_latencies(1'b0);
+
+        // cache full with evictions on channels 0 to 3
+        for (int channel = 0; channel < 4; channel++) begin
+            mixed_traffic(channel, 100, hot_base(channel), 12, 0, 1, 0, 50);
+        end
+        // read slots full: slow read return on 4 and 5, held responses on 6
+        note("read slots and write buffer full");
+        for (int channel = 4; channel < 7; channel++) begin
+            send(channel, 1'b0, hot_base(channel));
+            mixed_traffic(channel, 90, hot_base(channel), 2, 0, 1, 0, 100);
+        end
+        lat_exact[4] = 1'b1;
+        read_limit[4] = 160;
+        read_offset[4] = $rtoi((160 - WRITE_LOOP) * core_period / DFI_PERIOD + 0.5);
+        lat_exact[5] = 1'b1;
+        read_limit[5] = 200;
+        read_offset[5] = $rtoi((200 - WRITE_LOOP) * core_period / DFI_PERIOD + 0.5);
+        rsp_hold[6] = 1'b1;
+        // write buffer full: a slow write return on 7
+        lat_exact[7] = 1'b1;
+        write_limit[7] = 150;
+        read_offset[7] = 100;
+        read_limit[7] = 150 + 100;
+        mixed_traffic(7, 90, hot_base(7), 2, 0, 1, 0, 0);
+        wait_core(250);
+        rsp_hold[6] = 1'b0;
+        wait_idle(3000);
+        for (int channel = 4; channel < 8; channel++) begin
+            if (req_stalls[channel] == 0) begin
+                fail($sformatf("ch%0d never held a request back with its buffer full", channel));
+            end
+        end
+        set_latencies(1'b0);
+
+        // all locks taken by eight commands, patrol waiting, foreground traffic going on;
+        note("all locks taken, staging under load");
+        // channels 0 and 1 share a staging bank and have a corrected word in every line
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            preload_groups(channel, scrub_line >> 3, 7);
+            if (channel < 2) begin
+                for (int offset = 0; offset < 56; offset++) begin
+                    flip_data_bit(channel, scrub_line + offset, offset % 4, (offset * 7) % 64);
+                end
+            end
+            scrub(channel, scrub_line, 56);
+            preload_groups(channel, 0, 2);
+        end
+        patrol_on = 1'b1;
+        patrol_lines = 16;
+        fg_write_cmds.delete();
+        axi_write(REG_PATROL_LINES, 16);
+        axi_write(REG_CTRL, 32'h1);
+        patrol_reg = 1'b1;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            mixed_traffic(channel, 80, hot_base(channel), 2, 0, 1, 0, 60);
+        end
+        wait_scrubs(4000);
+        wait_idle(2000);
         begin
-            #(watchdog_ns(test_name));
-            fail($sformatf("watchdog: test %s still running", test_name));
+            int cycles = 0;
+            bit seen;
+            do begin
+                wait_core(20);
+                cycles += 20;
+                seen = 1'b1;
+                for (int channel = 0; channel < CHANNELS; channel++) begin
+                    if (!scrub_reads.exists(line_key(channel, 15))) begin
+                        seen = 1'b0;
+                    end
+                end
+            end while (!seen && cycles < 2000);
+            if (!seen) begin
+                fail("patrol did not run after the scrub commands released their locks");
+            end
+        end
+        axi_write(REG_CTRL, 32'h0);
+        patrol_reg = 1'b0;
+        wait_core(200);
+        check_counters();
+        clean_and_check();
+    endtask
+
+    // Counterexamples of the protocol models, starting from the collision table of the interface
+    task automatic test_model_cases();
+        logic [28:0] base = 29'h0004_0000;
+        configure();
+        wait_ready();
+        set_latencies(1'b0);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            preload_groups(channel, (base >> 3) + 32 * channel, 6);
+        end
+
+        // read in flight, then a write to its line, with the group cached (0) and not (1)
+        send(0, 1'b0, base + 1);
+        begin
+            logic [28:0] line0 = base + 1;
+            logic [28:0] line1 = base + 256 + 3;
+            wait_idle(800, 8'h01);
+            send(0, 1'b0, line0);
+            send(0, 1'b1, line0, random_line());
+            send(0, 1'b0, line0);
+            send(1, 1'b0, line1);
+            send(1, 1'b1, line1, random_line());
+            send(1, 1'b0, line1);
+        end
+
+        // write, then read of the same line
+        send(2, 1'b1, base + 512 + 6, random_line());
+        send(2, 1'b0, base + 512 + 6);
+
+        // scrub of a group cached dirty: the masked write-back goes directly ahead of the check read
+        send(3, 1'b1, base + 768 + 2, random_line());
+        send(4, 1'b1, base + 1024 + 2, random_line());
+        wait_idle(1000);
+        writeback_group[3] = (base + 768) >> 3;
+        scrub(3, base + 768, 8);
+        // eviction between a scrub check read and its return
+        scrub(4, base + 1024, 8);
+        wait_core(2);
+        for (int group = 1; group < 6; group++) begin
+            send(4, 1'b1, base + 1024 + 8 * group + group, random_line());
+            send(4, 1'b1, base + 1024 + 8 * group + 16 * 8 + group, random_line());
+        end
+
+        // uncorrectable word in a foreground read and in a scrub
+        flip_data_bit(5, base + 1280 + 1, 2, 3);
+        flip_data_bit(5, base + 1280 + 1, 2, 4);
+        flip_data_bit(5, base + 1280 + 8 + 2, 0, 30);
+        flip_data_bit(5, base + 1280 + 8 + 2, 0, 31);
+        send(5, 1'b0, base + 1280 + 1);
+        scrub(5, base + 1280 + 8, 8);
+
+        // check-bit error read by the foreground and merged by a scrub
+        flip_check_bit(6, base + 1536 + 1, 1, 3);
+        flip_check_bit(6, base + 1536 + 8 + 5, 2, 6);
+        send(6, 1'b0, base + 1536 + 1);
+        scrub(6, base + 1536 + 8, 8);
+
+        // two scrub commands for one channel
+        scrub(7, base + 1792, 8);
+        scrub(7, base + 1792 + 8, 8);
+        wait_scrubs(3000);
+        wait_idle(2000);
+        if (writeback_group[3] != -1) begin
+            fail("ch3 scrub of the dirty group never read its check line");
+        end
+        if (scrub_writes.exists(line_key(5, base + 1280 + 8 + 2))) begin
+            fail("ch5 line with an uncorrectable word was written back by the scrub");
+        end
+
+        // read slots full and write buffer full
+        send(0, 1'b0, base + 16);
+        wait_idle(500, 8'h01);
+        rsp_hold[0] = 1'b1;
+        for (int index = 0; index < 48; index++) begin
+            send(0, 1'b0, base + 16 + index % 8);
+        end
+        lat_exact[1] = 1'b1;
+        write_limit[1] = 160;
+        read_offset[1] = 120;
+        read_limit[1] = 260;
+        for (int index = 0; index < 48; index++) begin
+            send(1, 1'b1, base + 256 + 16 + index % 16, random_line());
+        end
+        wait_core(200);
+        rsp_hold[0] = 1'b0;
+        wait_idle(2000);
+        if (req_stalls[0] == 0 || req_stalls[1] == 0) begin
+            fail("read slots or write buffer never held a request back");
+        end
+        set_latencies(1'b0);
+        check_counters();
+        clean_and_check();
+    endtask
+
+    function automatic real watchdog_ns(string name);
+        return 12000.0 * core_period;
+    endfunction
+
+    task automatic run_test(string name);
+        case (name)
+            "workload":     test_workload();
+            "ready_random": test_ready_random();
+            "backpressure": test_backpressure();
+            "reset_core":   test_reset_core();
+            "reset_dfi":    test_reset_dfi();
+            "collisions":   test_collisions();
+            "errors":       test_errors();
+            "scrub":        test_scrub();
+            "wrlat_change": test_wrlat_change();
+            "registers":    test_registers();
+            "full":         test_full();
+            "model_cases":  test_model_cases();
+            default:        fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
+    // CODE
+    logic [7:0] columns [64];
+
+    function automatic int ones8(logic [7:0] value);
+        int count = 0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            count += value[bit_index];
+        end
+        return count;
+    endfunction
+
+    // Weight-3 patterns in increasing order for bits 0 to 55, then the first eight of weight 5
+    function automatic void init_columns();
+        int next = 0;
+        for (int pattern = 0; pattern < 256; pattern++) begin
+            if (ones8(pattern[7:0]) == 3) begin
+                columns[next] = pattern[7:0];
+                next++;
+            end
+        end
+        for (int pattern = 0; pattern < 256 && next < 64; pattern++) begin
+            if (ones8(pattern[7:0]) == 5) begin
+                columns[next] = pattern[7:0];
+                next++;
+            end
+        end
+    endfunction
+
+    function automatic logic [7:0] encode_word(logic [63:0] data);
+        logic [7:0] check = 8'd0;
+        for (int bit_index = 0; bit_index < 64; bit_index++) begin
+            if (data[bit_index]) begin
+                check ^= columns[bit_index];
+            end
+        end
+        return check;
+    endfunction
+
+    // Check bytes of a line, byte w for word w
+    function automatic logic [31:0] encode_line(logic [255:0] data);
+        logic [31:0] check;
+        for (int word = 0; word < 4; word++) begin
+            check[8*word +: 8] = encode_word(data[64*word +: 64]);
+        end
+        return check;
+    endfunction
+
+    function automatic int decode_word(input logic [63:0] data, input logic [7:0] check,
+                                       output logic [63:0] fixed, output logic [7:0] syndrome);
+        syndrome = encode_word(data) ^ check;
+        fixed = data;
+        if (syndrome == 8'd0) begin
+            return WORD_OK;
+        end
+        for (int bit_index = 0; bit_index < 64; bit_index++) begin
+            if (columns[bit_index] == syndrome) begin
+                fixed[bit_index] = ~data[bit_index];
+                return WORD_DATA;
+            end
+        end
+        if (ones8(syndrome) == 1) begin
+            return WORD_CHECK;
+        end
+        return WORD_UE;
+    endfunction
+
+    task automatic main();
+        init_columns();
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("trace=%d", trace_channel)) begin
+            trace_channel = -1;
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        void'($urandom(seed));
+        init_state();
+        clocks_running = 1'b1;
+        fork
+            begin
+                #(watchdog_ns(test_name));
+                fail($sformatf("watchdog: test %s still running", test_name));
+                $display("BENCH FAIL");
+                $error("watchdog");
+                $finish;
+            end
+        join_none
+        note($sformatf("test %s, clk_core period %0.4f ns, seed %0d", test_name, core_period, seed));
+        power_on();
+        run_test(test_name);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (rsp_q[channel].size() != 0) begin
+                fail($sformatf("ch%0d %0d reads never answered", channel, rsp_q[channel].size()));
+            end
+        end
+        if (scr_expect.size() != 0) begin
+            fail($sformatf("%0d scrub commands never done", scr_expect.size()));
+        end
+        note($sformatf("%0d errors", errors));
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
             $display("BENCH FAIL");
-            $finish;
+            $error("%0d errors", errors);
         end
-    join_none
-    note($sformatf("test %s, clk_core period %0.4f ns, seed %0d", test_name, core_period, seed));
-    power_on();
-    run_test(test_name);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (rsp_q[channel].size() != 0) begin
-            fail($sformatf("ch%0d %0d reads never answered", channel, rsp_q[channel].size()));
-        end
-    end
-    if (scr_expect.size() != 0) begin
-        fail($sformatf("%0d scrub commands never done", scr_expect.size()));
-    end
-    note($sformatf("%0d errors", errors));
-    if (errors == 0) begin
-        $display("BENCH PASS");
-    end else begin
-        $display("BENCH FAIL");
-    end
-    $finish;
-endtask
+        $finish;
+    endtask
 
 endclass
 
@@ -2934,9 +2938,12 @@ initial begin
     end
 end
 
-// No run uses scan, so scan_clk stays low
+// scan_clk runs at its own period, although scan_mode stays low in every run
 initial begin
     scan_clk = 1'b0;
+    forever begin
+        #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    end
 end
 
 for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_clock
