@@ -37,7 +37,9 @@ module ecc_lane #(
     output wire         cmd_check,
     output wire [33:0]  cmd_addr,
     // configuration and status
-    input  wire [33:0]  cfg_check_base,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [33:0]  cfg_check_base, // bits 4 to 0 are ignored
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [3:0]   cfg_wrlat,
     input  wire [9:0]   cfg_drain,
     input  wire         cfg_ready,
@@ -121,6 +123,23 @@ reset_sync #(.STAGES(2)) u_core_reset_dfi (
     .rst_out_n (core_rst_dfi_n)
 );
 
+// CONFIGURATION
+// The cfg_* inputs are static between register writes, so they are registered here to keep the
+// paths from the top short.
+reg [28:0] check_base;
+reg [3:0]  wrlat_setting;
+reg [9:0]  drain_setting;
+reg        chan_ready;
+reg        clean;
+
+always @(posedge core_clock) begin
+    check_base <= cfg_check_base[33:5];
+    wrlat_setting <= cfg_wrlat;
+    drain_setting <= cfg_drain;
+    chan_ready <= cfg_ready;
+    clean <= cfg_clean;
+end
+
 // LINK CONTROL
 wire go;
 wire go_dfi;
@@ -149,7 +168,7 @@ lane_link u_link (
     .core_rst_n     (core_rst_n),
     .dfi_rst_n      (dfi_rst_core_n),
     .dfi_ack        (ack_core),
-    .cfg_drain      (cfg_drain),
+    .cfg_drain      (drain_setting),
     .quiet          (quiet),
     .wrlat_idle     (wrlat_idle),
     .go             (go),
@@ -174,7 +193,7 @@ wire       drive_idle;
 lane_wrlat_sync u_wrlat (
     .clk_core   (core_clock),
     .core_rst_n (core_rst_n),
-    .cfg_wrlat  (cfg_wrlat),
+    .cfg_wrlat  (wrlat_setting),
     .resend     (sts_dfi_reset),
     .idle       (wrlat_idle),
     .clk_dfi    (dfi_clock),
@@ -279,7 +298,7 @@ lane_request u_request (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
     .run           (run),
-    .cfg_ready     (cfg_ready),
+    .cfg_ready     (chan_ready),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
     .req_kind      (req_kind),
@@ -367,8 +386,8 @@ lane_issue #(.ENTRIES(CACHE_ENTRIES)) u_issue (
     .clk              (core_clock),
     .rst_n            (core_rst_n),
     .run              (run),
-    .cfg_check_base   (cfg_check_base),
-    .cfg_clean        (cfg_clean),
+    .cfg_check_base   ({check_base, 5'd0}),
+    .cfg_clean        (clean),
     .head_valid       (head_valid),
     .head_pop         (head_pop),
     .head_kind        (head_kind),
@@ -495,7 +514,7 @@ always @(posedge core_clock) begin
         sts_clean_done <= 1'b0;
         sts_busy <= 1'b1;
     end else begin
-        sts_clean_done <= cfg_clean & ~any_dirty & write_empty & ~command_write_pending & ~write_waiting;
+        sts_clean_done <= clean & ~any_dirty & write_empty & ~command_write_pending & ~write_waiting;
         sts_busy <= ~run;
     end
 end

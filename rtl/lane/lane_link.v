@@ -19,7 +19,7 @@ localparam [1:0] START = 2'd2;
 localparam [1:0] RUN   = 2'd3;
 
 reg [1:0] state;
-reg [9:0] drain_count;
+reg [9:0] drain_count;        // core cycles of drain still to go
 reg       report_armed;
 
 wire dfi_lost = ~dfi_rst_n | ((state == RUN) & ~dfi_ack);
@@ -34,7 +34,7 @@ always @(posedge clk) begin
     end else begin
         case (state)
             DOWN: begin
-                drain_count <= 10'd0;
+                drain_count <= cfg_drain;
                 if (dfi_rst_n && !dfi_ack && quiet) begin
                     state <= DRAIN;
                 end
@@ -42,11 +42,11 @@ always @(posedge clk) begin
             DRAIN: begin
                 if (!dfi_rst_n) begin
                     state <= DOWN;
-                end else if (drain_count >= cfg_drain && wrlat_idle) begin
+                end else if (drain_count == 10'd0 && wrlat_idle) begin
                     state <= START;
                     go <= 1'b1;
-                end else begin
-                    drain_count <= drain_count + 10'd1;
+                end else if (drain_count != 10'd0) begin
+                    drain_count <= drain_count - 10'd1;
                 end
             end
             START: begin

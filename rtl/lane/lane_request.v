@@ -30,6 +30,7 @@ module lane_request (
 localparam WIDTH = 299;
 
 reg              spare_valid;
+reg              ready;
 reg  [WIDTH-1:0] head;
 reg  [WIDTH-1:0] spare;
 wire             head_clock;
@@ -44,18 +45,24 @@ wire head_open = ~head_valid | head_pop;
 wire head_load = head_open & (spare_valid | accept);
 wire spare_load = accept & ~head_open;
 
-assign req_ready = run & ~spare_valid;
+wire spare_next = spare_load | (spare_valid & ~head_open);
 
 // VALID FLAGS
+// req_ready comes from a register. It follows run one cycle late, and a request taken in that cycle
+// is handled like one that was waiting when run fell.
 always @(posedge clk) begin
     if (!rst_n) begin
         head_valid <= 1'b0;
         spare_valid <= 1'b0;
+        ready <= 1'b0;
     end else begin
         head_valid <= ~head_open | spare_valid | accept;
-        spare_valid <= spare_load | (spare_valid & ~head_open);
+        spare_valid <= spare_next;
+        ready <= run & ~spare_next;
     end
 end
+
+assign req_ready = ready;
 
 // ENTRIES
 clock_gate u_head_gate (

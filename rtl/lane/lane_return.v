@@ -65,9 +65,10 @@ reg  [255:0] stage_data;
 reg  [31:0] stage_syndrome;
 wire        stage_clock;
 
+// A line moves to the response register only when that register is empty, so rsp_ready reaches no
+// pointer. Responses can then go every other cycle, which is above the line rate of the channel.
 wire stage_fill = (stage_kind == 2'd3);
-wire response_open = ~rsp_valid | rsp_ready;
-wire stage_leave = stage_valid & (stage_fill | response_open);
+wire stage_leave = stage_valid & (stage_fill | ~rsp_valid);
 wire stage_open = ~stage_valid | stage_leave;
 
 // After a DFI reset, expected reads are answered with ERROR without waiting for a line.
@@ -251,8 +252,19 @@ end
 assign evt_addr = {event_line, 5'd0};
 
 // SLOTS
-// A slot is free once its line has left the lane
-assign release_response = rsp_valid & rsp_ready;
+// A slot is free once its line has left the lane. The response release is registered to keep
+// rsp_ready off the slot counter.
+reg response_taken;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        response_taken <= 1'b0;
+    end else begin
+        response_taken <= rsp_valid & rsp_ready;
+    end
+end
+
+assign release_response = response_taken;
 assign release_fill = stage_valid & stage_fill;
 
 endmodule

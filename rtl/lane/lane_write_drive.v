@@ -17,33 +17,43 @@ module lane_write_drive (
 );
 
 reg          wrcmd_q;
-reg  [15:1]  command_delay;     // bit k: a write command sampled k cycles ago
-reg  [15:1]  line_delay;        // bit k: that command carries a line
+reg  [13:1]  command_delay;     // bit k: a write command sampled k cycles ago
+reg  [13:1]  line_delay;        // bit k: that command carries a line
+reg          first_half;        // the command sampled WRLAT - 1 cycles ago
+reg          first_line;
+reg          second_half;
+reg          second_line;
 wire         data_clock;
 reg  [127:0] data_q;
 
-wire [15:0] command_tap = {command_delay, wrcmd_q};
-wire [15:0] line_tap = {line_delay, claim};
-wire        first_half = command_tap[wrlat - 4'd1];
-wire        first_line = line_tap[wrlat - 4'd1] & run;
-wire        second_half = command_tap[wrlat];
-wire        second_line = line_tap[wrlat] & run;
+// The halves are picked one cycle early, so the wide data select starts from flops
+wire [13:0] command_tap = {command_delay, wrcmd_q};
+wire [13:0] line_tap = {line_delay, claim};
+wire [3:0]  early_tap = wrlat - 4'd2;
 wire        drive = first_half | second_half;
 
 assign claim = wrcmd_q & run & claimable;
 assign pop = second_half & second_line;
-assign idle = ~wrcmd_q & ~(|command_delay);
+assign idle = ~wrcmd_q & ~(|command_delay) & ~first_half & ~second_half;
 
 // COMMAND DELAY LINE
 always @(posedge clk) begin
     if (!rst_n) begin
         wrcmd_q <= 1'b0;
-        command_delay <= 15'd0;
-        line_delay <= 15'd0;
+        command_delay <= 13'd0;
+        line_delay <= 13'd0;
+        first_half <= 1'b0;
+        first_line <= 1'b0;
+        second_half <= 1'b0;
+        second_line <= 1'b0;
     end else begin
         wrcmd_q <= wrcmd;
-        command_delay <= {command_delay[14:1], wrcmd_q};
-        line_delay <= {line_delay[14:1], claim} & {15{run}};
+        command_delay <= {command_delay[12:1], wrcmd_q};
+        line_delay <= {line_delay[12:1], claim} & {13{run}};
+        first_half <= command_tap[early_tap];
+        first_line <= line_tap[early_tap] & run;
+        second_half <= first_half;
+        second_line <= first_line & run;
     end
 end
 
@@ -55,10 +65,10 @@ always @(posedge clk) begin
         wrdata_mask <= 16'hffff;
     end else begin
         wrdata_en <= drive;
-        if (first_half) begin
-            wrdata_mask <= first_line ? line[271:256] : 16'hffff;
-        end else if (second_half) begin
-            wrdata_mask <= second_line ? line[287:272] : 16'hffff;
+        if (first_line) begin
+            wrdata_mask <= line[271:256];
+        end else if (second_line) begin
+            wrdata_mask <= line[287:272];
         end else begin
             wrdata_mask <= 16'hffff;
         end
