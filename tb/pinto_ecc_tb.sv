@@ -1574,7 +1574,11 @@ class bench_model;
             exp_ue_min[channel] = 0;
             exp_ue_max[channel] = 0;
         end
-        wait_core(cycles - 6);
+        wait_core(cycles - 7);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            first_access(channel, $realtime + core_period - 0.01);
+        end
+        wait_core(1);
         rst_core_n = 1'b1;
         -> inputs_changed;
         release_ns = $realtime;
@@ -1605,7 +1609,9 @@ class bench_model;
                 scr_expect[index] = 8;
             end
         end
-        repeat (dfi_cycles) @(negedge clk_dfi[channel]);
+        repeat (dfi_cycles - 1) @(negedge clk_dfi[channel]);
+        first_access(channel, $realtime + DFI_PERIOD);
+        @(negedge clk_dfi[channel]);
         rst_dfi_n[channel] = 1'b1;
         -> inputs_changed;
         release_ns = $realtime;
@@ -1624,11 +1630,15 @@ class bench_model;
         note($sformatf("DFI reset of channel %0d released", channel));
     endtask
 
-    // The first requests after a reset: offered from the first core cycle after the release
-    task automatic access_after_reset(int channel, logic [28:0] line);
+    // Requests offered from the first core cycle after a reset ends: a read of a line never
+    // written, then a write and a read of another line
+    function automatic void first_access(int channel, real not_before);
+        logic [28:0] line = hot_base(channel) + 29'h100 + channel;
+        req_not_before[channel] = not_before;
+        send(channel, 1'b0, hot_base(channel) + 29'h300);
         send(channel, 1'b1, line, random_line());
         send(channel, 1'b0, line);
-    endtask
+    endfunction
 
     // CONFIGURATION
     task automatic configure();
@@ -2012,11 +2022,7 @@ class bench_model;
         end
         scr_q.delete();
         reset_core(16);
-        // first cycle after the release: requests on every channel and a register read
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            send(channel, 1'b0, hot_base(channel) + 29'h300);
-            access_after_reset(channel, hot_base(channel) + 29'h100 + channel);
-        end
+        // a register read in the first clk_cfg cycle after the release
         expect_register(REG_ID, ID_VALUE);
         expect_register(REG_CHAN_READY, 32'h00);
         expect_register(REG_STATUS, 32'h0000_FF00, 32'h0000_FF00);
@@ -2057,9 +2063,6 @@ class bench_model;
         wait_core(150);
         req_q[channel].delete();
         reset_dfi(channel, 12);
-        // first core cycle after the release
-        send(channel, 1'b0, hot_base(channel) + 29'h300);
-        access_after_reset(channel, hot_base(channel) + 29'h100);
         expect_register(REG_CHAN_READY, 32'hFF & ~(32'h1 << channel));
         expect_register(REG_STATUS, 32'h1 << (8 + channel), 32'h1 << (8 + channel));
         expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_CHAN_RESET, 32'h1 << IRQ_CHAN_RESET);
@@ -2069,7 +2072,7 @@ class bench_model;
         axi_write(REG_CHAN_READY, 32'hFF);
         chan_ready_model = 8'hFF;
         send(channel, 1'b0, hot_base(channel) + 29'h300);
-        send(channel, 1'b0, hot_base(channel) + 29'h100);
+        send(channel, 1'b0, hot_base(channel) + 29'h100 + channel);
         wait_idle(1000);
         expect_register(REG_IRQ_STATUS, 32'h0);
         check_counters();
