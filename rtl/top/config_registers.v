@@ -50,14 +50,13 @@ module config_registers (
     input  wire [8*8-1:0]  lane_syndrome,
     input  wire [8*29-1:0] lane_line,
 
-    // scrub results of the pipe
-    input  wire            pipe_event,
-    input  wire [2:0]      pipe_channel,
-    input  wire [2:0]      pipe_corrected_words,
-    input  wire [2:0]      pipe_uncorrectable_words,
-    input  wire [1:0]      pipe_word,
-    input  wire [7:0]      pipe_syndrome,
-    input  wire [28:0]     pipe_line
+    // errors of scrubbed lines, registered in each channel
+    input  wire [7:0]      scrub_event,
+    input  wire [8*3-1:0]  scrub_corrected_words,
+    input  wire [8*3-1:0]  scrub_uncorrectable_words,
+    input  wire [8*2-1:0]  scrub_word,
+    input  wire [8*8-1:0]  scrub_syndrome,
+    input  wire [8*29-1:0] scrub_line
 );
 
 localparam [31:0] ID_VALUE = 32'h5045_0001;
@@ -220,13 +219,13 @@ always @(posedge clk_core) begin
 end
 
 // ERROR COUNTERS
-// Every word of every line decoded in a cycle is counted, from all lanes and the pipe.
+// Every word of every line counted in a cycle is added, from all lanes and all scrub
+// sequencers.
 reg [31:0] corrected_count [0:7];
 reg [31:0] uncorrectable_count [0:7];
 
 generate
     for (channel = 0; channel < 8; channel = channel + 1) begin : g_counter
-        wire        own_pipe;
         wire [3:0]  corrected_add;
         wire [3:0]  uncorrectable_add;
         wire [31:0] corrected_base;
@@ -236,11 +235,10 @@ generate
         wire        clear_corrected;
         wire        clear_uncorrectable;
 
-        assign own_pipe = pipe_event & (pipe_channel == channel);
         assign corrected_add = (lane_event[channel] ? {1'b0, lane_corrected_words[3*channel +: 3]} : 4'd0)
-                             + (own_pipe ? {1'b0, pipe_corrected_words} : 4'd0);
+                             + (scrub_event[channel] ? {1'b0, scrub_corrected_words[3*channel +: 3]} : 4'd0);
         assign uncorrectable_add = (lane_event[channel] ? {1'b0, lane_uncorrectable_words[3*channel +: 3]} : 4'd0)
-                                 + (own_pipe ? {1'b0, pipe_uncorrectable_words} : 4'd0);
+                                 + (scrub_event[channel] ? {1'b0, scrub_uncorrectable_words[3*channel +: 3]} : 4'd0);
         assign clear_corrected = apply & (apply_offset == 10'h010 + channel);
         assign clear_uncorrectable = apply & (apply_offset == 10'h018 + channel);
         assign corrected_base = clear_corrected ? 32'd0 : corrected_count[channel];
@@ -261,8 +259,8 @@ generate
 endgenerate
 
 // ERROR LOG
-// The log keeps the first error line, taking lane events in channel order before the
-// pipe, and every other error line only sets OVERFLOW.
+// The log keeps the first error line, taking lane events in channel order before scrub
+// events, and every other error line only sets OVERFLOW.
 reg        log_valid;
 reg        log_overflow;
 reg [1:0]  log_status;
@@ -272,50 +270,58 @@ reg [1:0]  log_word;
 reg [7:0]  log_syndrome;
 reg [28:0] log_line;
 
-wire [8:0] log_candidates;
-reg  [8:0] log_pick;          // one-hot, lowest candidate
-reg        log_lower;
-wire       log_any;
-wire       log_several;
-wire       log_clear;
-wire       log_take;
-wire       log_full;
-wire       pick_pipe;
-reg  [2:0] pick_channel;
-reg  [2:0] pick_uncorrectable;
-reg  [1:0] pick_word;
-reg  [7:0] pick_syndrome;
+wire [15:0] log_candidates;
+reg  [15:0] log_pick;          // one-hot, lowest candidate
+reg         log_lower;
+wire        log_any;
+wire        log_several;
+wire        log_clear;
+wire        log_take;
+wire        log_full;
+wire        pick_scrub;
+reg  [2:0]  pick_channel;
+reg  [2:0]  pick_uncorrectable;
+reg  [1:0]  pick_word;
+reg  [7:0]  pick_syndrome;
 reg  [28:0] pick_line;
 
-assign log_candidates = {pipe_event, lane_event};
+assign log_candidates = {scrub_event, lane_event};
 assign log_any = |log_candidates;
 assign log_several = |(log_candidates & ~log_pick);
 assign log_clear = write_log_status & write_data[0];
 assign log_full = log_valid & ~log_clear;
 assign log_take = log_any & ~log_full;
-assign pick_pipe = log_pick[8];
+assign pick_scrub = |log_pick[15:8];
 
 always @(*) begin
     log_lower = 1'b0;
-    log_pick = 9'd0;
-    for (candidate = 0; candidate < 9; candidate = candidate + 1) begin
+    log_pick = 16'd0;
+    for (candidate = 0; candidate < 16; candidate = candidate + 1) begin
         log_pick[candidate] = log_candidates[candidate] & ~log_lower;
         log_lower = log_lower | log_candidates[candidate];
     end
 end
 
 always @(*) begin
-    pick_channel = pick_pipe ? pipe_channel : 3'd0;
-    pick_uncorrectable = pick_pipe ? pipe_uncorrectable_words : 3'd0;
-    pick_word = pick_pipe ? pipe_word : 2'd0;
-    pick_syndrome = pick_pipe ? pipe_syndrome : 8'd0;
-    pick_line = pick_pipe ? pipe_line : 29'd0;
+    pick_channel = 3'd0;
+    pick_uncorrectable = 3'd0;
+    pick_word = 2'd0;
+    pick_syndrome = 8'd0;
+    pick_line = 29'd0;
     for (candidate = 0; candidate < 8; candidate = candidate + 1) begin
-        pick_channel = pick_channel | ({3{log_pick[candidate]}} & candidate[2:0]);
-        pick_uncorrectable = pick_uncorrectable | ({3{log_pick[candidate]}} & lane_uncorrectable_words[3*candidate +: 3]);
-        pick_word = pick_word | ({2{log_pick[candidate]}} & lane_word[2*candidate +: 2]);
-        pick_syndrome = pick_syndrome | ({8{log_pick[candidate]}} & lane_syndrome[8*candidate +: 8]);
-        pick_line = pick_line | ({29{log_pick[candidate]}} & lane_line[29*candidate +: 29]);
+        pick_channel = pick_channel | ({3{log_pick[candidate] | log_pick[candidate+8]}} & candidate[2:0]);
+        pick_uncorrectable = pick_uncorrectable
+                           | ({3{log_pick[candidate]}} & lane_uncorrectable_words[3*candidate +: 3])
+                           | ({3{log_pick[candidate+8]}} & scrub_uncorrectable_words[3*candidate +: 3]);
+        pick_word = pick_word
+                  | ({2{log_pick[candidate]}} & lane_word[2*candidate +: 2])
+                  | ({2{log_pick[candidate+8]}} & scrub_word[2*candidate +: 2]);
+        pick_syndrome = pick_syndrome
+                      | ({8{log_pick[candidate]}} & lane_syndrome[8*candidate +: 8])
+                      | ({8{log_pick[candidate+8]}} & scrub_syndrome[8*candidate +: 8]);
+        pick_line = pick_line
+                  | ({29{log_pick[candidate]}} & lane_line[29*candidate +: 29])
+                  | ({29{log_pick[candidate+8]}} & scrub_line[29*candidate +: 29]);
     end
 end
 
@@ -342,7 +348,7 @@ always @(posedge clk_core) begin
     end else if (log_take) begin
         log_status <= (pick_uncorrectable != 3'd0) ? 2'd2 : 2'd1;
         log_channel <= pick_channel;
-        log_source <= pick_pipe;
+        log_source <= pick_scrub;
         log_word <= pick_word;
         log_syndrome <= pick_syndrome;
         log_line <= pick_line;
@@ -357,22 +363,22 @@ reg [7:0] clean_done_q;
 reg [7:0] scrub_active_q;
 
 wire [4:0] irq_events;
-wire       any_corrected;
-wire       any_uncorrectable;
-reg        lane_corrected;
-reg        lane_uncorrectable;
+reg        any_corrected;
+reg        any_uncorrectable;
 
 always @(*) begin
-    lane_corrected = 1'b0;
-    lane_uncorrectable = 1'b0;
+    any_corrected = 1'b0;
+    any_uncorrectable = 1'b0;
     for (candidate = 0; candidate < 8; candidate = candidate + 1) begin
-        lane_corrected = lane_corrected | (lane_event[candidate] & (lane_corrected_words[3*candidate +: 3] != 3'd0));
-        lane_uncorrectable = lane_uncorrectable | (lane_event[candidate] & (lane_uncorrectable_words[3*candidate +: 3] != 3'd0));
+        any_corrected = any_corrected
+                      | (lane_event[candidate] & (lane_corrected_words[3*candidate +: 3] != 3'd0))
+                      | (scrub_event[candidate] & (scrub_corrected_words[3*candidate +: 3] != 3'd0));
+        any_uncorrectable = any_uncorrectable
+                          | (lane_event[candidate] & (lane_uncorrectable_words[3*candidate +: 3] != 3'd0))
+                          | (scrub_event[candidate] & (scrub_uncorrectable_words[3*candidate +: 3] != 3'd0));
     end
 end
 
-assign any_corrected = lane_corrected | (pipe_event & (pipe_corrected_words != 3'd0));
-assign any_uncorrectable = lane_uncorrectable | (pipe_event & (pipe_uncorrectable_words != 3'd0));
 assign irq_events[IRQ_CE] = any_corrected;
 assign irq_events[IRQ_UE] = any_uncorrectable;
 assign irq_events[IRQ_SCRUB_DONE] = scrub_done;

@@ -3,6 +3,7 @@ module request_mux (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         drop_writes,
 
     // foreground head entry
     input  wire         fg_valid,
@@ -45,6 +46,8 @@ localparam KIND_WRITE_BACK = 3'd4;
 localparam KIND_MERGE = 3'd5;
 
 wire load;
+wire out_write;
+wire out_dropped;
 wire take_write_back;
 wire take_read;
 wire take_fg;
@@ -53,10 +56,12 @@ wire payload_clk;
 // DECISION
 // A write-back that a waiting foreground write cancels in this cycle arrives with
 // write_back_drop set and never wins.
-assign load = ~req_valid | req_ready;
-assign take_write_back = load & write_back_valid & ~write_back_drop;
+assign out_write = (req_kind == KIND_WRITE) | (req_kind == KIND_WRITE_BACK) | (req_kind == KIND_MERGE);
+assign out_dropped = drop_writes & req_valid & ~req_ready & out_write;
+assign load = ~req_valid | req_ready | out_dropped;
+assign take_write_back = load & write_back_valid & ~write_back_drop & ~drop_writes;
 assign take_read = load & ~take_write_back & read_valid;
-assign take_fg = load & ~take_write_back & ~read_valid & fg_valid;
+assign take_fg = load & ~take_write_back & ~read_valid & fg_valid & ~(drop_writes & fg_write);
 
 assign write_back_taken = take_write_back;
 assign read_taken = take_read;

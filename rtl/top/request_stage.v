@@ -4,6 +4,7 @@ module request_stage (
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         hold,          // take no new request
+    input  wire         drop_writes,   // discard writes, keep reads
 
     // controller port
     input  wire         port_valid,
@@ -30,6 +31,7 @@ reg [285:0] spare_entry;
 
 wire [285:0] port_entry;
 wire         in_fire;
+wire         spare_live;
 wire         head_free;
 wire         head_load;
 wire         spare_load;
@@ -44,11 +46,14 @@ assign head_data = head_entry[255:0];
 assign spare_write = spare_entry[285];
 assign spare_line = spare_entry[284:256];
 
+// A write still held here when its channel's DFI side is reset is never driven, so it is
+// discarded like the writes inside the lane. Reads stay and are answered in order.
 assign in_fire = port_valid & port_ready;
-assign head_free = ~head_valid | head_taken;
-assign head_load = head_free & (spare_valid | in_fire);
+assign spare_live = spare_valid & ~(drop_writes & spare_write);
+assign head_free = ~head_valid | head_taken | (drop_writes & head_write);
+assign head_load = head_free & (spare_live | in_fire);
 assign spare_load = in_fire & ~head_free;
-assign spare_next = ~head_free & (spare_valid | in_fire);
+assign spare_next = ~head_free & (spare_live | in_fire);
 
 // CONTROL
 always @(posedge clk) begin
@@ -58,7 +63,7 @@ always @(posedge clk) begin
         port_ready <= 1'b0;
     end else begin
         if (head_free) begin
-            head_valid <= spare_valid | in_fire;
+            head_valid <= spare_live | in_fire;
         end
         spare_valid <= spare_next;
         port_ready <= ~hold & ~spare_next;
@@ -74,7 +79,7 @@ clock_gate u_head_gate (
 );
 
 always @(posedge head_clk) begin
-    head_entry <= spare_valid ? spare_entry : port_entry;
+    head_entry <= spare_live ? spare_entry : port_entry;
 end
 
 clock_gate u_spare_gate (

@@ -62,8 +62,10 @@ module scrub_channel (
     input  wire [28:0] result_line,
     input  wire [5:0]  result_slot,
     input  wire        result_cancelled,
-    input  wire        result_corrected,
-    input  wire        result_uncorrectable,
+    input  wire [2:0]  result_corrected_words,
+    input  wire [2:0]  result_uncorrectable_words,
+    input  wire [1:0]  result_word,
+    input  wire [7:0]  result_syndrome,
 
     // staging reads of write-back lines
     output wire        fetch_request,
@@ -77,7 +79,15 @@ module scrub_channel (
     output wire        write_back_merge,
     output wire [28:0] write_back_line,
     output wire [3:0]  write_back_mask,
-    input  wire        write_back_taken
+    input  wire        write_back_taken,
+
+    // errors of lines whose scrub has completed
+    output reg         event_valid,
+    output reg  [2:0]  event_corrected_words,
+    output reg  [2:0]  event_uncorrectable_words,
+    output reg  [1:0]  event_word,
+    output reg  [7:0]  event_syndrome,
+    output reg  [28:0] event_line
 );
 
 localparam WINDOW_LINES = 6'd56;
@@ -128,9 +138,10 @@ reg [5:0]  decode_index;
 reg [28:0] decode_line_next;
 reg        decode_busy;
 
-// RESULT QUEUE, two entries of {line, slot, merge, mask}
-reg [39:0] result_entry0;
-reg [39:0] result_entry1;
+// RESULT QUEUE, two entries of {line, slot, write, merge, mask, corrected, uncorrectable,
+// word, syndrome}
+reg [56:0] result_entry0;
+reg [56:0] result_entry1;
 reg        result_read_pointer;
 reg        result_write_pointer;
 reg [1:0]  result_count;
@@ -270,16 +281,6 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (command_start) begin
-        seen_corrected <= 1'b0;
-        seen_uncorrectable <= 1'b0;
-    end else if (result_valid && window_from_command && !result_cancelled && !window_abort) begin
-        seen_corrected <= seen_corrected | result_corrected;
-        seen_uncorrectable <= seen_uncorrectable | result_uncorrectable;
-    end
-end
-
 // ISSUE
 wire gap_open;
 
@@ -365,19 +366,35 @@ always @(posedge clk) begin
 end
 
 // RESULT QUEUE
+// Every line with an error waits here until its scrub completes: a write-back or merge
+// when it wins the multiplexer, a line with nothing to write at once. Its errors are
+// counted only then, so that a foreground write before that point cancels them too.
 wire        result_push;
 wire        result_pop;
-wire [39:0] head_entry;
+wire [56:0] head_entry;
 wire [28:0] head_line;
+wire        head_write;
+wire [2:0]  head_corrected;
+wire [2:0]  head_uncorrectable;
 wire        head_hit;
+wire        head_cancel;
+wire        head_settle;
+wire        event_fire;
 wire        entry0_clk;
 wire        entry1_clk;
+wire        event_clk;
 
-assign result_push = result_valid & result_write & ~result_cancelled & ~window_abort;
+assign result_push = result_valid & ~result_cancelled & ~window_abort
+                   & ((result_corrected_words != 3'd0) | (result_uncorrectable_words != 3'd0));
 assign head_entry = result_read_pointer ? result_entry1 : result_entry0;
-assign head_line = head_entry[39:11];
+assign head_line = head_entry[56:28];
+assign head_write = head_entry[21];
+assign head_corrected = head_entry[15:13];
+assign head_uncorrectable = head_entry[12:10];
 assign head_hit = (fg_valid & fg_write & (fg_line == head_line))
                 | (fg_spare_write & (fg_spare_line == head_line));
+assign head_cancel = cancel_bits[head_line[5:0]] | head_hit;
+assign head_settle = (fetch_state == FETCH_IDLE) & (result_count != 2'd0) & ~head_write & ~window_abort;
 
 clock_gate u_entry0_gate (
     .clk         (clk),
@@ -387,7 +404,8 @@ clock_gate u_entry0_gate (
 );
 
 always @(posedge entry0_clk) begin
-    result_entry0 <= {result_line, result_slot, result_merge, result_mask};
+    result_entry0 <= {result_line, result_slot, result_write, result_merge, result_mask, result_corrected_words,
+                      result_uncorrectable_words, result_word, result_syndrome};
 end
 
 clock_gate u_entry1_gate (
@@ -398,21 +416,59 @@ clock_gate u_entry1_gate (
 );
 
 always @(posedge entry1_clk) begin
-    result_entry1 <= {result_line, result_slot, result_merge, result_mask};
+    result_entry1 <= {result_line, result_slot, result_write, result_merge, result_mask, result_corrected_words,
+                      result_uncorrectable_words, result_word, result_syndrome};
+end
+
+// COUNTED ERRORS
+assign event_fire = (head_settle & ~head_cancel) | (write_back_valid & write_back_taken);
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        event_valid <= 1'b0;
+    end else begin
+        event_valid <= event_fire;
+    end
+end
+
+clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_fire),
+    .test_enable (scan_en),
+    .gclk        (event_clk)
+);
+
+always @(posedge event_clk) begin
+    event_corrected_words <= head_corrected;
+    event_uncorrectable_words <= head_uncorrectable;
+    event_word <= head_entry[9:8];
+    event_syndrome <= head_entry[7:0];
+    event_line <= head_line;
+end
+
+// Command status from the errors counted in its windows
+always @(posedge clk) begin
+    if (command_start) begin
+        seen_corrected <= 1'b0;
+        seen_uncorrectable <= 1'b0;
+    end else if (event_fire && window_from_command) begin
+        seen_corrected <= seen_corrected | (head_corrected != 3'd0);
+        seen_uncorrectable <= seen_uncorrectable | (head_uncorrectable != 3'd0);
+    end
 end
 
 // WRITE-BACK FETCH
 // The line is read from staging into the bank's output register, which then holds it
 // until the multiplexer takes or drops the write-back.
 assign fetch_request = (fetch_state == FETCH_REQUEST);
-assign fetch_slot = head_entry[10:5];
+assign fetch_slot = head_entry[27:22];
 assign fetch_hold = (fetch_state == FETCH_WAIT) | (fetch_state == FETCH_ARMED);
 assign write_back_valid = (fetch_state == FETCH_ARMED) & ~window_abort;
 assign write_back_drop = candidate_cancel | head_hit;
-assign write_back_merge = head_entry[4];
+assign write_back_merge = head_entry[20];
 assign write_back_line = head_line;
-assign write_back_mask = head_entry[3:0];
-assign result_pop = write_back_valid & (write_back_taken | write_back_drop);
+assign write_back_mask = head_entry[19:16];
+assign result_pop = head_settle | (write_back_valid & (write_back_taken | write_back_drop));
 
 always @(posedge clk) begin
     if (!rst_n || window_abort) begin
@@ -423,7 +479,7 @@ always @(posedge clk) begin
     end else begin
         case (fetch_state)
             FETCH_IDLE: begin
-                if (result_count != 2'd0) begin
+                if (result_count != 2'd0 && head_write) begin
                     fetch_state <= FETCH_REQUEST;
                 end
             end
@@ -455,7 +511,7 @@ end
 // the line is seen in the request stage.
 always @(posedge clk) begin
     if (fetch_state == FETCH_IDLE) begin
-        candidate_cancel <= cancel_bits[head_line[5:0]] | head_hit;
+        candidate_cancel <= head_cancel;
     end else begin
         candidate_cancel <= candidate_cancel | head_hit;
     end

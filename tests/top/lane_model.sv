@@ -177,7 +177,7 @@ always @(posedge clk_core) begin
                 end
             endcase
         end
-        req_ready <= !in_reset[channel] && ($urandom_range(99) < ready_percent);
+        req_ready <= !in_reset[channel] && !stall[channel] && ($urandom_range(99) < ready_percent);
     end
 end
 

@@ -731,6 +731,14 @@ task automatic test_dfi_reset();
     for (int channel = 0; channel < 8; channel++) begin
         send(channel, 1'b0, 29'h100);
     end
+    // a read and a write held in the request stage when the reset comes
+    stall[2] = 1'b1;
+    send(2, 1'b0, 29'h180);
+    send(2, 1'b1, 29'h181, random_line());
+    core_cycles(20);
+    if (send_q[2].size() != 0) begin
+        fail("ch2 requests not all taken before the DFI reset");
+    end
     in_reset[2] = 1'b1;
     reset_pulse[2] = 1'b1;
     core_cycles(1);
@@ -743,6 +751,7 @@ task automatic test_dfi_reset();
         core_cycles(1);
     end
     in_reset[2] = 1'b0;
+    stall[2] = 1'b0;
     wait_scrubs(1, 4000);
     if (done_status.size() > 0 && done_status[0] != 3) begin
         fail($sformatf("scrub cut by a DFI reset done with status %0d", done_status[0]));
@@ -760,6 +769,20 @@ task automatic test_dfi_reset();
         fail($sformatf("scrub after the DFI reset done with status %0d", done_status[1]));
     end
     wait_traffic(2000);
+
+    // writes taken before the reset never reach the lane, the read is answered
+    foreach (accepted[2][position]) begin
+        if (accepted[2][position].kind == 3'd1 && accepted[2][position].line == 29'h181) begin
+            fail($sformatf("ch2 write of line %h taken before the DFI reset reached the lane",
+                           accepted[2][position].line));
+        end
+    end
+    for (int index = sent[2].size() - 1; index >= 0; index--) begin
+        if (sent[2][index].write && sent[2][index].line == 29'h181) begin
+            sent[2].delete(index);
+        end
+    end
+    check_order();
 endtask
 
 // Core reset in mid-traffic, then an access in the first cycle after it

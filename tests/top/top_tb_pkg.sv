@@ -42,6 +42,7 @@ int        errors = 0;
 int        ready_percent = 100;
 int        latency = 20;
 bit        in_reset [8];
+bit        stall [8];
 bit        reset_pulse [8];
 
 function automatic longint key(int channel, logic [28:0] line);
