@@ -184,6 +184,7 @@ pinto_ecc dut (
 
 `undef PINTO_CHANNEL_PORTS
 
+// Controller, DFI and DRAM models, the reference, the AXI driver and the runs
 class bench_model;
 
     // Inputs of the block, copied to it by module code
