@@ -1330,7 +1330,7 @@ class bench_model;
         end
     endtask
 
-    // SEQUENCE HELPERS
+    // SEQUENCE TASKS
     task automatic wait_core(int cycles);
         repeat (cycles) @(negedge clk_core);
     endtask
