@@ -73,7 +73,6 @@
       "rtl/top/staging_bank.v",
       "rtl/top/staging_ram.v",
       "tb/pinto_ecc_tb_pkg.sv",
-      "tb/pinto_ecc_tb_pins.sv",
       "tb/pinto_ecc_tb.sv",
       "rtl/models/fakeregfile_128x64.v"
     ],

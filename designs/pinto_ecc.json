@@ -141,7 +141,6 @@
     "top": "pinto_ecc_tb",
     "files": [
       "tb/pinto_ecc_tb_pkg.sv",
-      "tb/pinto_ecc_tb_pins.sv",
       "tb/pinto_ecc_tb.sv",
       "rtl/models/fakeregfile_128x64.v"
     ],
