@@ -268,16 +268,13 @@ endgenerate
 
 // DECISION
 // A data-bit error rewrites the line without its uncorrectable words. An error only in
-// check bits merges the recomputed check bytes into the lane.
+// check bits merges the recomputed check bytes into the lane. Word counts and the first
+// failing word are formed after the output register, off the decode path.
 wire         data_fix;
 wire         check_fix;
 wire         decide_merge;
 wire [3:0]   decide_mask;
 wire [255:0] decide_line;
-wire [2:0]   corrected_count;
-wire [2:0]   uncorrectable_count;
-wire [3:0]   failing;
-reg  [1:0]   failing_word;
 
 assign data_fix = |(word_corrected & ~word_check_only);
 assign check_fix = |word_check_only;
@@ -285,33 +282,20 @@ assign decide_merge = ~data_fix & check_fix;
 assign decide_mask = data_fix ? ~word_uncorrectable : word_check_only;
 // A merge reads only the low 32 bits of its slot, so only they carry the select
 assign decide_line = {corrected_line[255:32], decide_merge ? recomputed : corrected_line[31:0]};
-assign corrected_count = {2'd0, word_corrected[0]} + {2'd0, word_corrected[1]}
-                       + {2'd0, word_corrected[2]} + {2'd0, word_corrected[3]};
-assign uncorrectable_count = {2'd0, word_uncorrectable[0]} + {2'd0, word_uncorrectable[1]}
-                           + {2'd0, word_uncorrectable[2]} + {2'd0, word_uncorrectable[3]};
-assign failing = word_corrected | word_uncorrectable;
-
-always @(*) begin
-    failing_word = 2'd0;
-    for (position = 3; position >= 0; position = position - 1) begin
-        if (failing[position]) begin
-            failing_word = position[1:0];
-        end
-    end
-end
 
 // OUTPUT STAGE
 reg         out_write;
 reg         out_merge;
 reg [3:0]   out_mask;
 reg [255:0] out_line;
-reg [2:0]   out_corrected_words;
-reg [2:0]   out_uncorrectable_words;
-reg [1:0]   out_word;
-reg [7:0]   out_syndrome;
+reg [3:0]   out_corrected;
+reg [3:0]   out_uncorrectable;
+reg [31:0]  out_syndrome;
 reg         out_cancelled;
 wire        out_clk;
 wire [63:0] line_cancel_bits;
+wire [3:0]  out_failing;
+reg  [1:0]  out_word;
 
 assign line_cancel_bits = cancel[64*stage_channel[4] +: 64];
 
@@ -327,11 +311,21 @@ always @(posedge out_clk) begin
     out_merge <= decide_merge;
     out_mask <= decide_mask;
     out_line <= decide_line;
-    out_corrected_words <= corrected_count;
-    out_uncorrectable_words <= uncorrectable_count;
-    out_word <= failing_word;
-    out_syndrome <= syndrome[8*failing_word +: 8];
+    out_corrected <= word_corrected;
+    out_uncorrectable <= word_uncorrectable;
+    out_syndrome <= syndrome;
     out_cancelled <= line_cancel_bits[stage_line[4][5:0]];
+end
+
+assign out_failing = out_corrected | out_uncorrectable;
+
+always @(*) begin
+    out_word = 2'd0;
+    for (position = 3; position >= 0; position = position - 1) begin
+        if (out_failing[position]) begin
+            out_word = position[1:0];
+        end
+    end
 end
 
 assign result_valid = stage_valid[5];
@@ -342,10 +336,12 @@ assign result_mask = out_mask;
 assign result_line = stage_line[5];
 assign result_slot = stage_slot[5];
 assign result_cancelled = out_cancelled;
-assign result_corrected_words = out_corrected_words;
-assign result_uncorrectable_words = out_uncorrectable_words;
+assign result_corrected_words = {2'd0, out_corrected[0]} + {2'd0, out_corrected[1]}
+                              + {2'd0, out_corrected[2]} + {2'd0, out_corrected[3]};
+assign result_uncorrectable_words = {2'd0, out_uncorrectable[0]} + {2'd0, out_uncorrectable[1]}
+                                  + {2'd0, out_uncorrectable[2]} + {2'd0, out_uncorrectable[3]};
 assign result_word = out_word;
-assign result_syndrome = out_syndrome;
+assign result_syndrome = out_syndrome[8*out_word +: 8];
 
 // Corrected lines return to their own slot
 generate
