@@ -108,6 +108,7 @@ endfunction
 logic [255:0] dram [logic [28:0]];          // what the DRAM holds
 logic [255:0] reference [logic [28:0]];     // newest accepted write of each data line
 int           injected [logic [28:0]];      // 1 single-bit error in DRAM, 2 double-bit error in word 1
+logic [31:0]  check_flip [logic [28:0]];    // merged check bytes differ from the data's by these bits
 int           errors = 0;
 bit           trace = 1'b0;
 initial trace = $test$plusargs("trace");
@@ -122,7 +123,14 @@ function automatic logic [255:0] check_line_value(logic [28:0] group_first);
     logic [255:0] value = '0;
     for (int j = 0; j < 8; j++)
         for (int w = 0; w < 4; w++)
-            value[8*(4*j+w) +: 8] = encode(reference[group_first + j][64*w +: 64]);
+            value[8*(4*j+w) +: 8] = encode(reference[group_first + j][64*w +: 64]) ^ check_flip[group_first + j][8*w +: 8];
+    return value;
+endfunction
+
+function automatic logic [255:0] raw_value(logic [28:0] line);
+    logic [255:0] value = reference[line];
+    if (injected[line] == 1) value[37] = ~value[37];
+    if (injected[line] == 2) value[64 +: 2] = ~value[64 +: 2];
     return value;
 endfunction
 
@@ -131,6 +139,7 @@ initial begin
         reference[line] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         dram[line] = reference[line];
         injected[line] = 0;
+        check_flip[line] = '0;
     end
     for (int group = 0; group < LINES / 8; group++)
         dram[check_line_of(29'(group * 8))] = check_line_value(29'(group * 8));
@@ -141,10 +150,12 @@ typedef struct { logic write; logic check; logic [28:0] line; } command_t;
 command_t commands [$];
 int       dfi_cycle = 0;
 logic     controller_reset = 1'b0;
+bit       streaming = 1'b0;
+int       busy_dfi_cycles = 0;          // DFI cycles that carried read or write data
 
 // Every process below drives and samples on the falling edge, away from the gated clocks.
 always @(negedge clk_core) begin
-    cmd_ready = (commands.size() < CONTROLLER_DEPTH - 1) && ($urandom_range(0, 9) < 8);
+    cmd_ready = (commands.size() < CONTROLLER_DEPTH - 1) && (streaming || $urandom_range(0, 9) < 8);
     if (cmd_valid && cmd_ready) begin
         commands.push_back('{cmd_write, cmd_check, cmd_addr[33:5]});
         if (trace) $display("%0t command write %0d check %0d line %0h", $time, cmd_write, cmd_check, cmd_addr[33:5]);
@@ -174,6 +185,7 @@ logic [31:0]  write_mask;
 
 always @(negedge clk_dfi) begin
     dfi_cycle = dfi_cycle + 1;
+    if (dfi_rddata_valid || dfi_wrdata_en) busy_dfi_cycles++;
     dfi_wrcmd = 1'b0;
     dfi_rddata_valid = 1'b0;
     if (controller_reset) begin
@@ -275,24 +287,51 @@ function automatic expect_t read_expectation(logic [28:0] line, logic [5:0] tag)
     value.tag = tag;
     value.kind = 2'd0;
     value.may_error = !cfg_ready;
-    value.status = (injected[line] == 1) ? 2'd1 : (injected[line] == 2) ? 2'd2 : 2'd0;
+    value.status = (injected[line] == 1 || check_flip[line] != '0) ? 2'd1 : (injected[line] == 2) ? 2'd2 : 2'd0;
     if (injected[line] == 2) value.data[64 +: 2] = ~value.data[64 +: 2];
     return value;
 endfunction
 
-function automatic void record(logic [2:0] kind, logic [28:0] line, logic [255:0] data, logic [5:0] tag);
+function automatic expect_t raw_expectation(logic [1:0] kind, logic [28:0] line, logic [255:0] data, logic [5:0] tag);
+    expect_t value;
+    value.line = line;
+    value.data = data;
+    value.tag = tag;
+    value.kind = kind;
+    value.may_error = !cfg_ready;
+    value.status = 2'd0;
+    return value;
+endfunction
+
+function automatic void record(logic [2:0] kind, logic [28:0] line, logic [255:0] data, logic [3:0] wmask, logic [5:0] tag);
     case (kind)
         3'd0: expected.push_back(read_expectation(line, tag));
         3'd1: begin
             reference[line] = data;
             injected[line] = 0;
+            check_flip[line] = '0;
+        end
+        3'd2: expected.push_back(raw_expectation(2'd1, check_line_of(line), check_line_value({line[28:3], 3'd0}), tag));
+        3'd3: expected.push_back(raw_expectation(2'd2, line, raw_value(line), tag));
+        3'd4: begin
+            for (int w = 0; w < 4; w++) begin
+                if (wmask[w]) begin
+                    reference[line][64*w +: 64] = data[64*w +: 64];
+                    check_flip[line][8*w +: 8] = '0;
+                    if ((injected[line] == 1 && w == 0) || (injected[line] == 2 && w == 1)) injected[line] = 0;
+                end
+            end
+        end
+        3'd5: begin
+            for (int w = 0; w < 4; w++)
+                if (wmask[w]) check_flip[line][8*w +: 8] = data[8*w +: 8] ^ encode(reference[line][64*w +: 64]);
         end
         default: ;
     endcase
 endfunction
 
 always @(negedge clk_core) begin
-    rsp_ready = ($urandom_range(0, 9) < 7);
+    rsp_ready = streaming || ($urandom_range(0, 9) < 7);
 
     // latency of lines answered with nothing ahead of them
     if (measure && rsp_valid && !response_seen && second_half_edges.size() > 0) begin
@@ -340,7 +379,7 @@ task automatic request(logic [2:0] kind, logic [28:0] line, logic [255:0] data, 
     req_wmask = wmask;
     req_tag = tag;
     while (!req_ready) @(negedge clk_core);
-    record(kind, line, data, tag);
+    record(kind, line, data, wmask, tag);
     if (trace) $display("%0t request kind %0d line %0d tag %0d", $time, kind, line, tag);
     @(posedge clk_core);
     #1;
@@ -357,6 +396,57 @@ task automatic random_traffic(int count, int read_percent);
             request(3'd1, line, {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom}, 4'hf);
         if ($urandom_range(0, 3) == 0) @(posedge clk_core);
     end
+endtask
+
+task automatic scrub_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+        logic [28:0]  line;
+        logic [255:0] data;
+        logic [3:0]   wmask;
+        int           pick;
+        line = 29'($urandom_range(0, LINES - 1));
+        data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        wmask = 4'($urandom);
+        pick = $urandom_range(0, 99);
+        if (pick < 30) begin
+            request(3'd0, line, '0, 4'hf);
+        end else if (pick < 45) begin
+            request(3'd1, line, data, 4'hf);
+        end else if (pick < 60) begin
+            request(3'd2, line, '0, 4'hf);
+        end else if (pick < 75) begin
+            request(3'd3, line, '0, 4'hf);
+        end else if (pick < 88) begin
+            request(3'd4, line, data, wmask);
+        end else begin
+            // check bytes as the scrub would merge them, one of them sometimes off by a bit
+            data = '0;
+            for (int w = 0; w < 4; w++) begin
+                data[8*w +: 8] = encode(reference[line][64*w +: 64]);
+                if (injected[line] == 0 && $urandom_range(0, 3) == 0) data[8*w + $urandom_range(0, 7)] ^= 1'b1;
+            end
+            request(3'd5, line, data, wmask);
+        end
+    end
+endtask
+
+// Data cycles over all DFI cycles from the first request to the last line
+task automatic stream(logic [2:0] kind, int count, string name);
+    int first_cycle;
+    int first_busy;
+    int last_cycle;
+    streaming = 1'b1;
+    first_cycle = dfi_cycle;
+    first_busy = busy_dfi_cycles;
+    last_cycle = dfi_cycle;
+    for (int i = 0; i < count; i++)
+        request(kind, 29'(i % LINES), {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom}, 4'hf);
+    while (expected.size() > 0 || commands.size() > 0 || writes_in_flight > 0) @(negedge clk_dfi);
+    last_cycle = dfi_cycle;
+    streaming = 1'b0;
+    $display("%s stream: %0d lines, data on %0.1f%% of the DFI cycles", name, count,
+             100.0 * (busy_dfi_cycles - first_busy) / (last_cycle - first_cycle));
+    settle();
 endtask
 
 task automatic settle();
@@ -378,16 +468,13 @@ task automatic check_clean();
     @(negedge clk_core);
     cfg_clean = 1'b1;
     repeat (4) @(posedge clk_core);
-    fork
-        begin
-            wait (sts_clean_done);
-        end
-        begin
-            repeat (5000) @(posedge clk_core);
+    for (int wait_cycles = 0; !sts_clean_done; wait_cycles++) begin
+        if (wait_cycles == 5000) begin
             fail("clean never done");
+            break;
         end
-    join_any
-    disable fork;
+        @(negedge clk_core);
+    end
     repeat (20) @(posedge clk_dfi);
     @(negedge clk_core);
     cfg_clean = 1'b0;
@@ -407,6 +494,39 @@ endtask
 initial begin
     #(200_000_000);
     $fatal(1, "watchdog");
+end
+
+// RESETS IN MID-TRAFFIC
+event dfi_reset_start;
+event core_reset_start;
+bit   core_reset_done = 1'b0;
+
+initial forever begin
+    @(dfi_reset_start);
+    repeat (300) @(posedge clk_core);
+    foreach (expected[i]) expected[i].may_error = 1'b1;
+    @(negedge clk_core);
+    rst_dfi_n = 1'b0;
+    controller_reset = 1'b1;
+    repeat (8) @(posedge clk_dfi);
+    foreach (expected[i]) expected[i].may_error = 1'b1;
+    @(negedge clk_core);
+    rst_dfi_n = 1'b1;
+    controller_reset = 1'b0;
+end
+
+// The controller keeps issuing what it had taken, so the drain is exercised
+initial forever begin
+    @(core_reset_start);
+    repeat (150) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    cfg_ready = 1'b0;
+    repeat (8) @(posedge clk_core);
+    expected.delete();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_reset_done = 1'b1;
 end
 
 initial begin
@@ -431,6 +551,12 @@ initial begin
 
     measure = 1'b0;
 
+    // scrub requests among foreground traffic
+    $display("%0t phase: %s", $time, "scrub kinds");
+    scrub_traffic(1200);
+    settle();
+    check_clean();
+
     // write latency change under traffic
     $display("%0t phase: %s", $time, "write latency change under traffic");
     wrlat_old = 8;
@@ -444,21 +570,8 @@ initial begin
 
     // DFI reset in mid-traffic
     $display("%0t phase: %s", $time, "DFI reset in mid-traffic");
-    fork
-        random_traffic(400, 60);
-        begin
-            repeat (300) @(posedge clk_core);
-            foreach (expected[i]) expected[i].may_error = 1'b1;
-            @(negedge clk_core);
-            rst_dfi_n = 1'b0;
-            controller_reset = 1'b1;
-            repeat (8) @(posedge clk_dfi);
-            foreach (expected[i]) expected[i].may_error = 1'b1;
-            @(negedge clk_core);
-            rst_dfi_n = 1'b1;
-            controller_reset = 1'b0;
-        end
-    join
+    -> dfi_reset_start;
+    random_traffic(400, 60);
     settle();
     if (cfg_ready) fail("no DFI reset report");
     rewrite_all();
@@ -468,21 +581,11 @@ initial begin
     settle();
     check_clean();
 
-    // core reset in mid-traffic; the controller still drives what it had taken
+    // core reset in mid-traffic
     $display("%0t phase: %s", $time, "core reset in mid-traffic");
-    fork
-        random_traffic(200, 60);
-        begin
-            repeat (150) @(posedge clk_core);
-            @(negedge clk_core);
-            rst_core_n = 1'b0;
-            cfg_ready = 1'b0;
-            repeat (8) @(posedge clk_core);
-            expected.delete();
-            @(negedge clk_core);
-            rst_core_n = 1'b1;
-        end
-    join
+    -> core_reset_start;
+    random_traffic(200, 60);
+    wait (core_reset_done);
     wait_ready();
     rewrite_all();
     @(negedge clk_core);
@@ -490,6 +593,10 @@ initial begin
     random_traffic(300, 60);
     settle();
     check_clean();
+
+    // streams with nothing held back
+    stream(3'd0, 2 * LINES, "read");
+    stream(3'd1, 2 * LINES, "write");
 
     $display("%0d responses, %0d of them ERROR", responses, error_responses);
     if (errors == 0) $display("LANE TEST PASS");
