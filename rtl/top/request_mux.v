@@ -55,13 +55,15 @@ wire payload_clk;
 
 // DECISION
 // A write-back that a waiting foreground write cancels in this cycle arrives with
-// write_back_drop set and never wins.
+// write_back_drop set and never wins. While a write-back is armed nothing else is taken,
+// so that the compare behind write_back_drop reaches only this register and the
+// sequencer's queue, and the payload select comes straight from registers.
 assign out_write = (req_kind == KIND_WRITE) | (req_kind == KIND_WRITE_BACK) | (req_kind == KIND_MERGE);
 assign out_dropped = drop_writes & req_valid & ~req_ready & out_write;
 assign load = ~req_valid | req_ready | out_dropped;
 assign take_write_back = load & write_back_valid & ~write_back_drop & ~drop_writes;
-assign take_read = load & ~take_write_back & read_valid;
-assign take_fg = load & ~take_write_back & ~read_valid & fg_valid & ~(drop_writes & fg_write);
+assign take_read = load & ~write_back_valid & read_valid;
+assign take_fg = load & ~write_back_valid & ~read_valid & fg_valid & ~(drop_writes & fg_write);
 
 assign write_back_taken = take_write_back;
 assign read_taken = take_read;
@@ -86,12 +88,12 @@ clock_gate u_payload_gate (
 );
 
 always @(posedge payload_clk) begin
-    if (take_write_back) begin
+    if (write_back_valid) begin
         req_kind <= write_back_merge ? KIND_MERGE : KIND_WRITE_BACK;
         req_line <= write_back_line;
         req_wmask <= write_back_mask;
         req_tag <= 6'd0;
-    end else if (take_read) begin
+    end else if (read_valid) begin
         req_kind <= read_check ? KIND_SCRUB_CHECK : KIND_SCRUB_DATA;
         req_line <= read_line;
         req_wmask <= 4'hf;
@@ -102,7 +104,7 @@ always @(posedge payload_clk) begin
         req_wmask <= 4'hf;
         req_tag <= 6'd0;
     end
-    req_data <= take_write_back ? write_back_data : fg_data;
+    req_data <= write_back_valid ? write_back_data : fg_data;
 end
 
 endmodule

@@ -140,10 +140,8 @@ reg        decode_busy;
 
 // RESULT QUEUE, two entries of {line, slot, write, merge, mask, corrected, uncorrectable,
 // word, syndrome}
-reg [56:0] result_entry0;
+reg [56:0] result_entry0;    // head
 reg [56:0] result_entry1;
-reg        result_read_pointer;
-reg        result_write_pointer;
 reg [1:0]  result_count;
 
 reg [1:0]  fetch_state;
@@ -386,7 +384,7 @@ wire        event_clk;
 
 assign result_push = result_valid & ~result_cancelled & ~window_abort
                    & ((result_corrected_words != 3'd0) | (result_uncorrectable_words != 3'd0));
-assign head_entry = result_read_pointer ? result_entry1 : result_entry0;
+assign head_entry = result_entry0;
 assign head_line = head_entry[56:28];
 assign head_write = head_entry[21];
 assign head_corrected = head_entry[15:13];
@@ -396,28 +394,40 @@ assign head_hit = (fg_valid & fg_write & (fg_line == head_line))
 assign head_cancel = cancel_bits[head_line[5:0]] | head_hit;
 assign head_settle = (fetch_state == FETCH_IDLE) & (result_count != 2'd0) & ~head_write & ~window_abort;
 
+// The head is always entry 0, so the compare against foreground writes sees a register
+// and no multiplexer. A pop moves entry 1 forward.
+wire [56:0] result_fields;
+wire        entry0_load;
+wire        entry1_load;
+wire        entry0_shift;
+
+assign result_fields = {result_line, result_slot, result_write, result_merge, result_mask, result_corrected_words,
+                        result_uncorrectable_words, result_word, result_syndrome};
+assign entry0_shift = result_pop & (result_count == 2'd2);
+assign entry0_load = entry0_shift
+                   | (result_push & ((result_count == 2'd0) | ((result_count == 2'd1) & result_pop)));
+assign entry1_load = result_push & (result_count == 2'd1) & ~result_pop;
+
 clock_gate u_entry0_gate (
     .clk         (clk),
-    .enable      (result_push & ~result_write_pointer),
+    .enable      (entry0_load),
     .test_enable (scan_en),
     .gclk        (entry0_clk)
 );
 
 always @(posedge entry0_clk) begin
-    result_entry0 <= {result_line, result_slot, result_write, result_merge, result_mask, result_corrected_words,
-                      result_uncorrectable_words, result_word, result_syndrome};
+    result_entry0 <= entry0_shift ? result_entry1 : result_fields;
 end
 
 clock_gate u_entry1_gate (
     .clk         (clk),
-    .enable      (result_push & result_write_pointer),
+    .enable      (entry1_load),
     .test_enable (scan_en),
     .gclk        (entry1_clk)
 );
 
 always @(posedge entry1_clk) begin
-    result_entry1 <= {result_line, result_slot, result_write, result_merge, result_mask, result_corrected_words,
-                      result_uncorrectable_words, result_word, result_syndrome};
+    result_entry1 <= result_fields;
 end
 
 // COUNTED ERRORS
@@ -474,8 +484,6 @@ always @(posedge clk) begin
     if (!rst_n || window_abort) begin
         fetch_state <= FETCH_IDLE;
         result_count <= 2'd0;
-        result_read_pointer <= 1'b0;
-        result_write_pointer <= 1'b0;
     end else begin
         case (fetch_state)
             FETCH_IDLE: begin
@@ -497,12 +505,6 @@ always @(posedge clk) begin
                 end
             end
         endcase
-        if (result_push) begin
-            result_write_pointer <= ~result_write_pointer;
-        end
-        if (result_pop) begin
-            result_read_pointer <= ~result_read_pointer;
-        end
         result_count <= result_count + {1'b0, result_push} - {1'b0, result_pop};
     end
 end
