@@ -5,12 +5,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # LIBRARIES
-# The slow corner's cells come first, so the session's units are ps and fF. SLVT joins only when SYNTH_SLVT=1.
-set vts {RVT LVT}
-if {[info exists ::env(SYNTH_SLVT)] && $::env(SYNTH_SLVT)} {
-    lappend vts SLVT
-}
-foreach vt $vts {
+# The slow corner's cells come first, so the session's units are ps and fF. SLVT is offered because the
+# strip's paths cross up to a lane width at 888.9 ps; its share is reported below and kept there by the flow.
+foreach vt {RVT LVT SLVT} {
     read_liberty [list \
         $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -24,22 +21,21 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeregfile_128x64.lef $lane_lef]
+# The floorplan's pins and macros give the wires their lengths.
 if {$floorplan_def ne "-"} {
     read_def $floorplan_def
 }
 
 # CELLS
 # Every flop must have a scan twin for the swap after the floorplan (DFFHQN to SDFH), so the Q-output,
-# falling-edge, set/reset and latch cells are barred, and scan cells come only from the swap. Clock gates come
-# only from the RTL's wrappers.
-set_dont_use {*DFFHQx4_* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *SDF* ICG* *xp33_*}
+# falling-edge, set/reset and latch cells are barred, and scan cells come only from the swap. Flops are RVT
+# only, as the hold plan assumes. Clock gates come only from the RTL's wrappers.
+set_dont_use {*DFFHQx4_* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *SDF* ICG* *xp33_* DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 set_thread_count 4
 
 # DESIGN
 read_rtl -top pinto_ecc -include rtl/common -ignore_assertions $sources
-# The root clock multiplexer stays one instance, so that the floorplan can find it and fence it at the corner.
-set_keep_hierarchy -ports clock_mux
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -50,7 +46,9 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -effort high -stages $out_dir/stages
+# A plan netlist, made only to draw the floorplan, is built at low effort.
+set effort [expr {$floorplan_def eq "-" ? "low" : "high"}]
+synthesize -effort $effort -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
 
 # REPORTS
