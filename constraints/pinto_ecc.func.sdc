@@ -20,8 +20,8 @@ set_clock_uncertainty -setup 50 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 10 [get_clocks clk_cfg]
 
 # CLK_DFI0 TO CLK_DFI7
-# Each PHY slice clock reaches only its own lane. The top holds no register on it, and every crossing to the
-# core lies inside the lanes.
+# Each PHY slice clock reaches only its own lane. The top holds no register on it, and its crossings to the
+# core lie inside the lanes, but for the lane reset pins at the end of this file.
 foreach n {0 1 2 3 4 5 6 7} {
     create_clock -name clk_dfi$n -period 1250 [get_ports clk_dfi$n]
     set_clock_uncertainty -setup 30 [get_clocks clk_dfi$n]
@@ -72,12 +72,13 @@ set_output_delay {*}$core_clock -max 400 [get_ports cfg_phase]
 set_output_delay {*}$core_clock -min 0 [get_ports cfg_phase]
 
 # Scan ports carry nothing in this mode: scan_in and scan_cap_en are ignored and scan_out is undefined. The
-# inputs still reach the lanes' scan pins, whose timing views check them against clk_core, so they stay timed
-# but are bounded at two core periods, because their wires cross the block from the west edge. The outputs
-# are not timed at all.
+# inputs still reach the lanes' scan pins, whose timing views check them against clk_core and clk_dfi, so they
+# keep a bound, two core periods because their wires cross the block from the west edge, and no hold check.
+# The outputs are not timed at all.
 set scan_inputs [get_ports {scan_in* scan_cap_en*}]
 set_input_delay {*}$core_clock 0 $scan_inputs
-set_max_delay 1777.8 -from $scan_inputs
+set_max_delay 1777.8 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
 set_output_delay {*}$core_clock 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
@@ -90,8 +91,8 @@ set_input_delay {*}$cfg_clock -min 0 $axi_inputs
 set_output_delay {*}$cfg_clock -max 980 $axi_outputs
 set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 
-# The test clock is a plain input here, with the controller ports' budget. The root multiplexer keeps a path
-# from it in its consensus term, so as a clock it would reach every register beside clk_core.
+# The test clock is a plain input here, with the controller ports' budget, and case analysis stops it at the
+# root multiplexer.
 set_input_delay {*}$core_clock -max 400 [get_ports scan_clk]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_clk]
 
@@ -107,3 +108,11 @@ foreach n {0 1 2 3 4 5 6 7} {
 set reset_inputs [get_ports {rst_core_n rst_dfi*_n}]
 set_max_delay 888.9 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# Each lane also synchronizes its rst_core_n into its DFI domain, so its timing view checks that pin against
+# clk_dfi too. Those are the only paths from the top's clk_core registers to a DFI clock, bounded as the lane
+# bounds its own crossings, to one core period with no hold check.
+foreach n {0 1 2 3 4 5 6 7} {
+    set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dfi$n]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dfi$n]
+}
