@@ -20,10 +20,25 @@ top-gpl: $(TOP)/5_global_place.odb
 top-place: $(TOP)/6_detail_place.odb
 top-image: $(TOP)/6_detail_place.png
 
-$(TOP)/synth.v: $(TOP_RTL) $(wildcard rtl/common/*.vh) $(TOP_FUNC_SDC) $(TOP_LANE_LIB) $(TOP_LANE_LEF) tools/synth_top.tcl
+# Synthesis runs twice. A quick plan netlist gives the floorplan its macros and pins, and the netlist that the
+# flow places is then built against that floorplan's wire lengths.
+TOP_PLAN := $(TOP)/plan
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(wildcard rtl/common/*.vh) $(TOP_FUNC_SDC) $(TOP_LANE_LIB) $(TOP_LANE_LEF) tools/synth_top.tcl
+
+$(TOP_PLAN)/synth.v: $(TOP_SYNTH_INPUTS)
+	@mkdir -p $(TOP_PLAN)/reports $(TOP_PLAN)/logs
+	rm -rf $(TOP_PLAN)/stages
+	$(SYNTH) tools/synth_top.tcl $(TOP_PLAN) $(TOP_FUNC_SDC) $(TOP_LANE_LIB) $(TOP_LANE_LEF) - $(TOP_RTL) \
+		> $(TOP_PLAN)/logs/1_synth.log 2>&1 || { tail -20 $(TOP_PLAN)/logs/1_synth.log; exit 1; }
+
+$(TOP_PLAN)/2_floorplan.def: $(TOP_PLAN)/synth.v flow/top/floorplan.tcl $(TOP_COMMON)
+	TOP_OUT=$(TOP_PLAN) TOP_NETLIST=$(TOP_PLAN)/synth.v TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB=$(TOP_LANE_LIB) \
+		$(PNR) flow/top/floorplan.tcl > $(TOP_PLAN)/logs/2_floorplan.log 2>&1 || { tail -20 $(TOP_PLAN)/logs/2_floorplan.log; exit 1; }
+
+$(TOP)/synth.v: $(TOP_SYNTH_INPUTS) $(TOP_PLAN)/2_floorplan.def
 	@mkdir -p $(TOP)/reports $(TOP)/logs
 	rm -rf $(TOP)/stages
-	$(SYNTH) tools/synth_top.tcl $(TOP) $(TOP_FUNC_SDC) $(TOP_LANE_LIB) $(TOP_LANE_LEF) - $(TOP_RTL) \
+	$(SYNTH) tools/synth_top.tcl $(TOP) $(TOP_FUNC_SDC) $(TOP_LANE_LIB) $(TOP_LANE_LEF) $(TOP_PLAN)/2_floorplan.def $(TOP_RTL) \
 		> $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
 	cat $(TOP)/reports/synth_summary.rpt
 
@@ -37,11 +52,11 @@ $(TOP)/3_power_grid.odb $(TOP)/3_power_grid.def &: $(TOP)/2_floorplan.odb flow/t
 # Global placement stops the build on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply.
 $(TOP)/5_global_place.odb $(TOP)/5_global_place.def &: $(TOP)/3_power_grid.odb $(TOP_FUNC_SDC) flow/top/global_place.tcl \
-		flow/common/checks.tcl flow/common/report.tcl $(TOP_COMMON)
+		flow/common/checks.tcl flow/top/report.tcl $(TOP_COMMON)
 	$(TOP_ENV) $(PNR) flow/top/global_place.tcl > $(TOP)/logs/5_global_place.log 2>&1 || { tail -20 $(TOP)/logs/5_global_place.log; exit 1; }
 
 $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.def &: $(TOP)/5_global_place.odb $(TOP_FUNC_SDC) flow/top/detail_place.tcl \
-		flow/common/checks.tcl flow/common/report.tcl $(TOP_COMMON)
+		flow/common/checks.tcl flow/top/report.tcl $(TOP_COMMON)
 	$(TOP_ENV) $(PNR) flow/top/detail_place.tcl > $(TOP)/logs/6_detail_place.log 2>&1 || { tail -20 $(TOP)/logs/6_detail_place.log; exit 1; }
 
 # The picture comes from OpenROAD's own viewer, read from the DEF with the macros' abstracts.

@@ -1,11 +1,14 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/common/report.tcl
+source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/macros.tcl
 set out $::env(TOP_OUT)
 read_db $out/3_power_grid.odb
 read_sdc_strict $::env(TOP_SDC)
 source flow/common/parasitics.tcl
+
+# Flops stay RVT, as in synthesis.
+set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL}
 
 # The top routes M1 to M7, over the lanes on M6 and M7 only, since the lanes block M1 to M5.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -108,21 +111,14 @@ while {[llength $stage]} {
 }
 fence clock_root [lsort -unique $corner_cells] $margin $margin [expr {$margin + 8.1}] [expr {$margin + 8.1}]
 
-# CONTROLLER PORT REGISTERS
-# The registers on every ctl<n>_* port, with the inverter or buffer between register and pin, are fenced
-# under lane n next to the south edge, so that the wires to the pins stay short (DR-9).
-set lanes {}
-foreach n {0 1 2 3 4 5 6 7} {
-    foreach iterm [[[$block findBTerm clk_dfi$n] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend lanes [$iterm getInst]
-        }
-    }
-}
-foreach lane $lanes n {0 1 2 3 4 5 6 7} {
+# PORT REGISTERS
+# The registers on the ctl<n>_* and scr_* ports, with the inverter or buffer between register and pin, are
+# fenced next to their pins, so that the wires to the pins stay short (DR-9).
+proc port_registers {pattern} {
+    global block
     set cells {}
     foreach bterm [$block getBTerms] {
-        if {![string match ctl${n}_* [$bterm getName]]} {
+        if {![string match $pattern [$bterm getName]]} {
             continue
         }
         set net [$bterm getNet]
@@ -151,18 +147,44 @@ foreach lane $lanes n {0 1 2 3 4 5 6 7} {
             }
         }
     }
-    set cells [lsort -unique $cells]
+    return [lsort -unique $cells]
+}
+
+# Rows for the cells at about half density across a given width, never under four.
+proc fence_rows {cells width} {
+    global row_height
     set area 0.0
     foreach inst $cells {
         set master [$inst getMaster]
         set area [expr {$area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
     }
-    # About half full, and never under four rows.
+    return [expr {max(4, int(ceil($area / 0.5 / $width / $row_height)))}]
+}
+
+# Controller links: under lane n, along the south edge.
+set lanes {}
+foreach n {0 1 2 3 4 5 6 7} {
+    foreach iterm [[[$block findBTerm clk_dfi$n] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend lanes [$iterm getInst]
+        }
+    }
+}
+foreach lane $lanes n {0 1 2 3 4 5 6 7} {
+    set cells [port_registers ctl${n}_*]
     set x0 [expr {[dbu [[$lane getBBox] xMin]] + 0.5}]
     set x1 [expr {[dbu [[$lane getBBox] xMax]] - 0.5}]
-    set rows [expr {max(4, int(ceil($area / 0.5 / ($x1 - $x0) / $row_height)))}]
+    set rows [fence_rows $cells [expr {$x1 - $x0}]]
     fence ports_ctl$n $cells $x0 $margin $x1 [expr {$margin + $rows * $row_height}]
 }
+
+# Scrub command port: its pins lie west of lane 0, so its registers sit in that channel, above the clock root.
+set cells [port_registers scr_*]
+set x0 $margin
+set x1 [expr {[dbu [[[lindex $lanes 0] getBBox] xMin]]}]
+set y0 [expr {$margin + 8.1 + 2 * $row_height}]
+set rows [fence_rows $cells [expr {$x1 - $x0}]]
+fence ports_scr $cells $x0 $y0 $x1 [expr {$y0 + $rows * $row_height}]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6
@@ -172,7 +194,7 @@ estimate_parasitics -placement
 check_constrained $out/reports/5_unconstrained.rpt
 check_macros
 check_supplies {VDD VSS} -floorplanning
-report_stage 5_global_place $out/reports/5_global_place.rpt
+report_top_stage 5_global_place $out/reports/5_global_place.rpt
 
 write_db $out/5_global_place.odb
 write_def $out/5_global_place.def

@@ -7,4 +7,4 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(TOP_LANE_LEF)
 read_def $::env(IMAGE_DEF)
 
-save_image -width 2400 $::env(IMAGE_PNG)
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
