@@ -274,8 +274,8 @@ Registers
 ---------
 
 Registers are 32 bits, at the byte offsets below, on ``clk_cfg``. Unlisted offsets read as 0 and ignore writes.
-``axi_wstrb`` is ignored: every write takes the whole word. Fields that reach a lane take effect in the core
-cycle after the write completes; ``WRLAT`` reaches the DFI domain through a handshake and is loaded only while
+``axi_wstrb`` is ignored: every write takes the whole word. Fields that reach a lane take effect within four
+core cycles after the write completes, because they are registered on their way along the block; ``WRLAT`` reaches the DFI domain through a handshake and is loaded only while
 the lane has no write waiting to be driven.
 
 ========= =============== ====== ============ ==============================================================

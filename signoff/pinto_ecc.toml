@@ -33,3 +33,25 @@ hold = { scan_mode = 0, scan_en = 0, scan_cap_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis, so the RTL ties scan_out low and leaves scan_in unread"
+
+# PORT BUDGETS THAT THE LOCKED LIMITS LEAVE OPEN
+[[timing.port]]
+name = "cfg_phase"
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.98]
+
+[[timing.port]]
+name = "scan_clk"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 2.0]
+output_ns = [0.0, 2.0]
