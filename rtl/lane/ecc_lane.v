@@ -94,16 +94,12 @@ clock_gate u_dfi_root (
 );
 
 // RESETS
-wire core_rst_n;
+// rst_core_n comes synchronized from the top and is used as it is, so the ports close in the cycle
+// after it falls. Each other use of a reset goes through a synchronizer of its own.
+wire core_rst_n = rst_core_n;
 wire dfi_rst_core_n;
 wire dfi_rst_n;
 wire core_rst_dfi_n;
-
-reset_sync #(.STAGES(2)) u_core_reset (
-    .clk       (core_clock),
-    .rst_in_n  (rst_core_n),
-    .rst_out_n (core_rst_n)
-);
 
 reset_sync #(.STAGES(2)) u_dfi_reset_core (
     .clk       (core_clock),
@@ -144,6 +140,7 @@ end
 wire go;
 wire go_dfi;
 wire run;
+wire run_ending;
 wire run_dfi;
 wire ack_core;
 wire core_pointer_clear;
@@ -173,6 +170,7 @@ lane_link u_link (
     .wrlat_idle     (wrlat_idle),
     .go             (go),
     .run            (run),
+    .run_ending     (run_ending),
     .pointer_clear  (core_pointer_clear),
     .dfi_reset_seen (sts_dfi_reset)
 );
@@ -298,6 +296,7 @@ lane_request u_request (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
     .run           (run),
+    .run_ending    (run_ending),
     .cfg_ready     (chan_ready),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
@@ -515,7 +514,7 @@ always @(posedge core_clock) begin
         sts_busy <= 1'b1;
     end else begin
         sts_clean_done <= clean & ~any_dirty & write_empty & ~command_write_pending & ~write_waiting;
-        sts_busy <= ~run;
+        sts_busy <= ~run | run_ending;
     end
 end
 

@@ -9,6 +9,7 @@ module lane_link (
     input  wire       wrlat_idle,
     output reg        go,
     output reg        run,
+    output wire       run_ending,       // run falls at the next edge
     output wire       pointer_clear,
     output reg        dfi_reset_seen
 );
@@ -89,5 +90,6 @@ end
 
 // The core's pointers are cleared only once the DFI half has stopped reading them
 assign pointer_clear = ~dfi_ack;
+assign run_ending = (state == RUN) & dfi_lost;
 
 endmodule

@@ -3,6 +3,7 @@ module lane_request (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         run,
+    input  wire         run_ending,
     input  wire         cfg_ready,
     // request port
     input  wire         req_valid,
@@ -48,8 +49,7 @@ wire spare_load = accept & ~head_open;
 wire spare_next = spare_load | (spare_valid & ~head_open);
 
 // VALID FLAGS
-// req_ready comes from a register. It follows run one cycle late, and a request taken in that cycle
-// is handled like one that was waiting when run fell.
+// req_ready comes from a register and falls with run
 always @(posedge clk) begin
     if (!rst_n) begin
         head_valid <= 1'b0;
@@ -58,7 +58,7 @@ always @(posedge clk) begin
     end else begin
         head_valid <= ~head_open | spare_valid | accept;
         spare_valid <= spare_next;
-        ready <= run & ~spare_next;
+        ready <= run & ~run_ending & ~spare_next;
     end
 end
 

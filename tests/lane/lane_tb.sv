@@ -270,7 +270,23 @@ always @(negedge clk_dfi) begin
 end
 
 // SCOREBOARD
-typedef struct { logic [28:0] line; logic [255:0] data; logic [1:0] status; logic may_error; logic [5:0] tag; logic [1:0] kind; } expect_t;
+typedef struct {
+    logic [28:0]  line;
+    logic [255:0] data;
+    logic [1:0]   status;
+    logic         may_error;
+    logic [5:0]   tag;
+    logic [1:0]   kind;
+    logic [2:0]   ce_words;
+    logic [2:0]   ue_words;
+    logic [1:0]   word;
+    logic [7:0]   syndrome;
+} expect_t;
+typedef struct { logic [2:0] ce_words; logic [2:0] ue_words; logic [1:0] word; logic [7:0] syndrome; logic [33:0] addr; } event_t;
+event_t events [$];
+int     reset_quiet_cycles = 0;
+int     reset_age = 0;
+localparam int RESET_SEEN = 4;              // core cycles for a DFI reset to reach the request port
 expect_t expected [$];
 int      responses = 0;
 int      error_responses = 0;
@@ -289,6 +305,17 @@ function automatic expect_t read_expectation(logic [28:0] line, logic [5:0] tag)
     value.may_error = !cfg_ready;
     value.status = (injected[line] == 1 || check_flip[line] != '0) ? 2'd1 : (injected[line] == 2) ? 2'd2 : 2'd0;
     if (injected[line] == 2) value.data[64 +: 2] = ~value.data[64 +: 2];
+    value.ce_words = 3'(injected[line] == 1);
+    value.ue_words = 3'(injected[line] == 2);
+    value.word = 2'(injected[line] == 2);
+    value.syndrome = (injected[line] == 1) ? columns[37] : (injected[line] == 2) ? columns[0] ^ columns[1] : 8'd0;
+    for (int w = 3; w >= 0; w--) begin
+        if (check_flip[line][8*w +: 8] != 8'd0) begin
+            value.ce_words++;
+            value.word = 2'(w);
+            value.syndrome = check_flip[line][8*w +: 8];
+        end
+    end
     return value;
 endfunction
 
@@ -344,6 +371,11 @@ always @(negedge clk_core) begin
     end
     response_seen = rsp_valid && !rsp_ready;
 
+    if (evt_valid) begin
+        corrected_events++;
+        events.push_back('{evt_ce_words, evt_ue_words, evt_word, evt_syndrome, evt_addr});
+    end
+
     if (rsp_valid && rsp_ready) begin
         responses++;
         if (trace) $display("%0t response line %0d tag %0d status %0d", $time, rsp_addr[33:5], rsp_tag, rsp_status);
@@ -358,12 +390,38 @@ always @(negedge clk_core) begin
             else if (rsp_status == 2'd3) begin
                 error_responses++;
                 if (!value.may_error) fail($sformatf("unexpected ERROR for line %0d", value.line));
-            end else if (rsp_status != value.status || rsp_data != value.data)
+            end else if (rsp_status != value.status || rsp_data != value.data) begin
                 fail($sformatf("line %0d status %0d data mismatch (expected status %0d)",
                                value.line, rsp_status, value.status));
+            end else if (rsp_kind == 2'd0 && rsp_status != 2'd0) begin
+                event_t seen;
+                if (events.size() == 0) begin
+                    fail($sformatf("no error event for line %0d", value.line));
+                end else begin
+                    seen = events.pop_front();
+                    if (seen.addr != rsp_addr || seen.ce_words != value.ce_words || seen.ue_words != value.ue_words
+                        || seen.word != value.word || seen.syndrome != value.syndrome)
+                        fail($sformatf("error event of line %0d: %0d corrected, %0d uncorrectable, word %0d, syndrome %h (expected %0d, %0d, %0d, %h)",
+                                       value.line, seen.ce_words, seen.ue_words, seen.word, seen.syndrome,
+                                       value.ce_words, value.ue_words, value.word, value.syndrome));
+                end
+            end
         end
     end
-    if (evt_valid) corrected_events++;
+
+    // nothing is taken while either half is in reset or draining, once the reset has gone through
+    // the lane's synchronizers (DFI reset) or its first register (core reset)
+    if (!rst_core_n || !rst_dfi_n) begin
+        reset_quiet_cycles = 0;
+        reset_age++;
+    end else begin
+        reset_quiet_cycles++;
+        reset_age = 0;
+    end
+    if ((reset_age > RESET_SEEN || (reset_age == 0 && reset_quiet_cycles < cfg_drain)) && req_ready)
+        fail("request port ready during reset or drain");
+    if ((reset_age > RESET_SEEN || (reset_age == 0 && reset_quiet_cycles < cfg_drain)) && !sts_busy)
+        fail("lane not busy during reset or drain");
     if (sts_dfi_reset) cfg_ready = 1'b0;
 end
 
@@ -524,6 +582,7 @@ initial forever begin
     cfg_ready = 1'b0;
     repeat (8) @(posedge clk_core);
     expected.delete();
+    events.delete();
     @(negedge clk_core);
     rst_core_n = 1'b1;
     core_reset_done = 1'b1;
@@ -598,6 +657,7 @@ initial begin
     stream(3'd0, 2 * LINES, "read");
     stream(3'd1, 2 * LINES, "write");
 
+    if (events.size() != 0) fail($sformatf("%0d error events with no response", events.size()));
     $display("%0d responses, %0d of them ERROR", responses, error_responses);
     if (errors == 0) $display("LANE TEST PASS");
     else $display("LANE TEST FAIL (%0d errors)", errors);
