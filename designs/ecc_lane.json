@@ -60,6 +60,7 @@
       "rtl/common/reset_sync.v",
       "rtl/common/sync_bit.v",
       "rtl/common/sync_gray.v",
+      "rtl/top/command_stage.v",
       "rtl/top/config_registers.v",
       "rtl/top/correct_pipe.v",
       "rtl/top/lock_table.v",
@@ -69,7 +70,6 @@
       "rtl/top/response_stage.v",
       "rtl/top/scrub_channel.v",
       "rtl/top/scrub_control.v",
-      "rtl/top/skid_stage.v",
       "rtl/top/staging_bank.v",
       "rtl/top/staging_ram.v",
       "tb/pinto_ecc_tb_pkg.sv",

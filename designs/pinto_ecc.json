@@ -22,6 +22,7 @@
     "rtl/lane/lane_write_buffer.v",
     "rtl/lane/lane_write_drive.v",
     "rtl/lane/lane_wrlat_sync.v",
+    "rtl/top/command_stage.v",
     "rtl/top/config_registers.v",
     "rtl/top/correct_pipe.v",
     "rtl/top/lock_table.v",
@@ -31,7 +32,6 @@
     "rtl/top/response_stage.v",
     "rtl/top/scrub_channel.v",
     "rtl/top/scrub_control.v",
-    "rtl/top/skid_stage.v",
     "rtl/top/staging_bank.v",
     "rtl/top/staging_ram.v"
   ],

@@ -123,6 +123,18 @@ clocks and resets            all       root muxes and capture gates, the clk_cfg
                                        reset synchronizers
 ============================ ========= ==================================================================
 
+Every ``ctl<n>_*`` input goes straight into a register beside its pin, and every output comes straight from
+one. The port stages keep the other logic off those pins as follows.
+
+- The request stage has two entries, which are loaded from the pins in turn in every cycle that
+  ``ctl<n>_req_ready`` is high, with the port's valid registered beside them. Ready rises only when the entry
+  that it would load is empty in the next cycle, so no request is lost and one can be taken every cycle.
+- The response and command stages hold one entry at the pins. The lane's own output register is their
+  second entry, because it keeps its line or command until the stage is empty. ``ctl<n>_rsp_ready`` and
+  ``ctl<n>_cmd_ready`` then reach only the valid register of that entry, and each link carries at most one
+  transfer every other core cycle. That is above the line rate of a channel, and the lane gives no more than
+  one response every other cycle anyway.
+
 The SRAMs are reached only through the ``staging_ram`` wrapper. Their write mask is tied high, because every
 write is a whole line. The kit's model of the macro has the wrong ports, so the project keeps its own. The kit
 has only a typical Liberty view of the macro, so every timing figure that rests on it is an estimate and

@@ -427,9 +427,8 @@ generate
         wire         fg_head_write;
         wire [28:0]  fg_head_line;
         wire [255:0] fg_head_data;
-        wire         fg_spare_valid;
-        wire         fg_spare_write;
-        wire [28:0]  fg_spare_line;
+        wire [1:0]   fg_entry_write;
+        wire [57:0]  fg_entry_line;
         wire         fg_taken;
         wire         read_valid;
         wire         read_check;
@@ -465,15 +464,12 @@ generate
             .head_line   (fg_head_line),
             .head_data   (fg_head_data),
             .head_taken  (fg_taken),
-            .spare_valid (fg_spare_valid),
-            .spare_write (fg_spare_write),
-            .spare_line  (fg_spare_line)
+            .entry_write (fg_entry_write),
+            .entry_line  (fg_entry_line)
         );
 
-        assign fg_write[2*channel] = fg_valid[channel] & fg_head_write;
-        assign fg_write[2*channel+1] = fg_spare_valid & fg_spare_write;
-        assign fg_line[58*channel +: 29] = fg_head_line;
-        assign fg_line[58*channel+29 +: 29] = fg_spare_line;
+        assign fg_write[2*channel +: 2] = fg_entry_write;
+        assign fg_line[58*channel +: 58] = fg_entry_line;
 
         // Ordering point of the channel
         request_mux u_request_mux (
@@ -535,20 +531,17 @@ generate
         assign line_stored = line_valid[channel] & line_taken[channel];
 
         // Command port stage, emptied while the lane is in reset or draining
-        skid_stage #(
-            .WIDTH (31)
-        ) u_command_stage (
-            .clk       (clk_top),
-            .rst_n     (core_rst_n),
-            .scan_en   (scan_en),
-            .hold      (lane_busy[channel]),
-            .flush     (lane_busy[channel]),
-            .in_valid  (lane_cmd_valid[channel]),
-            .in_ready  (lane_cmd_ready[channel]),
-            .in_data   ({lane_cmd_write[channel], lane_cmd_check[channel], lane_cmd_addr[34*channel+5 +: 29]}),
-            .out_valid (ctl_cmd_valid[channel]),
-            .out_ready (ctl_cmd_ready[channel]),
-            .out_data  (ctl_cmd_entry[31*channel +: 31])
+        command_stage u_command_stage (
+            .clk          (clk_top),
+            .rst_n        (core_rst_n),
+            .scan_en      (scan_en),
+            .flush        (lane_busy[channel]),
+            .lane_valid   (lane_cmd_valid[channel]),
+            .lane_ready   (lane_cmd_ready[channel]),
+            .lane_command ({lane_cmd_write[channel], lane_cmd_check[channel], lane_cmd_addr[34*channel+5 +: 29]}),
+            .port_valid   (ctl_cmd_valid[channel]),
+            .port_ready   (ctl_cmd_ready[channel]),
+            .port_command (ctl_cmd_entry[31*channel +: 31])
         );
 
         // Scrub sequencer
@@ -576,10 +569,10 @@ generate
             .lock_close                 (lock_close[channel]),
             .cancel_bits                (cancel[64*channel +: 64]),
             .fg_valid                   (fg_valid[channel]),
-            .fg_write                   (fg_head_write),
-            .fg_line                    (fg_head_line),
-            .fg_spare_write             (fg_spare_valid & fg_spare_write),
-            .fg_spare_line              (fg_spare_line),
+            .fg_write                   (fg_entry_write[0]),
+            .fg_line                    (fg_entry_line[28:0]),
+            .fg_spare_write             (fg_entry_write[1]),
+            .fg_spare_line              (fg_entry_line[57:29]),
             .read_valid                 (read_valid),
             .read_check                 (read_check),
             .read_line                  (read_line),

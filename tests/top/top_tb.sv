@@ -336,10 +336,10 @@ int same_cycle_drops = 0;
 for (genvar watch = 0; watch < 8; watch++) begin : g_watch
     always @(posedge clk_core) begin
         if (dut.g_channel[watch].u_request_mux.take_write_back) begin
-            if ((dut.g_channel[watch].u_request_stage.head_valid && dut.g_channel[watch].fg_head_write
-                 && dut.g_channel[watch].fg_head_line == dut.g_channel[watch].write_back_line)
-                || (dut.g_channel[watch].fg_spare_valid && dut.g_channel[watch].fg_spare_write
-                    && dut.g_channel[watch].fg_spare_line == dut.g_channel[watch].write_back_line)) begin
+            if ((dut.g_channel[watch].fg_entry_write[0]
+                 && dut.g_channel[watch].fg_entry_line[28:0] == dut.g_channel[watch].write_back_line)
+                || (dut.g_channel[watch].fg_entry_write[1]
+                    && dut.g_channel[watch].fg_entry_line[57:29] == dut.g_channel[watch].write_back_line)) begin
                 fail($sformatf("ch%0d write-back of line %h wins beside a foreground write to it", watch,
                                dut.g_channel[watch].write_back_line));
             end
