@@ -155,8 +155,8 @@ generate
 endgenerate
 
 // LINE PIPELINE
-// Stage 1 and 2 wait for the macro, stage 3 takes the check bytes, stage 4 the data
-// line, stage 5 holds the corrected line and the decision.
+// Stage 1 and 2 wait for the macro, stage 3 takes the check line, stage 4 the check
+// bytes and the data line, stage 5 holds the corrected line and the decision.
 reg        stage_valid [1:5];
 reg [2:0]  stage_channel [1:5];
 reg [2:0]  stage_byte [1:3];
@@ -201,36 +201,47 @@ always @(posedge clk) begin
 end
 
 // CHECK BYTES AND DATA LINE
+// The check line and then the data line pass through one line register, in the two cycles after
+// their reads. The check bytes are picked from that register a cycle later, so the byte select
+// stays beside the pipe and only the bank select meets the long buses from the banks.
+reg  [3:0]   line_bank;     // one-hot, bank of the lines arriving
+reg  [255:0] read_line;
 reg  [31:0]  check_bytes;
-reg  [255:0] data_line;
-wire [255:0] check_line;
-wire [255:0] data_source;
+wire [255:0] bank_line;
+wire         line_clk;
 wire         check_clk;
-wire         data_clk;
 
-assign check_line = bank_read_data[256*stage_channel[2][2:1] +: 256];
-assign data_source = bank_read_data[256*stage_channel[3][2:1] +: 256];
+always @(posedge clk) begin
+    if (stage_valid[1]) begin
+        line_bank <= 4'd1 << stage_channel[1][2:1];
+    end
+end
+
+assign bank_line = ({256{line_bank[0]}} & bank_read_data[255:0])
+                 | ({256{line_bank[1]}} & bank_read_data[511:256])
+                 | ({256{line_bank[2]}} & bank_read_data[767:512])
+                 | ({256{line_bank[3]}} & bank_read_data[1023:768]);
+
+clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2] | stage_valid[3]),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+);
+
+always @(posedge line_clk) begin
+    read_line <= bank_line;
+end
 
 clock_gate u_check_gate (
     .clk         (clk),
-    .enable      (stage_valid[2]),
+    .enable      (stage_valid[3]),
     .test_enable (scan_en),
     .gclk        (check_clk)
 );
 
 always @(posedge check_clk) begin
-    check_bytes <= check_line[32*stage_byte[2] +: 32];
-end
-
-clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (stage_valid[3]),
-    .test_enable (scan_en),
-    .gclk        (data_clk)
-);
-
-always @(posedge data_clk) begin
-    data_line <= data_source;
+    check_bytes <= read_line[32*stage_byte[3] +: 32];
 end
 
 // DECODE
@@ -246,7 +257,7 @@ generate
         wire [7:0] word_syndrome;
 
         ecc_encode64 u_encode (
-            .data  (data_line[64*index +: 64]),
+            .data  (read_line[64*index +: 64]),
             .check (recomputed[8*index +: 8])
         );
 
@@ -254,7 +265,7 @@ generate
         assign syndrome[8*index +: 8] = word_syndrome;
 
         ecc_correct64 u_correct (
-            .data          (data_line[64*index +: 64]),
+            .data          (read_line[64*index +: 64]),
             .syndrome      (word_syndrome),
             .data_out      (corrected_line[64*index +: 64]),
             .corrected     (word_corrected[index]),
