@@ -128,7 +128,8 @@ one. The port stages keep the other logic off those pins as follows.
 
 - The request stage has two entries, which are loaded from the pins in turn in every cycle that
   ``ctl<n>_req_ready`` is high, with the port's valid registered beside them. Ready rises only when the entry
-  that it would load is empty in the next cycle, so no request is lost and one can be taken every cycle.
+  that it would load is already empty, so no request is lost. It does not wait for the multiplexer's
+  decision, and the stage takes two requests in three cycles at most.
 - The response and command stages hold one entry at the pins. The lane's own output register is their
   second entry, because it keeps its line or command until the stage is empty. ``ctl<n>_rsp_ready`` and
   ``ctl<n>_cmd_ready`` then reach only the valid register of that entry, and each link carries at most one

@@ -65,8 +65,9 @@ assign held_next = full & ~taken & ~({2{drop_writes}} & entry_writes);
 assign next_pointer = write_pointer ^ port_ready;
 
 // CONTROL
-// port_ready rises only when the entry that it would load is empty in the next cycle, counting
-// no removal in that cycle.
+// port_ready rises only when the entry that it would load is empty already. It does not wait for
+// the multiplexer's decision, whose inputs come from the lane and the scrub sequencer far along the
+// strip, so two requests are taken in three cycles at most.
 always @(posedge clk) begin
     if (!rst_n) begin
         port_ready <= 1'b0;
@@ -74,7 +75,7 @@ always @(posedge clk) begin
         held <= 2'b00;
         write_pointer <= 1'b0;
     end else begin
-        port_ready <= ~hold & ~held_next[next_pointer];
+        port_ready <= ~hold & ~full[next_pointer];
         written <= {port_ready & write_pointer, port_ready & ~write_pointer};
         held <= held_next;
         write_pointer <= next_pointer;
