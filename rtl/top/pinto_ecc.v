@@ -411,6 +411,13 @@ wire [8*2-1:0]  scrub_event_word;
 wire [8*8-1:0]  scrub_event_syndrome;
 wire [8*29-1:0] scrub_event_line;
 
+// LANE CONFIGURATION, registered beside each lane
+reg [8*29-1:0] lane_check_base;
+reg [8*4-1:0]  lane_write_latency;
+reg [8*10-1:0] lane_drain;
+reg [7:0]      lane_channel_ready;
+reg [7:0]      lane_clean;
+
 // LANE EVENTS, registered under each lane
 reg [7:0]      event_valid;
 reg [8*3-1:0]  event_corrected_words;
@@ -615,6 +622,17 @@ generate
             .event_syndrome             (scrub_event_syndrome[8*channel +: 8]),
             .event_line                 (scrub_event_line[29*channel +: 29])
         );
+
+        // Lane configuration, one stage per lane
+        // A DFI reset clears the lane's copy of its ready bit in the same cycle as CHAN_READY, so the
+        // stage does not delay the clear.
+        always @(posedge clk_top) begin
+            lane_check_base[29*channel +: 29] <= check_base;
+            lane_write_latency[4*channel +: 4] <= write_latency;
+            lane_drain[10*channel +: 10] <= drain;
+            lane_channel_ready[channel] <= channel_ready[channel] & ~lane_dfi_reset[channel];
+            lane_clean[channel] <= clean;
+        end
 
         // Lane events
         always @(posedge clk_top) begin
@@ -922,11 +940,11 @@ ecc_lane u_lane0 (
     .cmd_write        (lane_cmd_write[0]),
     .cmd_check        (lane_cmd_check[0]),
     .cmd_addr         (lane_cmd_addr[33:0]),
-    .cfg_check_base   ({check_base, 5'd0}),
-    .cfg_wrlat        (write_latency),
-    .cfg_drain        (drain),
-    .cfg_ready        (channel_ready[0]),
-    .cfg_clean        (clean),
+    .cfg_check_base   ({lane_check_base[28:0], 5'd0}),
+    .cfg_wrlat        (lane_write_latency[3:0]),
+    .cfg_drain        (lane_drain[9:0]),
+    .cfg_ready        (lane_channel_ready[0]),
+    .cfg_clean        (lane_clean[0]),
     .sts_clean_done   (lane_clean_done[0]),
     .sts_busy         (lane_busy[0]),
     .sts_dfi_reset    (lane_dfi_reset[0]),
@@ -973,11 +991,11 @@ ecc_lane u_lane1 (
     .cmd_write        (lane_cmd_write[1]),
     .cmd_check        (lane_cmd_check[1]),
     .cmd_addr         (lane_cmd_addr[67:34]),
-    .cfg_check_base   ({check_base, 5'd0}),
-    .cfg_wrlat        (write_latency),
-    .cfg_drain        (drain),
-    .cfg_ready        (channel_ready[1]),
-    .cfg_clean        (clean),
+    .cfg_check_base   ({lane_check_base[57:29], 5'd0}),
+    .cfg_wrlat        (lane_write_latency[7:4]),
+    .cfg_drain        (lane_drain[19:10]),
+    .cfg_ready        (lane_channel_ready[1]),
+    .cfg_clean        (lane_clean[1]),
     .sts_clean_done   (lane_clean_done[1]),
     .sts_busy         (lane_busy[1]),
     .sts_dfi_reset    (lane_dfi_reset[1]),
@@ -1024,11 +1042,11 @@ ecc_lane u_lane2 (
     .cmd_write        (lane_cmd_write[2]),
     .cmd_check        (lane_cmd_check[2]),
     .cmd_addr         (lane_cmd_addr[101:68]),
-    .cfg_check_base   ({check_base, 5'd0}),
-    .cfg_wrlat        (write_latency),
-    .cfg_drain        (drain),
-    .cfg_ready        (channel_ready[2]),
-    .cfg_clean        (clean),
+    .cfg_check_base   ({lane_check_base[86:58], 5'd0}),
+    .cfg_wrlat        (lane_write_latency[11:8]),
+    .cfg_drain        (lane_drain[29:20]),
+    .cfg_ready        (lane_channel_ready[2]),
+    .cfg_clean        (lane_clean[2]),
     .sts_clean_done   (lane_clean_done[2]),
     .sts_busy         (lane_busy[2]),
     .sts_dfi_reset    (lane_dfi_reset[2]),
@@ -1075,11 +1093,11 @@ ecc_lane u_lane3 (
     .cmd_write        (lane_cmd_write[3]),
     .cmd_check        (lane_cmd_check[3]),
     .cmd_addr         (lane_cmd_addr[135:102]),
-    .cfg_check_base   ({check_base, 5'd0}),
-    .cfg_wrlat        (write_latency),
-    .cfg_drain        (drain),
-    .cfg_ready        (channel_ready[3]),
-    .cfg_clean        (clean),
+    .cfg_check_base   ({lane_check_base[115:87], 5'd0}),
+    .cfg_wrlat        (lane_write_latency[15:12]),
+    .cfg_drain        (lane_drain[39:30]),
+    .cfg_ready        (lane_channel_ready[3]),
+    .cfg_clean        (lane_clean[3]),
     .sts_clean_done   (lane_clean_done[3]),
     .sts_busy         (lane_busy[3]),
     .sts_dfi_reset    (lane_dfi_reset[3]),
@@ -1126,11 +1144,11 @@ ecc_lane u_lane4 (
     .cmd_write        (lane_cmd_write[4]),
     .cmd_check        (lane_cmd_check[4]),
     .cmd_addr         (lane_cmd_addr[169:136]),
-    .cfg_check_base   ({check_base, 5'd0}),
-    .cfg_wrlat        (write_latency),
-    .cfg_drain        (drain),
-    .cfg_ready        (channel_ready[4]),
-    .cfg_clean        (clean),
+    .cfg_check_base   ({lane_check_base[144:116], 5'd0}),
+    .cfg_wrlat        (lane_write_latency[19:16]),
+    .cfg_drain        (lane_drain[49:40]),
+    .cfg_ready        (lane_channel_ready[4]),
+    .cfg_clean        (lane_clean[4]),
     .sts_clean_done   (lane_clean_done[4]),
     .sts_busy         (lane_busy[4]),
     .sts_dfi_reset    (lane_dfi_reset[4]),
@@ -1177,11 +1195,11 @@ ecc_lane u_lane5 (
     .cmd_write        (lane_cmd_write[5]),
     .cmd_check        (lane_cmd_check[5]),
     .cmd_addr         (lane_cmd_addr[203:170]),
-    .cfg_check_base   ({check_base, 5'd0}),
-    .cfg_wrlat        (write_latency),
-    .cfg_drain        (drain),
-    .cfg_ready        (channel_ready[5]),
-    .cfg_clean        (clean),
+    .cfg_check_base   ({lane_check_base[173:145], 5'd0}),
+    .cfg_wrlat        (lane_write_latency[23:20]),
+    .cfg_drain        (lane_drain[59:50]),
+    .cfg_ready        (lane_channel_ready[5]),
+    .cfg_clean        (lane_clean[5]),
     .sts_clean_done   (lane_clean_done[5]),
     .sts_busy         (lane_busy[5]),
     .sts_dfi_reset    (lane_dfi_reset[5]),
@@ -1228,11 +1246,11 @@ ecc_lane u_lane6 (
     .cmd_write        (lane_cmd_write[6]),
     .cmd_check        (lane_cmd_check[6]),
     .cmd_addr         (lane_cmd_addr[237:204]),
-    .cfg_check_base   ({check_base, 5'd0}),
-    .cfg_wrlat        (write_latency),
-    .cfg_drain        (drain),
-    .cfg_ready        (channel_ready[6]),
-    .cfg_clean        (clean),
+    .cfg_check_base   ({lane_check_base[202:174], 5'd0}),
+    .cfg_wrlat        (lane_write_latency[27:24]),
+    .cfg_drain        (lane_drain[69:60]),
+    .cfg_ready        (lane_channel_ready[6]),
+    .cfg_clean        (lane_clean[6]),
     .sts_clean_done   (lane_clean_done[6]),
     .sts_busy         (lane_busy[6]),
     .sts_dfi_reset    (lane_dfi_reset[6]),
@@ -1279,11 +1297,11 @@ ecc_lane u_lane7 (
     .cmd_write        (lane_cmd_write[7]),
     .cmd_check        (lane_cmd_check[7]),
     .cmd_addr         (lane_cmd_addr[271:238]),
-    .cfg_check_base   ({check_base, 5'd0}),
-    .cfg_wrlat        (write_latency),
-    .cfg_drain        (drain),
-    .cfg_ready        (channel_ready[7]),
-    .cfg_clean        (clean),
+    .cfg_check_base   ({lane_check_base[231:203], 5'd0}),
+    .cfg_wrlat        (lane_write_latency[31:28]),
+    .cfg_drain        (lane_drain[79:70]),
+    .cfg_ready        (lane_channel_ready[7]),
+    .cfg_clean        (lane_clean[7]),
     .sts_clean_done   (lane_clean_done[7]),
     .sts_busy         (lane_busy[7]),
     .sts_dfi_reset    (lane_dfi_reset[7]),
