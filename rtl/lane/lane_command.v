@@ -62,11 +62,19 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (push) begin
-        slots[WIDTH*write_index +: WIDTH] <= {push_tag, push_line, push_check, push_write};
+// Each slot is written at a constant position. A variable part-select as the target is read
+// by Yosys as a shift by a negative amount, which Verilator evaluates wrongly.
+genvar slot;
+
+generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_slot
+        always @(posedge clk) begin
+            if (push && write_index == slot) begin
+                slots[WIDTH*slot +: WIDTH] <= {push_tag, push_line, push_check, push_write};
+            end
+        end
     end
-end
+endgenerate
 
 // OUTPUT REGISTER
 // Commands are dropped while the lane is not running

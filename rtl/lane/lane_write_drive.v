@@ -32,8 +32,12 @@ wire [13:0] line_tap = {line_delay, claim};
 wire [3:0]  early_tap = wrlat - 4'd2;
 wire        drive = first_half | second_half;
 
+// The buffer's pointers clear a cycle before run falls, so a half picked just before that is masked
+wire        first_data = first_line & run;
+wire        second_data = second_line & run;
+
 assign claim = wrcmd_q & run & claimable;
-assign pop = second_half & second_line;
+assign pop = second_half & second_data;
 assign idle = ~wrcmd_q & ~(|command_delay) & ~first_half & ~second_half;
 
 // COMMAND DELAY LINE
@@ -51,9 +55,9 @@ always @(posedge clk) begin
         command_delay <= {command_delay[12:1], wrcmd_q};
         line_delay <= {line_delay[12:1], claim} & {13{run}};
         first_half <= command_tap[early_tap];
-        first_line <= line_tap[early_tap] & run;
+        first_line <= line_tap[early_tap];
         second_half <= first_half;
-        second_line <= first_line & run;
+        second_line <= first_line;
     end
 end
 
@@ -65,9 +69,9 @@ always @(posedge clk) begin
         wrdata_mask <= 16'hffff;
     end else begin
         wrdata_en <= drive;
-        if (first_line) begin
+        if (first_data) begin
             wrdata_mask <= line[271:256];
-        end else if (second_line) begin
+        end else if (second_data) begin
             wrdata_mask <= line[287:272];
         end else begin
             wrdata_mask <= 16'hffff;
@@ -83,9 +87,9 @@ clock_gate u_data_gate (
 );
 
 always @(posedge data_clock) begin
-    if (first_line) begin
+    if (first_data) begin
         data_q <= line[127:0];
-    end else if (second_line) begin
+    end else if (second_data) begin
         data_q <= line[255:128];
     end else begin
         data_q <= 128'd0;
