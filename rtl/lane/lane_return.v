@@ -38,11 +38,11 @@ module lane_return (
 );
 
 // Read hit latency, from the clk_dfi edge that registers the second half:
-//   clk_dfi +1     line and write pointer written in the buffer (1.4 core cycles)
-//   clk_core +1,+2 write pointer through the two synchronizer flops
-//   clk_core +3    line read into the stage below, syndrome completed with the check bytes
-//   clk_core +4    corrected line in the response register
-// This is 5.4 core cycles in the worst phase, one more if a synchronizer flop goes metastable.
+//   next clk_dfi edge    high half and write pointer written in the buffer (1.4 core cycles)
+//   two clk_core edges   write pointer through the synchronizer, the first within one core cycle
+//   clk_core edge        line read into the line stage, syndrome completed with the check bytes
+//   clk_core edge        corrected line in the response register
+// This is at most 5.4 core cycles, one more when a synchronizer flop resolves late.
 
 // EXPECTED READ FIELDS
 wire [1:0]  head_kind = expect_head[1:0];

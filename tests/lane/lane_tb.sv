@@ -179,6 +179,7 @@ logic         return_response;
 realtime      second_half_edges [$];
 bit           second_half_clear [$];
 int           response_lines = 0;
+int           responses = 0;
 int           write_half = 0;
 logic [255:0] write_value;
 logic [31:0]  write_mask;
@@ -286,9 +287,9 @@ typedef struct { logic [2:0] ce_words; logic [2:0] ue_words; logic [1:0] word; l
 event_t events [$];
 int     reset_quiet_cycles = 0;
 int     reset_age = 0;
+bit     reset_seen = 1'b0;
 localparam int RESET_SEEN = 4;              // core cycles for a DFI reset to reach the request port
 expect_t expected [$];
-int      responses = 0;
 int      error_responses = 0;
 int      corrected_events = 0;
 realtime worst_latency = 0;
@@ -408,6 +409,12 @@ always @(negedge clk_core) begin
             end
         end
     end
+
+    // no control output is unknown once the first reset has acted
+    if (reset_seen && $isunknown({req_ready, rsp_valid, cmd_valid, sts_clean_done, sts_busy, sts_dfi_reset, evt_valid,
+                                  dfi_wrdata_en, dfi_wrdata_mask}))
+        fail("control output unknown");
+    if (!rst_core_n && !rst_dfi_n && reset_age == 16) reset_seen = 1'b1;
 
     // nothing is taken while either half is in reset or draining, once the reset has gone through
     // the lane's synchronizers (DFI reset) or its first register (core reset)
@@ -589,7 +596,7 @@ initial forever begin
 end
 
 initial begin
-    repeat (10) @(posedge clk_core);
+    repeat (24) @(posedge clk_core);
     @(negedge clk_core);
     rst_dfi_n = 1'b1;
     rst_core_n = 1'b1;
