@@ -1,5 +1,3 @@
-# Times in ps, capacitance in fF
-
 # CLOCKS
 create_clock -name clk_core -period 888.9 [get_ports clk_core]
 create_clock -name clk_dfi -period 1250.0 [get_ports clk_dfi]

@@ -1,5 +1,3 @@
-# Times in ps, capacitance in fF
-
 # CLOCKS
 create_clock -name scan_clk -period 10000.0 [get_ports clk_core]
 # In shift the DFI root mux passes clk_core, so scan_clk clocks the DFI tree too. The tree gets a clock of its
