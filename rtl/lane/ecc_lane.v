@@ -1,6 +1,6 @@
 // ECC lane: one DFI data slice with its check-line cache and the crossings to the core clock.
 module ecc_lane #(
-    parameter CACHE_ENTRIES = 4
+    parameter CACHE_ENTRIES = 2 // 2 to 6; 2 comes nearest the planned lane size
 ) (
     // DFI data slice
     input  wire         clk_dfi,
