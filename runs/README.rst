@@ -1,0 +1,35 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a short record beside this file. Timing
+is at SS (0.63 V, 100 C) with 5% early and late derates on cells and nets, 10% on the SRAMs, ideal clocks and
+placement parasitics, so every slack before the clock tree is an estimate. The lane views used by the top come
+from the placed lane with ideal clocks, and the SRAM has only a typical timing view, so the top's figures are
+estimates as well. Hold is with ideal clocks and no hold repair. DRC is not run before routing.
+
+Placement runs
+--------------
+
+=========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
+run         level    stage        clk_core WNS ps  TNS ps       hold ps   overflow  DRC     cell area um2  record
+=========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
+L1          lane     synthesis    --               --           --        --        --      9,266          `lane-first-placement`_
+L3          lane     placed       -217.0           -531,297     -14.7     0.0997    not run 11,648         `lane-first-placement`_
+L4          lane     placed       -140.5           -114,676     -14.7     --        not run 11,632         `lane-first-placement`_
+L5          lane     placed       -147.0           -356,249     -15.2     0.0993    not run 11,745         `lane-first-placement`_
+L7          lane     placed       +91.1            0            -12.0     0.0981    not run 11,720         `lane-first-placement`_
+T1          top      placed       -164.7           -36,589      --        0.098     not run --             `top-first-placement`_
+T2          top      placed       -60.9            -8,499       -23.8     --        not run --             `top-first-placement`_
+T5          top      placed       -24.7            -184.5       --        --        not run --             `top-first-placement`_
+T6          top      placed       -131.9           -3,234       --        --        not run 9,080 (synth)  `top-first-placement`_
+T9          top      placed       -14.0            -14.0        -22.5     0.097     not run 11,396         `top-first-placement`_
+T10         top      placed       -118.9           -1,455       -22.5     0.094     not run 11,234         `top-first-placement`_
+T11         top      placed       +27.7            0            -22.3     --        not run 8,307 (synth)  `top-port-stages`_
+=========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
+
+The overflow column is the placer's final overflow. Only T6 was taken through global routing: 890 overflowing
+tracks, 0.2% of the die over 100%.
+
+.. _lane-first-placement: lane-first-placement.rst
+.. _top-first-placement: top-first-placement.rst
+.. _top-port-stages: top-port-stages.rst
