@@ -93,5 +93,33 @@ lane-early: $(LANE)/6_detail_place.def
 # Each area adds its targets to CHECK_TARGETS in its own include; the lane adds its flow through global
 # placement with the flow checks, the equivalence proof of that netlist, and the early sign-off run.
 CHECK_TARGETS += lane-gpl lane-equiv lane-early
+
+# SIGN-OFF FRONT END
+# The lock, the design descriptions, the bench and its mutants; each run gets its own output folder, since a run
+# empties it first. The lane is tested where it stands in the block, so its bench is the block's.
+.PHONY: front front-top front-lane
+front: front-top front-lane
+front-top:
+	signoff run signoff/pinto_ecc.toml --only lock,design,bench,mutants --out build/signoff/pinto_ecc.front
+front-lane:
+	signoff run signoff/ecc_lane.toml --only lock,design,bench --out build/signoff/ecc_lane.front
+
+# PROJECT CHECKS
+# What sign-off does not measure: floorplan and scan rules, cell mix, the four-state reset simulation, each
+# with its failing cases.
+.PHONY: checks
+checks: $(LANE)/6_detail_place.def
+	python3 scripts/test_checks.py --four-state
+	python3 scripts/check_floorplan.py --level ecc_lane --stage floorplan --def $(LANE)/4_scan_swap.def --settings flow/lane/floorplan.tcl
+	python3 scripts/check_floorplan.py --level ecc_lane --def $(LANE)/6_detail_place.def --settings flow/lane/floorplan.tcl
+	python3 scripts/cell_mix.py --level ecc_lane --def $(LANE)/6_detail_place.def
+
+# EARLY SIGN-OFF ON THE TOP'S NETLIST
+# CI does not place the top; its constraints are judged on the synthesized netlist with the lane views.
+.PHONY: top-early-synth
+top-early-synth: build/top/synth.v
+	signoff run signoff/pinto_ecc.toml --early build/top/synth.v --out build/signoff/pinto_ecc.early_synth
+
+CHECK_TARGETS += front checks top-early-synth
 .PHONY: check
 check: $(CHECK_TARGETS)

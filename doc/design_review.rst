@@ -8,7 +8,8 @@ same way. No target was relaxed.
 
 The "covered by" column names runs of the testbench, the protocol models (run by ``make model``), sign-off
 checks by their names, or the project's own scripts. The status is *planned* while the test or run is not yet
-in the repository and *in place* once it is there and runs.
+in the repository and *in place* once it is there and passes. Every bench run passed at the commit that set the
+lane's cache to two entries, and both protocol models passed in their own run.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ in the repository and *in place* once it is there and runs.
      - Each read copies its four check bytes and their valid bits into its expected-read entry at issue, and
        takes only the missing ones from a fill.
      - ``messages``, ``collisions``, ``model_cases``
-     - planned
+     - in place
    * - DR-2
      - A channel streams reads while the controller holds ``rsp_ready`` low, the lines already committed in
        DRAM overflow an 8-line return buffer, and a line is lost.
@@ -36,7 +37,7 @@ in the repository and *in place* once it is there and runs.
        is sized from the read loop with the controller's share stated in the integration notes, and the
        write buffer from the write loop.
      - ``workload``, ``backpressure``
-     - planned
+     - in place
    * - DR-3
      - A dirty check line is evicted after a scrub's read of it has issued, so the scrub decodes new data
        against old check bytes and writes back a miscorrected line.
@@ -44,7 +45,7 @@ in the repository and *in place* once it is there and runs.
      - The lane writes back a dirty check line of the window directly ahead of the scrub's check read, and
        merges nothing on its return.
      - ``messages``, ``scrub``, ``model_cases``
-     - planned
+     - in place
    * - DR-4
      - A scrub write-back enters the lane one cycle before a foreground write to its line is compared, the
        lane then issues the foreground write first, and DRAM keeps the old data.
@@ -53,7 +54,7 @@ in the repository and *in place* once it is there and runs.
        and write-backs directly ahead of their cause. A foreground write is compared in every cycle that it
        waits and in the cycle that it wins, and cancels in that cycle.
      - ``pipeline``, ``collisions``
-     - planned
+     - in place
    * - DR-5
      - A DFI reset alone resets one side of the write FIFO, and stale lines are driven to DRAM after its
        release. A core reset alone leaves old read lines to be paired with new reads.
@@ -62,14 +63,14 @@ in the repository and *in place* once it is there and runs.
        The ports stay closed during reset and drain, and outstanding reads of a DFI-reset channel are
        answered with ERROR.
      - ``reset_core``, ``reset_dfi``, ``crossings``
-     - planned
+     - in place; ``crossings`` not yet run
    * - DR-6
      - A port stage with a registered ready takes a second transfer after the lane drops ready, and one of
        the two is lost.
      - serious
      - Such a stage holds two entries, or uses a spare entry of the queue behind it.
      - ``ready_random``
-     - planned
+     - in place
    * - DR-7
      - ``WRLAT`` changes while a DFI edge samples it and a burst is driven in the wrong cycle. One-cycle error
        events sampled on ``clk_cfg`` are half lost.
@@ -78,7 +79,7 @@ in the repository and *in place* once it is there and runs.
        ``clk_core`` and are read over the synchronous ``clk_cfg`` path. Each configuration field has its
        clock and time of effect in the interface.
      - ``crossings``, ``errors``, ``wrlat_change``, ``registers``
-     - planned
+     - in place; ``crossings`` not yet run
    * - DR-8
      - The lane's own storage in scan flops takes most of the area first planned for it, leaving almost
        nothing for its logic.
@@ -86,7 +87,7 @@ in the repository and *in place* once it is there and runs.
      - The lane is estimated from its storage (about 38,000 cells, 107 x 161 um at 58%), and the block and
        trunk from that. All of it is redone from the first synthesis.
      - first synthesis run record, ``floorplan and scan rules check``
-     - planned
+     - in place
    * - DR-9
      - An output port register on a late, gated leaf leaves only 3 to 30 ps of the 463.9 ps for the wire to
        the pin, and the clock gate makes the slack negative.
@@ -101,7 +102,7 @@ in the repository and *in place* once it is there and runs.
      - Chain counts follow the flop count of each tree (5 to 6 DFI and 7 to 8 core chains in a lane, 8 in
        the top).
      - ``floorplan and scan rules check``, ``scan shift simulation``
-     - planned
+     - lane chains checked; top chains and shift simulation planned
    * - DR-11
      - SRAM clock pins 50 ps ahead of the top's flops put sinks of one level 90 ps apart.
      - minor
@@ -115,7 +116,7 @@ in the repository and *in place* once it is there and runs.
      - The top's grid ends at M7 with its supply pins on M7 straps, fed where the SoC's M8 straps land, at a
        pitch stated in the integration notes.
      - ``routing``, ``grid``, ``ir``
-     - planned
+     - grid built; ``routing``, ``grid``, ``ir`` planned
    * - DR-13
      - A scrub write-back re-encodes a line with an uncorrectable word, which gives the bad word valid check
        bits and hides the error.
@@ -123,7 +124,7 @@ in the repository and *in place* once it is there and runs.
      - Scrub write-backs carry a word mask. An uncorrectable word's data bytes are written with the DFI byte
        mask set and its check byte is not merged, so DRAM keeps the error visible.
      - ``scrub``
-     - planned
+     - in place
    * - DR-14
      - After a DFI reset alone, read data and write-data requests of commands issued before the reset are
        paired with new requests.
@@ -131,7 +132,7 @@ in the repository and *in place* once it is there and runs.
      - After either reset the lane issues nothing for ``DRAIN`` cycles, discards read data and answers each
        ``dfi_wrcmd`` with fully masked data. A ``dfi_wrcmd`` with no line waiting is always answered masked.
      - ``reset_dfi``
-     - planned
+     - in place
    * - DR-15
      - A reset loses the only copy of the check bytes of writes already in DRAM, and later reads of those
        lines are miscorrected.
@@ -139,7 +140,7 @@ in the repository and *in place* once it is there and runs.
      - ``CTRL.CLEAN`` and ``STATUS.CLEAN_DONE`` before a planned reset. ``CHAN_READY`` is cleared by any reset,
        and reads are answered with ERROR until software sets it.
      - ``registers``, ``reset_core``, ``reset_dfi``
-     - planned
+     - in place
    * - DR-16
      - In scan capture one clock pulses the DFI and core trees of a lane, whose latencies differ, and the
        paths between them race without a hold check.
@@ -147,7 +148,7 @@ in the repository and *in place* once it is there and runs.
      - ``scan_cap_en`` gates each domain at its clock roots, so a capture can pulse one domain alone. A
        capture constraint set with hold checked is planned with the scan work.
      - capture constraint set, ``slack``
-     - planned
+     - gates built; constraint set planned
    * - DR-17
      - Cache entries pinned by reads in flight run out under scattered reads, and the channel's throughput
        halves.
@@ -155,7 +156,7 @@ in the repository and *in place* once it is there and runs.
      - No entry is pinned. Each read holds its own copy of its check bytes, and a fill serves the reads that
        wait for it and only the allocation that issued it.
      - ``workload`` with scattered reads, ``full``, ``pipeline``, ``model_cases``
-     - planned
+     - in place; no bench run measures a scattered-read stream yet
    * - DR-18
      - Sixteen read slots cover far less than a closed-row access with precharge plus the controller and
        PHY pipelines, so full rate is lost.
@@ -163,4 +164,4 @@ in the repository and *in place* once it is there and runs.
      - The read buffer is 32 lines, from a controller share of 76 core cycles, and the write buffer 32 lines,
        from a share of 40. The lane area is estimated again for them.
      - ``workload`` at the worst-case latencies
-     - planned
+     - in place

@@ -13,23 +13,39 @@ Placement runs
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 run         level    stage        clk_core WNS ps  TNS ps       hold ps   overflow  DRC     cell area um2  record
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
-L1          lane     synthesis    --               --           --        --        --      9,266          `lane-first-placement`_
-L3          lane     placed       -217.0           -531,297     -14.7     0.0997    not run 11,648         `lane-first-placement`_
-L4          lane     placed       -140.5           -114,676     -14.7     --        not run 11,632         `lane-first-placement`_
-L5          lane     placed       -147.0           -356,249     -15.2     0.0993    not run 11,745         `lane-first-placement`_
-L7          lane     placed       +91.1            0            -12.0     0.0981    not run 11,720         `lane-first-placement`_
-T1          top      placed       -164.7           -36,589      --        0.098     not run --             `top-first-placement`_
-T2          top      placed       -60.9            -8,499       -23.8     --        not run --             `top-first-placement`_
-T5          top      placed       -24.7            -184.5       --        --        not run --             `top-first-placement`_
-T6          top      placed       -131.9           -3,234       --        --        not run 9,080 (synth)  `top-first-placement`_
-T9          top      placed       -14.0            -14.0        -22.5     0.097     not run 11,396         `top-first-placement`_
-T10         top      placed       -118.9           -1,455       -22.5     0.094     not run 11,234         `top-first-placement`_
-T11         top      placed       +27.7            0            -22.3     --        not run 8,307 (synth)  `top-port-stages`_
+L1          lane     synthesis    --               --           --        --        --      9,266          `Lane first placement`_
+L3          lane     placed       -217.0           -531,297     -14.7     0.0997    not run 11,648         `Lane first placement`_
+L4          lane     placed       -140.5           -114,676     -14.7     --        not run 11,632         `Lane first placement`_
+L5          lane     placed       -147.0           -356,249     -15.2     0.0993    not run 11,745         `Lane first placement`_
+L7          lane     placed       +91.1            0            -12.0     0.0981    not run 11,720         `Lane first placement`_
+T1          top      placed       -164.7           -36,589      --        0.098     not run --             `Top first placements`_
+T2          top      placed       -60.9            -8,499       -23.8     --        not run --             `Top first placements`_
+T5          top      placed       -24.7            -184.5       --        --        not run --             `Top first placements`_
+T6          top      placed       -131.9           -3,234       --        --        not run 9,080 (synth)  `Top first placements`_
+T9          top      placed       -14.0            -14.0        -22.5     0.097     not run 11,396         `Top first placements`_
+T10         top      placed       -118.9           -1,455       -22.5     0.094     not run 11,234         `Top first placements`_
+T11         top      placed       +27.7            0            -22.3     --        not run 8,307 (synth)  `Top port stages`_
+L8          lane     placed       +67.2            0            -11.4     0.0996    not run 11,205         `Two-entry cache`_
+T12         top      placed       -15.2            -18.9        -22.3     --        not run 10,315         `Two-entry cache`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow. Only T6 was taken through global routing: 890 overflowing
 tracks, 0.2% of the die over 100%.
 
-.. _lane-first-placement: lane-first-placement.rst
-.. _top-first-placement: top-first-placement.rst
-.. _top-port-stages: top-port-stages.rst
+.. _Lane first placement: lane-first-placement.rst
+.. _Top first placements: top-first-placement.rst
+.. _Top port stages: top-port-stages.rst
+.. _Two-entry cache: two-entry-cache.rst
+
+Bench runs
+----------
+
+===== ========================================== ================================================ ==========
+run   command                                    result                                           commit
+===== ========================================== ================================================ ==========
+B1    sign-off bench check on the block          24 of 24 items, throughput 102.4 GB/s, hit       101bd7a
+                                                 latency 5.41 core cycles
+===== ========================================== ================================================ ==========
+
+The pictures in ``images/`` are the flow's own (``flow/common/image.tcl`` and ``flow/top/image.tcl``), reduced
+in size for the repository.
