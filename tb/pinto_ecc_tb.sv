@@ -274,12 +274,19 @@ class bench_model;
     bit           dirty_line    [longint];  // written since the last clean
     bit           group_written [longint];  // the lane may hold dirty bytes of the group
 
+    // Lookups never index a missing key, because that would create the entry
     function automatic logic [255:0] dram_get(longint key);
-        return dram.exists(key) ? dram[key] : 256'd0;
+        if (dram.exists(key)) begin
+            return dram[key];
+        end
+        return '0;
     endfunction
 
     function automatic logic [255:0] data_of(longint key);
-        return ref_data.exists(key) ? ref_data[key] : 256'd0;
+        if (ref_data.exists(key)) begin
+            return ref_data[key];
+        end
+        return '0;
     endfunction
 
     function automatic void remember(longint key, logic [255:0] data);
@@ -320,15 +327,31 @@ class bench_model;
     endfunction
 
     function automatic logic [255:0] dflip_of(longint key);
-        return ref_dflip.exists(key) ? ref_dflip[key] : 256'd0;
+        if (ref_dflip.exists(key)) begin
+            return ref_dflip[key];
+        end
+        return '0;
     endfunction
 
     function automatic logic [31:0] cflip_of(longint key);
-        return ref_cflip.exists(key) ? ref_cflip[key] : 32'd0;
+        if (ref_cflip.exists(key)) begin
+            return ref_cflip[key];
+        end
+        return '0;
     endfunction
 
     function automatic bit unknown_of(longint key);
-        return ref_unknown.exists(key) ? ref_unknown[key] : 1'b0;
+        if (ref_unknown.exists(key)) begin
+            return ref_unknown[key];
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic int scrub_reads_of(longint key);
+        if (scrub_reads.exists(key)) begin
+            return scrub_reads[key];
+        end
+        return 0;
     endfunction
 
     // Expected decode of a line from its reference state
@@ -450,6 +473,7 @@ class bench_model;
     real         wrlat_change_ns;
     int          drain_now;
     bit          core_in_reset;
+    real         judge_from;                 // no output is judged before this time
     real         core_reset_ns;
 
     // Scrub port
@@ -835,7 +859,8 @@ class bench_model;
             end
             ctl_rsp_ready[channel] = !rsp_hold[channel] && ($urandom_range(99) < rsp_ready_pct[channel]);
             ctl_cmd_ready[channel] = 1'b0;
-            if (ctl_cmd_valid[channel] === 1'b1 && $urandom_range(99) < cmd_ready_pct[channel]) begin
+            if (ctl_cmd_valid[channel] === 1'b1 && edge_ns >= judge_from
+                && $urandom_range(99) < cmd_ready_pct[channel]) begin
                 ctl_cmd_ready[channel] = command_slot(channel, ctl_cmd_write[channel], edge_ns,
                                                            cycle_slot[channel]);
             end
@@ -855,6 +880,9 @@ class bench_model;
 
     function automatic void core_sample();
         real edge_ns = next_core_edge();
+        if (edge_ns < judge_from) begin
+            return;
+        end
         for (int channel = 0; channel < CHANNELS; channel++) begin
             bit quiet = edge_ns >= quiet_from[channel] && edge_ns <= quiet_until[channel];
             if (!core_in_reset
@@ -1051,6 +1079,12 @@ class bench_model;
         bit in_window = measure_window && edge_time(channel, next) >= window_start
                         && edge_time(channel, next) < window_end;
         logic enable = dfi_wrdata_en[channel];
+
+        if ($realtime < judge_from) begin
+            dfi_wrcmd[channel] = 1'b0;
+            dfi_rddata_valid[channel] = 1'b0;
+            return;
+        end
 
         // write data of this cycle, registered by the PHY on the next edge
         if (rst_dfi_n[channel] && !core_in_reset && $isunknown(enable)) begin
@@ -1661,10 +1695,15 @@ class bench_model;
         end
     endtask
 
+    // Outputs are judged from 8 core cycles after the power-on reset is applied. Until every
+    // two-flop reset synchronizer has clocked it through, the logic keeps its start state,
+    // which gate-level runs fill with ones or random values. Two edges of the slowest DFI
+    // clock, plus its phase, take under 5 core cycles.
     task automatic power_on();
         rst_core_n = 1'b0;
         -> inputs_changed;
         core_in_reset = 1'b1;
+        judge_from = $realtime + 8 * core_period;
         for (int channel = 0; channel < CHANNELS; channel++) begin
             rst_dfi_n[channel] = 1'b0;
             -> inputs_changed;
@@ -1700,6 +1739,7 @@ class bench_model;
         wrlat_old = 8;
         wrlat_changing = 1'b0;
         drain_now = 256;
+        judge_from = 1.0e12;
         check_fill_order = 1'b1;
         scr_taken = 1'b0;
         scr_not_before = 0.0;
@@ -2308,7 +2348,7 @@ class bench_model;
         for (int offset = -2; offset < 76; offset++) begin
             longint key = line_key(5, span_line + offset);
             int expected = (offset >= 4 && offset < 74) ? 1 : 0;
-            int seen = scrub_reads.exists(key) ? scrub_reads[key] : 0;
+            int seen = scrub_reads_of(key);
             if (seen != expected) begin
                 fail($sformatf("ch5 line %h scrubbed %0d times, expected %0d", span_line + offset, seen, expected));
             end
