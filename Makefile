@@ -113,6 +113,7 @@ checks: $(LANE)/6_detail_place.def
 	python3 scripts/check_floorplan.py --level ecc_lane --stage floorplan --def $(LANE)/4_scan_swap.def --settings flow/lane/floorplan.tcl
 	python3 scripts/check_floorplan.py --level ecc_lane --def $(LANE)/6_detail_place.def --settings flow/lane/floorplan.tcl
 	python3 scripts/cell_mix.py --level ecc_lane --def $(LANE)/6_detail_place.def
+	python3 scripts/check_shift_enable.py --def $(LANE)/6_detail_place.def
 
 # EARLY SIGN-OFF ON THE TOP'S NETLIST
 # CI does not place the top; its constraints are judged on the synthesized netlist with the lane views.

@@ -73,7 +73,9 @@ set_output_delay {*}$dfi_edge -min 0.0 [get_ports [dict get $chain_outputs dfi]]
 # PATHS BETWEEN THE TREES
 # No chain crosses between the trees, so every path between them is a functional crossing ending on D. A scan
 # flop takes SI in shift, not D, so these paths capture nothing here: they keep the functional bound of one
-# core period and have no hold check, whatever the two trees' latencies.
+# core period and have no hold check, whatever the two trees' latencies. The project's shift enable check
+# proves on the placed lane that every register is a scan flop whose SE follows scan_en, and that every clock
+# gate's SE does too, which is what this rests on.
 
 # DFI tree into the core tree
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_clk_dfi] -to [get_clocks scan_clk]

@@ -43,7 +43,7 @@ Bench runs
 ===== ========================================== ================================================ ==========
 run   command                                    result                                           commit
 ===== ========================================== ================================================ ==========
-B1    sign-off bench check on the block          24 of 24 items, throughput 102.4 GB/s, hit       101bd7a
+B1    sign-off bench check on the block          24 of 24 items, throughput 102.4 GB/s, hit       8398374
                                                  latency 5.41 core cycles
 ===== ========================================== ================================================ ==========
 

@@ -18,6 +18,12 @@ MIX = ["scripts/cell_mix.py", "--level"]
 
 # name, command, exit code, text the output must hold
 RUNS = [
+    ("shift enable good", ["scripts/check_shift_enable.py", "--lef", f"{CASES}/ecc_lane_stub.lef", "--def",
+                           f"{CASES}/lane_good.def"], 0, "check_shift_enable: PASS"),
+    ("shift enable tied", ["scripts/check_shift_enable.py", "--lef", f"{CASES}/ecc_lane_stub.lef", "--def",
+                           f"{CASES}/lane_bad_scan_enable.def"], 1, "SE comes from tie u_tie_low"),
+    ("shift enable plain flop", ["scripts/check_shift_enable.py", "--lef", f"{CASES}/ecc_lane_stub.lef", "--def",
+                                 f"{CASES}/lane_bad_plain_flop.def"], 1, "is not a scan flop"),
     ("floorplan lane good", LANE + [f"{CASES}/lane_good.def"], 0, "check_floorplan ecc_lane: PASS"),
     ("floorplan lane good, floorplan stage", LANE + [f"{CASES}/lane_good.def", "--stage", "floorplan"], 0,
      "utilization: ok 57.7% (target 58.0 +- 3.0)"),
