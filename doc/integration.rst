@@ -133,7 +133,8 @@ The SoC's side of the port runs on ``clk_core`` with ``cfg_phase`` as its clock 
 outputs and samples the block's AXI outputs and ``irq`` only on a core edge that ends a cycle with ``cfg_phase``
 high. Seen from the SoC, each AXI path is then a two-cycle path of 1777.8 ps, of which the block leaves 980 ps
 outside. ``cfg_phase`` leaves a register of the block and is budgeted like the controller links. The SoC should
-take the phase from ``cfg_phase`` after every reset and assume no fixed phase.
+take the phase from ``cfg_phase`` after every reset and assume no fixed phase. During a core reset ``clk_cfg``
+runs at the core rate, so that its domain resets from a known phase, and ``cfg_phase`` is high in every cycle.
 
 Clocks
 ------

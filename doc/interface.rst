@@ -215,7 +215,9 @@ dropped. A write-back that reached the lane first is overwritten in DRAM by the 
 When the lane holds the window's check line with dirty bytes, it writes that line back (masked) directly ahead
 of the scrub's check-line read, so the scrub reads the newest check bytes.
 
-A scrub read is issued only while the channel's staging space has a free line. After a scrub read of a channel
+A window opens only while ``CHAN_READY`` is set for its channel; a command for a channel whose bit is clear waits.
+A scrub line answered with ERROR ends its command with ``scr_done_status`` 3. A scrub read is issued only while
+the channel's staging space has a free line. After a scrub read of a channel
 wins the channel's request multiplexer, that channel issues no other scrub read for ``SCRUB_GAP`` cycles while
 foreground requests wait; with no foreground request waiting, scrub reads may go every cycle.
 
@@ -263,7 +265,7 @@ read issued while its group's fill returns        the read gets the fill's bytes
 read slots full                                   the lane stops taking requests until a slot frees
 write buffer full                                 the lane stops taking requests until a line is driven
 staging full for a channel                        that channel's scrub reads wait; traffic goes on
-all eight locks taken                             new windows wait; traffic goes on
+all eight locks taken                             cannot occur: each channel has at most one window open
 uncorrectable word in a foreground read           status UNCORRECTABLE, the word as read, counted and logged
 uncorrectable word in a scrub                     the word is not written back and keeps its check byte
 error in a check bit                              data unchanged, status CORRECTED; scrub merges the byte
@@ -295,8 +297,8 @@ offset    name            access reset        fields
 0x024     PATROL_LINES    RW     0            [28:0] data lines per channel walked by the patrol
 0x030     IRQ_STATUS      W1C    0            [0] CE, [1] UE, [2] SCRUB_DONE, [3] CHAN_RESET, [4] LOG_OVERFLOW
 0x034     IRQ_ENABLE      RW     0            same bits
-0x040+4n  CE_COUNT<n>     RC     0            corrected words of channel n, saturating; a write clears it
-0x060+4n  UE_COUNT<n>     RC     0            uncorrectable words of channel n, saturating; a write clears it
+0x040+4n  CE_COUNT<n>     WC     0            corrected words of channel n, saturating; a write clears it
+0x060+4n  UE_COUNT<n>     WC     0            uncorrectable words of channel n, saturating; a write clears it
 0x080     LOG_STATUS      RW     0            [0] VALID, [1] OVERFLOW, [3:2] status, [6:4] channel,
                                               [7] source (0 foreground, 1 scrub), [9:8] word,
                                               [23:16] syndrome; writing 1 to bit 0 clears VALID and OVERFLOW
@@ -304,11 +306,15 @@ offset    name            access reset        fields
 0x088     LOG_ADDR_HI     RO     0            [1:0]
 ========= =============== ====== ============ ==============================================================
 
+Access WC means read-only, with any write clearing the register.
+
 Counting and logging:
 
 - Every word of a decoded line counts once: a corrected word (data or check bit) in ``CE_COUNT``, an
   uncorrectable one in ``UE_COUNT``. Foreground reads and scrubs count alike. Any number of events in one core
   cycle, from any channels, are all counted.
+- A scrubbed line is counted when its write-back or merge is sent to the lane, or when it is decoded if it
+  needs neither, so a line cancelled before then is never counted.
 - The log holds the first line with an error since ``VALID`` was cleared, with its lowest failing word. Any
   later error line sets ``OVERFLOW`` and leaves the log alone. An uncorrectable line does not replace a
   corrected one.
