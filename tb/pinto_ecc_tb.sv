@@ -23,7 +23,7 @@ real  core_low;
 real  dfi_phase [CHANNELS];
 
 // DUT OUTPUTS
-wire  [135:0]   scan_out;
+wire  [139:0]   scan_out;
 wire            cfg_phase;
 wire            irq;
 wire  [127:0]   dfi_wrdata       [CHANNELS];
@@ -58,7 +58,7 @@ logic in_rst_core_n;
 logic in_scan_mode;
 logic in_scan_en;
 logic [1:0] in_scan_cap_en;
-logic [135:0] in_scan_in;
+logic [139:0] in_scan_in;
 logic in_rst_dfi_n [CHANNELS];
 logic [127:0] in_dfi_rddata [CHANNELS];
 logic in_dfi_rddata_valid [CHANNELS];
@@ -192,7 +192,7 @@ class bench_model;
     logic           scan_mode;
     logic           scan_en;
     logic [1:0]     scan_cap_en;
-    logic [135:0]   scan_in;
+    logic [139:0]   scan_in;
     logic           rst_dfi_n        [CHANNELS];
     logic [127:0]   dfi_rddata       [CHANNELS];
     logic           dfi_rddata_valid [CHANNELS];
