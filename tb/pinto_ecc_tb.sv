@@ -1884,6 +1884,29 @@ class bench_model;
         end
     endtask
 
+    // Each line of a command is read once, and each group it touches has its check line read once
+    function automatic void scrubbed_once(int channel, logic [28:0] first, int lines);
+        for (int offset = -2; offset < lines + 2; offset++) begin
+            int expected = (offset >= 0 && offset < lines) ? 1 : 0;
+            int seen = scrub_reads_of(line_key(channel, first + offset));
+            if (seen != expected) begin
+                fail($sformatf("ch%0d line %h scrubbed %0d times, expected %0d", channel, first + offset,
+                               seen, expected));
+            end
+        end
+        for (logic [28:0] group = first >> 3; group <= (first + lines - 1) >> 3; group++) begin
+            longint key = line_key(channel, group);
+            int seen = 0;
+            if (scrub_check_reads.exists(key)) begin
+                seen = scrub_check_reads[key];
+            end
+            if (seen != 1) begin
+                fail($sformatf("ch%0d check line of group %h read %0d times by the scrub, expected once",
+                               channel, group, seen));
+            end
+        end
+    endfunction
+
     task automatic expect_irq(logic expected);
         cfg_sample_point();
         if (irq !== expected) begin
@@ -2292,6 +2315,12 @@ class bench_model;
         expect_log(1'b1, 1'b0, ST_UNCORRECTABLE, 6, 1'b0, 3,
                    columns[30] ^ columns[31], {group[6][25:0], 3'd0} + 9);
         send(1, 1'b0, {group[1][25:0], 3'd0} + 8);
+        // an error in the last word alone still counts
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (channel != 6) begin
+                send(channel, 1'b0, {group[channel][25:0], 3'd0} + 9);
+            end
+        end
         wait_idle(1000);
         expect_log(1'b1, 1'b1, ST_UNCORRECTABLE, 6, 1'b0, 3,
                    columns[30] ^ columns[31], {group[6][25:0], 3'd0} + 9);
@@ -2325,6 +2354,10 @@ class bench_model;
         wait_ready();
         set_latencies(1'b0);
 
+        // windows from a group boundary
+        preload_groups(7, span_line >> 3, 8);
+        scrub(7, span_line, 64);
+
         // one line with a corrected and an uncorrectable word, a check-bit error, a data-bit error
         preload_groups(2, group_line >> 3, 1);
         flip_data_bit(2, line_a, 0, 11);
@@ -2345,31 +2378,23 @@ class bench_model;
         scrub(0, pair_line + 16, 8);
         wait_scrubs(3000);
         wait_idle(1000);
-        for (int offset = -2; offset < 76; offset++) begin
-            longint key = line_key(5, span_line + offset);
-            int expected = (offset >= 4 && offset < 74) ? 1 : 0;
-            int seen = scrub_reads_of(key);
-            if (seen != expected) begin
-                fail($sformatf("ch5 line %h scrubbed %0d times, expected %0d", span_line + offset, seen, expected));
-            end
-        end
-        for (int group = 0; group < 10; group++) begin
-            if (!scrub_check_reads.exists(line_key(5, (span_line >> 3) + group))) begin
-                fail($sformatf("ch5 check line of group %0d never read by the scrub", group));
-            end
+        scrubbed_once(5, span_line + 4, 70);
+        scrubbed_once(7, span_line, 64);
+        if (scrub_writes.exists(line_key(2, group_line + 4))) begin
+            fail("ch2 line with only a check-bit error was written back instead of merged");
         end
         if (!scrub_reads.exists(line_key(5, span_line + 100))
             || scrub_writes.exists(line_key(5, span_line + 100))) begin
             fail("ch5 scrub of zero lines did not read exactly its line");
         end
-        if (scr_accept_ns.size() >= 5 && scr_done_ns.size() >= 5) begin
-            // acceptance order: ch2, ch5, ch5, ch0, ch0; the second ch0 command waits for the first
+        if (scr_accept_ns.size() >= 6 && scr_done_ns.size() >= 6) begin
+            // acceptance order: ch7, ch2, ch5, ch5, ch0, ch0; the second ch0 command waits for the first
             real first_done = 0.0;
             int dones = 0;
             foreach (scr_done_ns[index]) begin
                 dones++;
             end
-            if (scr_accept_ns[4] < scr_done_ns[0]) begin
+            if (scr_accept_ns[5] < scr_done_ns[0]) begin
                 fail("second scrub command of channel 0 accepted before any command was done");
             end
         end
@@ -2380,34 +2405,36 @@ class bench_model;
         wait_idle(1000);
         check_counters();
 
-        // SCRUB_GAP under foreground load
+        // SCRUB_GAP under foreground load, so lines reach staging slower than they are decoded
         axi_write(REG_SCRUB_GAP, 24);
-        preload_groups(1, gap_line >> 3, 2);
-        send(1, 1'b0, hot_base(1));
+        for (int channel = 0; channel < 2; channel++) begin
+            preload_groups(channel, gap_line >> 3, 2);
+            send(channel, 1'b0, hot_base(channel));
+        end
         wait_idle(500);
-        mixed_traffic(1, 90, hot_base(1), 1, 0, 1, 0, 100);
+        for (int channel = 0; channel < 2; channel++) begin
+            mixed_traffic(channel, 90, hot_base(channel), 1, 0, 1, 0, 100);
+        end
         wait_core(40);
+        scrub(0, gap_line, 16);
         scrub(1, gap_line, 16);
         wait_scrubs(2000);
         wait_idle(2000);
-        for (int offset = 0; offset < 16; offset++) begin
-            if (!scrub_reads.exists(line_key(1, gap_line + offset))) begin
-                fail($sformatf("ch1 line %h not scrubbed", gap_line + offset));
-            end
-        end
+        scrubbed_once(0, gap_line, 16);
+        scrubbed_once(1, gap_line, 16);
         axi_write(REG_SCRUB_GAP, 16);
 
-        // patrol over lines 0 to 23 of every channel, one corrected word on channel 4
+        // patrol over lines 0 to 63 of every channel, two windows a pass, one corrected word on channel 4
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            preload_groups(channel, 0, 3);
+            preload_groups(channel, 0, 8);
         end
         flip_data_bit(4, 9, 3, 22);
         exp_ce_min[4] += 1;
         exp_ce_max[4] += 1;
         patrol_on = 1'b1;
-        patrol_lines = 24;
+        patrol_lines = 64;
         fg_write_cmds.delete();
-        axi_write(REG_PATROL_LINES, 24);
+        axi_write(REG_PATROL_LINES, 64);
         axi_write(REG_CTRL, 32'h1);
         patrol_reg = 1'b1;
         scr_dones = 0;
@@ -2421,13 +2448,27 @@ class bench_model;
                 fail("patrol did not correct the word on channel 4");
             end
         end
+        begin
+            int cycles = 0;
+            bit seen;
+            do begin
+                wait_core(20);
+                cycles += 20;
+                seen = 1'b1;
+                for (int channel = 0; channel < CHANNELS; channel++) begin
+                    if (!scrub_reads.exists(line_key(channel, patrol_lines - 1))) begin
+                        seen = 1'b0;
+                    end
+                end
+            end while (!seen && cycles < 2000);
+        end
         wait_core(150);
         axi_write(REG_CTRL, 32'h0);
         patrol_reg = 1'b0;
         wait_core(150);
         scrub_settled(4, 9, 1);
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            for (int line = 0; line < 24; line++) begin
+            for (int line = 0; line < patrol_lines; line++) begin
                 if (!scrub_reads.exists(line_key(channel, line))) begin
                     fail($sformatf("ch%0d patrol never read line %0d", channel, line));
                 end
@@ -2793,6 +2834,9 @@ class bench_model;
         wait_idle(2000);
         if (writeback_group[3] != -1) begin
             fail("ch3 scrub of the dirty group never read its check line");
+        end
+        if (scrub_writes.exists(line_key(6, base + 1536 + 8 + 5))) begin
+            fail("ch6 line with only a check-bit error was written back instead of merged");
         end
         if (scrub_writes.exists(line_key(5, base + 1280 + 8 + 2))) begin
             fail("ch5 line with an uncorrectable word was written back by the scrub");
