@@ -110,6 +110,7 @@ task automatic copy_inputs();
     in_ctl_req_data = bench.ctl_req_data;
     in_ctl_rsp_ready = bench.ctl_rsp_ready;
     in_ctl_cmd_ready = bench.ctl_cmd_ready;
+    in_dfi_wrcmd = bench.dfi_wrcmd;
 endtask
 
 `define PINTO_CHANNEL_PORTS(n) \
@@ -473,6 +474,7 @@ class bench_model;
     real         wrlat_change_ns;
     int          drain_now;
     bit          core_in_reset;
+    bit          models_paused;              // controller and PHY models neither drive nor judge
     real         judge_from;                 // no output is judged before this time
     real         core_reset_ns;
 
@@ -844,6 +846,9 @@ class bench_model;
 
     function automatic void core_drive();
         real edge_ns = next_core_edge();
+        if (models_paused) begin
+            return;
+        end
         for (int channel = 0; channel < CHANNELS; channel++) begin
             if (req_taken[channel] || !ctl_req_valid[channel]) begin
                 req_taken[channel] = 1'b0;
@@ -880,7 +885,7 @@ class bench_model;
 
     function automatic void core_sample();
         real edge_ns = next_core_edge();
-        if (edge_ns < judge_from) begin
+        if (edge_ns < judge_from || models_paused) begin
             return;
         end
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1080,6 +1085,9 @@ class bench_model;
                         && edge_time(channel, next) < window_end;
         logic enable = dfi_wrdata_en[channel];
 
+        if (models_paused) begin
+            return;
+        end
         if ($realtime < judge_from) begin
             dfi_wrcmd[channel] = 1'b0;
             dfi_rddata_valid[channel] = 1'b0;
@@ -1740,6 +1748,7 @@ class bench_model;
         wrlat_changing = 1'b0;
         drain_now = 256;
         judge_from = 1.0e12;
+        models_paused = 1'b0;
         check_fill_order = 1'b1;
         scr_taken = 1'b0;
         scr_not_before = 0.0;
@@ -2674,13 +2683,93 @@ class bench_model;
         expect_irq(1'b0);
         axi_write(REG_IRQ_ENABLE, 32'h0);
 
-        // CLEAN with dirty lines on every channel
+        // CLEAN with dirty lines on every channel. While the controller takes no command, the
+        // write-backs cannot leave, so CLEAN_DONE stays low.
         for (int channel = 0; channel < CHANNELS; channel++) begin
             mixed_traffic(channel, 40, hot_base(channel), 4, hot_base(channel) + 29'h200, 4, 5, 20);
+            send(channel, 1'b1, hot_base(channel) + 1, random_line());
         end
         wait_idle(1500);
         check_counters();
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            cmd_ready_pct[channel] = 0;
+        end
+        axi_write(REG_CTRL, 32'h2);
+        wait_core(8);
+        expect_register(REG_STATUS, 32'h0, 32'h0000_00FF);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            cmd_ready_pct[channel] = 100;
+        end
         clean_and_check();
+        test_capture();
+    endtask
+
+    task automatic set_wrcmd(logic value);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            dfi_wrcmd[channel] = value;
+        end
+        -> inputs_changed;
+    endtask
+
+    // CAPTURE MODE
+    // With scan_mode high and scan_en low, scan_clk replaces clk_core and every lane's DFI tree
+    // runs from it, pulsing only with scan_cap_en[1]. The core trees are held (scan_cap_en[0]
+    // low) and the PHY clocks keep running. The block is left in this mode, so it ends the run.
+    task automatic test_capture();
+        int  latency = wrlat_now;
+        bit  reported [CHANNELS];
+        note("capture mode, DFI trees on scan_clk");
+        wait_idle(400);
+        models_paused = 1'b1;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            dfi_rddata_valid[channel] = 1'b0;
+            reported[channel] = 1'b0;
+        end
+        set_wrcmd(1'b0);
+
+        // switch while clk_core and scan_clk are both low, so that no tree sees a short pulse
+        @(negedge scan_clk);
+        @(negedge clk_core);
+        scan_cap_en = 2'b10;
+        scan_mode = 1'b1;
+        scan_en = 1'b0;
+        -> inputs_changed;
+        repeat (4) @(posedge scan_clk);
+
+        // wrcmd held over one scan_clk edge: fully masked data WRLAT scan_clk cycles later
+        #1.0;
+        set_wrcmd(1'b1);
+        @(posedge scan_clk);
+        #1.0;
+        set_wrcmd(1'b0);
+        for (int cycle = 0; cycle < latency + 4; cycle++) begin
+            @(negedge scan_clk);
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                logic expected = (cycle == latency || cycle == latency + 1);
+                if (dfi_wrdata_en[channel] !== expected
+                    || (expected && dfi_wrdata_mask[channel] !== 16'hFFFF)) begin
+                    fail($sformatf("ch%0d capture: dfi_wrdata_en %b mask %h %0d scan_clk cycles after wrcmd",
+                                   channel, dfi_wrdata_en[channel], dfi_wrdata_mask[channel], cycle));
+                end
+            end
+        end
+
+        // a wrcmd pulse of two PHY cycles between scan_clk edges is never registered
+        @(posedge scan_clk);
+        #2.0;
+        set_wrcmd(1'b1);
+        #(2 * DFI_PERIOD);
+        set_wrcmd(1'b0);
+        repeat ((latency + 6) * 40) begin
+            #(SCAN_PERIOD / 40.0);
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                if (dfi_wrdata_en[channel] !== 1'b0 && !reported[channel]) begin
+                    fail($sformatf("ch%0d capture: write data driven for a wrcmd between scan_clk edges",
+                                   channel));
+                    reported[channel] = 1'b1;
+                end
+            end
+        end
     endtask
 
     task automatic test_full();
