@@ -168,8 +168,8 @@ port                dir width use
 ``scan_mode``       in  1     high for the whole test session, low in functional operation
 ``scan_en``         in  1     high to shift, low to capture
 ``scan_cap_en``     in  2     in capture, bit 0 pulses the core-domain trees and bit 1 the DFI trees
-``scan_in``         in  136   bits ``16n`` to ``16n+15`` feed lane ``n``, bits 128 to 135 the top
-``scan_out``        out 136   in the same order
+``scan_in``         in  140   bits ``16n`` to ``16n+15`` feed lane ``n``, bits 128 to 139 the top
+``scan_out``        out 140   in the same order
 =================== === ===== =====================================================================
 
 With ``scan_mode`` high, ``scan_clk`` replaces ``clk_core`` at the block's root and also clocks every lane's

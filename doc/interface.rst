@@ -147,8 +147,8 @@ port              dir width description
 ``scan_mode``     in  1     test mode; low in functional operation
 ``scan_en``       in  1     shift enable
 ``scan_cap_en``   in  2     capture enables: bit 0 pulses the core-domain trees, bit 1 the DFI trees
-``scan_in``       in  136   chain inputs: bits 16n to 16n+15 feed lane n, bits 128 to 135 the top
-``scan_out``      out 136   chain outputs, in the same order; a port with no chain behind it reads low
+``scan_in``       in  140   chain inputs: bits 16n to 16n+15 feed lane n, bits 128 to 139 the top
+``scan_out``      out 140   chain outputs, in the same order; a port with no chain behind it reads low
 ================= === ===== ==========================================================================
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_cap_en`` are low, ``scan_in`` is ignored and

@@ -112,8 +112,8 @@ logic         scan_clk;
 logic         scan_mode;
 logic         scan_en;
 logic [1:0]   scan_cap_en;
-logic [135:0] scan_in;
-logic [135:0] scan_out;
+logic [139:0] scan_in;
+logic [139:0] scan_out;
 
 pinto_ecc u_dut (.*);
 

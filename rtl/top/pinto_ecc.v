@@ -239,8 +239,8 @@ module pinto_ecc (
     input  wire           scan_mode,
     input  wire           scan_en,
     input  wire [1:0]     scan_cap_en,
-    input  wire [135:0]   scan_in,
-    output wire [135:0]   scan_out
+    input  wire [139:0]   scan_in,
+    output wire [139:0]   scan_out
 );
 
 // CLOCKS
@@ -301,7 +301,7 @@ reset_sync #(
 );
 
 // The top's own chains are stitched by the flow
-assign scan_out[135:128] = 8'd0;
+assign scan_out[139:128] = 12'd0;
 
 // CONTROLLER LINKS
 wire [7:0]      ctl_req_valid;

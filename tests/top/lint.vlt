@@ -16,4 +16,4 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/config_registers.v" -match "*axi_*ad
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/pinto_ecc.v" -match "*axi_wstrb*"
 
 // The top's own chain inputs are connected when the flow stitches its chains
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/pinto_ecc.v" -match "*scan_in'\[135:128\]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/pinto_ecc.v" -match "*scan_in'\[139:128\]*"

@@ -68,7 +68,7 @@ wire          axi_rvalid;
 logic         axi_rready = 1'b0;
 wire  [31:0]  axi_rdata;
 wire  [1:0]   axi_rresp;
-wire  [135:0] scan_out;
+wire  [139:0] scan_out;
 
 always #(CORE_PERIOD / 2) clk_core = ~clk_core;
 always #0.625 clk_dfi = ~clk_dfi;
@@ -147,7 +147,7 @@ pinto_ecc dut (
     .axi_bready(axi_bready), .axi_bresp(axi_bresp), .axi_arvalid(axi_arvalid), .axi_arready(axi_arready),
     .axi_araddr(axi_araddr), .axi_rvalid(axi_rvalid), .axi_rready(axi_rready), .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp), .irq(irq),
-    .scan_clk(1'b0), .scan_mode(1'b0), .scan_en(1'b0), .scan_cap_en(2'b00), .scan_in(136'd0),
+    .scan_clk(1'b0), .scan_mode(1'b0), .scan_en(1'b0), .scan_cap_en(2'b00), .scan_in(140'd0),
     .scan_out(scan_out)
 );
 
