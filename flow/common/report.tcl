@@ -1,11 +1,15 @@
 # Flops by the clock that reaches their clock pin under the constraints' case analysis, which all_registers
-# -clock does not apply. A flop that two clocks reach is listed under both.
+# -clock does not apply. A flop that two clocks reach is listed under both. A hardened block can have several
+# clock pins, so each pin is asked on its own.
 proc flops_by_clock {} {
     set found {}
     foreach cell [all_registers -cells -edge_triggered] {
-        set pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
-        foreach clock [get_property $pin clocks] {
-            dict lappend found [get_name $clock] $cell
+        set clocks {}
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            lappend clocks {*}[lmap clock [get_property $pin clocks] { get_name $clock }]
+        }
+        foreach clock [lsort -unique $clocks] {
+            dict lappend found $clock $cell
         }
     }
     return $found

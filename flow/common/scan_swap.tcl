@@ -12,7 +12,7 @@ set swapped 0
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
         continue
     }
     if {![regsub {^DFFHQNx([123])_} [$master getName] {SDFHx\1_} scan_name]} {
