@@ -49,10 +49,13 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/synth.v $(TOP_LANE_LEF) 
 $(TOP)/3_power_grid.odb $(TOP)/3_power_grid.def &: $(TOP)/2_floorplan.odb flow/top/power_grid.tcl $(TOP_COMMON)
 	$(TOP_ENV) $(PNR) flow/top/power_grid.tcl > $(TOP)/logs/3_power_grid.log 2>&1 || { tail -20 $(TOP)/logs/3_power_grid.log; exit 1; }
 
-# Global placement stops the build on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an unconnected supply.
-$(TOP)/5_global_place.odb $(TOP)/5_global_place.def &: $(TOP)/3_power_grid.odb $(TOP_FUNC_SDC) flow/top/global_place.tcl \
-		flow/common/checks.tcl flow/top/report.tcl $(TOP_COMMON)
+$(TOP)/4_scan_swap.odb $(TOP)/4_scan_swap.def &: $(TOP)/3_power_grid.odb flow/top/scan_swap.tcl flow/common/scan_swap.tcl $(TOP_COMMON)
+	$(TOP_ENV) $(PNR) flow/top/scan_swap.tcl > $(TOP)/logs/4_scan_swap.log 2>&1 || { tail -20 $(TOP)/logs/4_scan_swap.log; exit 1; }
+
+# Global placement stitches the scan chains, and stops the build on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply.
+$(TOP)/5_global_place.odb $(TOP)/5_global_place.def &: $(TOP)/4_scan_swap.odb $(TOP_FUNC_SDC) flow/top/global_place.tcl \
+		flow/common/scan_stitch.tcl flow/common/checks.tcl flow/common/report.tcl flow/top/report.tcl $(TOP_COMMON)
 	$(TOP_ENV) $(PNR) flow/top/global_place.tcl > $(TOP)/logs/5_global_place.log 2>&1 || { tail -20 $(TOP)/logs/5_global_place.log; exit 1; }
 
 $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.def &: $(TOP)/5_global_place.odb $(TOP_FUNC_SDC) flow/top/detail_place.tcl \

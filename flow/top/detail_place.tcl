@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the period at LVT, and the top's SLVT share stays well under its 28% (about 15% after this step). Flops stay
 # RVT.
 unset_dont_use [get_lib_cells *_SL]
-set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL}
+set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

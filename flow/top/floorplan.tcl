@@ -237,13 +237,27 @@ foreach pattern {clk_core rst_core_n scan_clk scan_mode scan_en scan_cap_en* axi
     lappend names {*}[lsort -dictionary $group]
 }
 spread_pins $names west 0.5 [expr {$strip_height - 2.0}] {M4 M6}
-set names {}
+
+# The top's own chain ports come first, nearest the strip where their chains run, then the lanes' ports.
+set own_chains {}
+set lane_chains {}
 foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
-        lappend names [$bterm getName]
+    if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+        continue
     }
+    set on_lane 0
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set on_lane 1
+            }
+        }
+    }
+    lappend [expr {$on_lane ? "lane_chains" : "own_chains"}] [$bterm getName]
 }
-spread_pins [lsort -dictionary $names] west [expr {$strip_height + 2.0}] [expr {$die_height - 2.0}] {M4 M6}
+set names [concat [lsort -dictionary $own_chains] [lsort -dictionary $lane_chains]]
+spread_pins $names west [expr {$strip_height + 2.0}] [expr {$die_height - 2.0}] {M4 M6}
 
 # Every port must now be placed.
 foreach bterm [$block getBTerms] {

@@ -1,14 +1,15 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/report.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/macros.tcl
 set out $::env(TOP_OUT)
-read_db $out/3_power_grid.odb
+read_db $out/4_scan_swap.odb
 read_sdc_strict $::env(TOP_SDC)
 source flow/common/parasitics.tcl
 
 # Flops stay RVT, as in synthesis.
-set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL}
+set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL}
 
 # The top routes M1 to M7, over the lanes on M6 and M7 only, since the lanes block M1 to M5.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -188,6 +189,13 @@ fence ports_scr $cells $x0 $y0 $x1 [expr {$y0 + $rows * $row_height}]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6
+
+# SCAN STITCH
+# Chains 128 to 138 take the clk_core tree, split by location. The clk_cfg flops hang below their own clock
+# gate, whose tree differs in latency from the core's, so they get chain 139 to themselves.
+set scan_trees {{clk_core 128 11} {clk_cfg 139 1}}
+set chain_file $out/scan_chains.txt
+source flow/common/scan_stitch.tcl
 
 # CHECKS
 estimate_parasitics -placement
