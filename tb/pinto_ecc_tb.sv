@@ -3115,7 +3115,7 @@ initial begin
     end
 end
 
-// scan_clk runs at its own period, although scan_mode stays low in every run
+// scan_clk runs at its own period, although only the end of the registers run selects it
 initial begin
     scan_clk = 1'b0;
     forever begin
