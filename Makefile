@@ -53,6 +53,16 @@ $(LANE)/6_detail_place.odb $(LANE)/6_detail_place.def $(LANE)/6_detail_place.v &
 		flow/lane/detail_place.tcl flow/common/checks.tcl flow/common/report.tcl $(FLOW_COMMON)
 	$(LANE_ENV) $(PNR) flow/lane/detail_place.tcl > $(LANE)/logs/6_detail_place.log 2>&1 || { tail -20 $(LANE)/logs/6_detail_place.log; exit 1; }
 
+# CLOCK TREE TO GDS
+# These stages load the slow and fast corners together, so that hold is repaired where it binds.
+.PHONY: lane-cts lane-route lane-gds
+LANE_CORNERS := flow/common/corners.tcl flow/common/parasitics.tcl flow/common/checks.tcl flow/common/report.tcl
+lane-cts: $(LANE)/7_clock_tree.odb
+
+$(LANE)/7_clock_tree.odb $(LANE)/7_clock_tree.def $(LANE)/7_clock_tree.v &: $(LANE)/6_detail_place.odb $(LANE_FUNC_SDC) \
+		flow/lane/clock_tree.tcl flow/common/clock_build.tcl $(LANE_CORNERS)
+	$(LANE_ENV) $(PNR) flow/lane/clock_tree.tcl > $(LANE)/logs/7_clock_tree.log 2>&1 || { tail -20 $(LANE)/logs/7_clock_tree.log; exit 1; }
+
 # The picture comes from OpenROAD's own viewer, read from the DEF.
 $(LANE)/%.png: $(LANE)/%.def flow/common/image.tcl $(FLOW_COMMON)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_init -exit flow/common/image.tcl > $(LANE)/logs/image.log 2>&1 \

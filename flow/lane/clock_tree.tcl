@@ -1,0 +1,127 @@
+set corners {SS FF}
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source flow/common/report.tcl
+source flow/common/clock_build.tcl
+set out $::env(LANE_OUT)
+read_db $out/6_detail_place.odb
+read_sdc $::env(LANE_SDC)
+source flow/common/parasitics.tcl
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# Every switching port meets a buffer and nothing else. The mode inputs are under case analysis, which
+# buffer_ports passes over, so they get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port {scan_mode scan_en} {
+    insert_buffer -net $port -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port
+}
+
+# CLOCK ROOTS
+# The core root gate sits at the clk_core pin, and the DFI root mux and gate at the clk_dfi pin. The
+# clk_core input of the DFI mux is used only in test, so it gets a buffer at the clk_core pin and the
+# port itself meets only that buffer and the core root gate.
+# Clock cells are LVT. An RVT tree of the same shape came out 60 to 70 ps later at SS, which puts clk_dfi
+# past its 350 ps limit.
+clock_root_at_port u_core_root.u_icg clk_core 0 1.5
+clock_root_at_port u_dfi_mux.u_select clk_dfi -0.5 -2.5
+clock_root_at_port u_dfi_mux.u_select_inverter clk_dfi 0.8 -2.5
+clock_root_at_port u_dfi_root.u_icg clk_dfi 0 -2.8
+foreach {name master} {u_core_root.u_icg ICGx8DC u_dfi_root.u_icg ICGx8DC u_dfi_mux.u_select AO22x2} {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster ${master}_ASAP7_75t_L]
+}
+set core_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set scan_feed_x [ord::dbu_to_microns [[$core_pin getBBox] xCenter]]
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins u_dfi_mux.u_select/A1] \
+    -buffer_name clk_core_scan_feed -net_name clk_core_scan_feed -location [list [expr {$scan_feed_x + 1.0}] 1.5]
+
+# LEAVES
+# Groups of up to 16 registers, each behind a gate copy or a leaf buffer. A group is also kept within 70 um
+# of width and height together, or the widest groups of a gate put the slew at their registers over 60 ps at
+# TT. Later steps may resize the gates, but only within LVT.
+set_dont_use {ICG*_R ICG*_SL}
+set leaf_size 16
+set leaf_span [ord::microns_to_dbu 70]
+set root_nets {}
+foreach {root prefix} {u_core_root.u_icg clk_core u_dfi_root.u_icg clk_dfi} {
+    set net [[[$block findInst $root] findITerm GCLK] getNet]
+    lappend root_nets [$net getName]
+    puts "clock tree: $prefix [clock_leaves $net $prefix ICGx5_ASAP7_75t_L BUFx12f_ASAP7_75t_L $leaf_size $leaf_span]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TREES
+# From each root gate to its gates and leaf buffers. The mux is disconnected from clk_core while the trees
+# are built, or the builder takes the DFI registers into the core tree through it.
+set mux_input [[$block findInst u_dfi_mux.u_select] findITerm A1]
+set scan_feed [$mux_input getNet]
+$mux_input disconnect
+clock_tree_synthesis -clk_nets $root_nets -no_timing -max_skew 30 \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+$mux_input connect $scan_feed
+report_cts -out_file $out/reports/7_clock_tree_cts.rpt
+
+detailed_placement
+global_connect
+
+# PROPAGATED CLOCKS
+# Port budgets count from the mean arrival at the port registers, so the constraints are read again over the
+# built tree.
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+estimate_parasitics -placement
+report_clock_tree 7_clock_tree $out/reports/7_clock_tree_clocks.rpt
+report_clock_skew > $out/reports/7_clock_tree_skew.rpt
+puts "clock tree: hold before repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+# REPAIR
+set_max_fanout 24 [current_design]
+set_max_transition 150 [all_outputs]
+repair_design
+repair_timing -setup
+
+# Hold at both corners with a small margin, and every cell that this step adds is counted.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 5
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![dict exists $before [$inst getName]]} {
+        incr hold_count
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+set hold_report [open $out/reports/7_clock_tree_hold.rpt w]
+puts $hold_report [format "7_clock_tree hold_cells %d hold_area_um2 %.1f cell_area_um2 %.1f hold_share_pct %.2f" \
+    $hold_count $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
+close $hold_report
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHECKS
+estimate_parasitics -placement
+check_supplies {VDD VSS}
+report_stage 7_clock_tree $out/reports/7_clock_tree.rpt
+report_clock_tree 7_clock_tree $out/reports/7_clock_tree_clocks.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/reports/7_clock_tree_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/reports/7_clock_tree_hold_paths.rpt
+
+write_db $out/7_clock_tree.odb
+write_def $out/7_clock_tree.def
+write_verilog $out/7_clock_tree.v
