@@ -99,10 +99,10 @@ lane's cache to two entries, and both protocol models passed in their own run.
    * - DR-10
      - The read buffer alone puts more flops on a lane's DFI tree than one chain of 2,000 may hold.
      - minor
-     - Chain counts follow the flop count of each tree (5 to 6 DFI and 7 to 8 core chains in a lane, 8 in
+     - Chain counts follow the flop count of each tree (5 to 6 DFI and 7 to 8 core chains in a lane, 12 in
        the top).
      - ``floorplan and scan rules check``, ``scan shift simulation``
-     - lane chains checked; top chains and shift simulation planned
+     - lane and top chains checked; shift simulation planned
    * - DR-11
      - SRAM clock pins 50 ps ahead of the top's flops put sinks of one level 90 ps apart.
      - minor

@@ -546,8 +546,8 @@ level, so no chain needs a lockup latch.
   the core tree, which needs 5 to 6 DFI chains and 7 to 8 core chains. The final counts come from the first
   synthesis. A port left over has its ``scan_out`` tied low.
 - The top has 12 chains of its own, on ``scan_in[139:128]``, for the 17,295 flops of its first synthesis.
-  Chains 128 to 138 take the clk_core tree, about 1,560 flops each, which leaves room for about a quarter more flops
-  before a chain reaches 2,000. The clk_cfg flops (about 90) hang below their own clock gate, whose leaves
+  Chains 128 to 138 take the clk_core tree, 1,563 or 1,564 flops each, which leaves room for about a quarter
+  more flops before a chain reaches 2,000. The 93 clk_cfg flops hang below their own clock gate, whose leaves
   are balanced apart from the core tree, so chain 139 holds them alone and is short.
 
 Targets

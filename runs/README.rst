@@ -27,6 +27,7 @@ T10         top      placed       -118.9           -1,455       -22.5     0.094 
 T11         top      placed       +27.7            0            -22.3     --        not run 8,307 (synth)  `Top port stages`_
 L8          lane     placed       +67.2            0            -11.4     0.0996    not run 11,205         `Two-entry cache`_
 T12         top      placed       -15.2            -18.9        -22.3     --        not run 10,315         `Two-entry cache`_
+T13         top      placed       -9.9             -19.5        -8.7      0.0941    not run 11,646         `Top scan`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow. Only T6 was taken through global routing: 890 overflowing
@@ -36,6 +37,7 @@ tracks, 0.2% of the die over 100%.
 .. _Top first placements: top-first-placement.rst
 .. _Top port stages: top-port-stages.rst
 .. _Two-entry cache: two-entry-cache.rst
+.. _Top scan: top-scan.rst
 
 Bench runs
 ----------
