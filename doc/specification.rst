@@ -8,18 +8,25 @@ block is built in ASAP7 at 1.125 GHz as eight hardened ECC lanes under one top, 
 
 What is seen at the ports and registers of both levels, with the outcome of every collision, is given in
 "Pinto-ECC interface". This note gives the design behind it, the sizes and margins derived for it, and the
-floorplan, clocking, power and scan plan. Every area and outline figure here is an estimate made before the
-first synthesis and will be redone from it.
+floorplan, clocking, power and scan plan. The area and outline figures were first estimated before any
+synthesis; the measured ones from the first synthesis and placement stand beside them, and the outlines now
+follow the measured area.
 
 Levels
 ------
 
-================== ============= ======================================== ================= =============
-level              module        copies                                   cells (estimate)  cell ceiling
-================== ============= ======================================== ================= =============
-ECC lane partition ``ecc_lane``  8, instances ``u_lane0`` to ``u_lane7``  38,000            54,000
-top                ``pinto_ecc`` 1                                        20,000 to 27,000  34,000
-================== ============= ======================================== ================= =============
+================== ============= ======================================== ================= ============ =============
+level              module        copies                                   cells (estimate)  synthesized  cell ceiling
+================== ============= ======================================== ================= ============ =============
+ECC lane partition ``ecc_lane``  8, instances ``u_lane0`` to ``u_lane7``  38,000            46,671       54,000
+top                ``pinto_ecc`` 1                                        20,000 to 27,000  57,213       34,000
+================== ============= ======================================== ================= ============ =============
+
+The synthesized counts are the planned sizes from now on (runs L8 and T13). The lane is within its ceiling. The
+top is above its ceiling and above the 51,000 cells that sign-off allows in its synthesized netlist. Its 17,295
+flops sit mostly in the 256-bit port stages, the staging buses and the pipe, and about 11,500 of its cells are
+inverters behind the QN-only scan flops, where a register must keep its true value. This stands as an open
+item.
 
 Lane ``n`` serves DRAM channel ``n`` (DFI slice ``n``), and lane 0 is the westmost. The lane estimate is derived
 under `Area and floorplan`_. It is well above the 27,000 cells first assumed for a lane, because the buffers
@@ -98,8 +105,8 @@ resets and clocks     all                reset synchronizers, the drain counter,
                                          capture gates
 ===================== ================== ===================================================================
 
-``CACHE_ENTRIES`` is a parameter of ``ecc_lane``, default 4, legal 2 to 6. Its final value is set after the
-first synthesis (see `Area and floorplan`_).
+``CACHE_ENTRIES`` is a parameter of ``ecc_lane``, legal 2 to 6. Its value, 2, was set from the first synthesis
+(see `Area and floorplan`_).
 
 Top (``pinto_ecc``)
 
@@ -369,8 +376,10 @@ to tall the outline is about 107 x 161 um. The flops are 87% of the cell area, s
 buffer depth almost directly.
 
 ``CACHE_ENTRIES`` is chosen from the first synthesis as the legal value that brings a lane nearest 27,000
-cells. An entry costs about 500 cells and the buffers alone put the lane well above 27,000, so this rule
-gives 2, the smallest legal value.
+cells. The first synthesis gave 46,988 cells with two entries, 49,769 with four and 51,395 with six, about
+1,100 cells an entry, so the rule gives 2. With two entries the lane synthesizes to 46,671 cells, 24,052
+registers and 8,971 um2. The outline was then sized from the area after the scan swap at 58% and 2:3: the
+placed lane is 113.2 x 169.0 um (run L8), and the block 1013.9 x 254.6 um, 3.98:1 (run T13).
 
 Block outline
 ~~~~~~~~~~~~~
