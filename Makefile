@@ -58,10 +58,40 @@ $(LANE)/6_detail_place.odb $(LANE)/6_detail_place.def $(LANE)/6_detail_place.v &
 .PHONY: lane-cts lane-route lane-gds
 LANE_CORNERS := flow/common/corners.tcl flow/common/parasitics.tcl flow/common/checks.tcl flow/common/report.tcl
 lane-cts: $(LANE)/7_clock_tree.odb
+lane-route: $(LANE)/final.def
+lane-gds: $(LANE)/final.gds
 
 $(LANE)/7_clock_tree.odb $(LANE)/7_clock_tree.def $(LANE)/7_clock_tree.v &: $(LANE)/6_detail_place.odb $(LANE_FUNC_SDC) \
-		flow/lane/clock_tree.tcl flow/common/clock_build.tcl $(LANE_CORNERS)
+		flow/lane/clock_tree.tcl flow/common/clock_build.tcl flow/common/added_cells.tcl $(LANE_CORNERS)
 	$(LANE_ENV) $(PNR) flow/lane/clock_tree.tcl > $(LANE)/logs/7_clock_tree.log 2>&1 || { tail -20 $(LANE)/logs/7_clock_tree.log; exit 1; }
+
+$(LANE)/8_global_route.odb $(LANE)/8_global_route.def &: $(LANE)/7_clock_tree.odb $(LANE_FUNC_SDC) \
+		flow/lane/global_route.tcl flow/common/added_cells.tcl $(LANE_CORNERS)
+	$(LANE_ENV) $(PNR) flow/lane/global_route.tcl > $(LANE)/logs/8_global_route.log 2>&1 || { tail -20 $(LANE)/logs/8_global_route.log; exit 1; }
+
+$(LANE)/9_detail_route.odb $(LANE)/9_detail_route.def &: $(LANE)/8_global_route.odb $(LANE_FUNC_SDC) \
+		flow/lane/detail_route.tcl flow/common/added_cells.tcl $(LANE_CORNERS)
+	$(LANE_ENV) $(PNR) flow/lane/detail_route.tcl > $(LANE)/logs/9_detail_route.log 2>&1 || { tail -20 $(LANE)/logs/9_detail_route.log; exit 1; }
+
+# The final database is the routed one with every row filled; its timing is read on extracted wires.
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/9_detail_route.odb $(LANE_FUNC_SDC) \
+		flow/lane/final.tcl flow/common/clock_build.tcl flow/common/added_cells.tcl $(LANE_CORNERS)
+	$(LANE_ENV) $(PNR) flow/lane/final.tcl > $(LANE)/logs/10_final.log 2>&1 || { tail -20 $(LANE)/logs/10_final.log; exit 1; }
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and merges in the cells' own layouts, which
+# stay instances. The technology file names the LEFs relative to the DEF's folder.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+LANE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_CELL_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(LANE_LEFS) --reference-dir $(LANE)
+
+$(LANE)/final.gds: $(LANE)/final.def $(LANE)/klayout.lyt
+	klayout -zz -rd design_name=ecc_lane -rd in_def=$(LANE)/final.def -rd in_files="$(LANE_CELL_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(LANE)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+		> $(LANE)/logs/11_gds.log 2>&1 || { tail -20 $(LANE)/logs/11_gds.log; exit 1; }
 
 # The picture comes from OpenROAD's own viewer, read from the DEF.
 $(LANE)/%.png: $(LANE)/%.def flow/common/image.tcl $(FLOW_COMMON)

@@ -3,6 +3,7 @@ source flow/common/corners.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/common/clock_build.tcl
+source flow/common/added_cells.tcl
 set out $::env(LANE_OUT)
 read_db $out/6_detail_place.odb
 read_sdc $::env(LANE_SDC)
@@ -83,30 +84,9 @@ repair_design
 repair_timing -setup
 
 # Hold at both corners with a small margin, and every cell that this step adds is counted.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
+set before [cell_names]
 repair_timing -hold -hold_margin 5
-set hold_count 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-        continue
-    }
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    set cell_area [expr {$cell_area + $area}]
-    if {![dict exists $before [$inst getName]]} {
-        incr hold_count
-        set hold_area [expr {$hold_area + $area}]
-    }
-}
-set hold_report [open $out/reports/7_clock_tree_hold.rpt w]
-puts $hold_report [format "7_clock_tree hold_cells %d hold_area_um2 %.1f cell_area_um2 %.1f hold_share_pct %.2f" \
-    $hold_count $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
-close $hold_report
+report_added_cells 7_clock_tree_hold $before $out/reports/7_clock_tree_hold.rpt
 
 # LEGALIZATION
 detailed_placement
