@@ -59,7 +59,7 @@ $(LANE)/6_detail_place.odb $(LANE)/6_detail_place.def $(LANE)/6_detail_place.v &
 LANE_CORNERS := flow/common/corners.tcl flow/common/parasitics.tcl flow/common/checks.tcl flow/common/report.tcl
 lane-cts: $(LANE)/7_clock_tree.odb
 lane-route: $(LANE)/final.def
-lane-gds: $(LANE)/final.gds
+lane-gds: $(LANE)/final.gds $(LANE)/final.png
 
 $(LANE)/7_clock_tree.odb $(LANE)/7_clock_tree.def $(LANE)/7_clock_tree.v &: $(LANE)/6_detail_place.odb $(LANE_FUNC_SDC) \
 		flow/lane/clock_tree.tcl flow/common/clock_build.tcl flow/common/added_cells.tcl $(LANE_CORNERS)
@@ -99,18 +99,21 @@ $(LANE)/%.png: $(LANE)/%.def flow/common/image.tcl $(FLOW_COMMON)
 		|| { tail -20 $(LANE)/logs/image.log; exit 1; }
 
 # VIEWS
-# Liberty from an SDC without driving cells, one corner per session.
+# Liberty from an SDC without driving cells, one corner per session. The views come from the routed lane;
+# LANE_VIEW_DB may name an earlier database of the same ports, such as the placed one.
+LANE_VIEW_DB ?= $(LANE)/final.odb
 $(LANE)/views/ecc_lane.views.sdc: $(LANE_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(LANE)/views/ecc_lane_%.lib: $(LANE)/6_detail_place.odb $(LANE)/views/ecc_lane.views.sdc flow/lane/views.tcl $(FLOW_COMMON)
-	$(LANE_ENV) VIEW_CORNER=$* VIEW_SDC=$(LANE)/views/ecc_lane.views.sdc $(PNR) flow/lane/views.tcl > $(LANE)/logs/views_$*.log 2>&1 \
+$(LANE)/views/ecc_lane_%.lib: $(LANE_VIEW_DB) $(LANE)/views/ecc_lane.views.sdc flow/lane/views.tcl $(FLOW_COMMON)
+	$(LANE_ENV) VIEW_DB=$(LANE_VIEW_DB) VIEW_CORNER=$* VIEW_SDC=$(LANE)/views/ecc_lane.views.sdc $(PNR) flow/lane/views.tcl \
+		> $(LANE)/logs/views_$*.log 2>&1 \
 		|| { tail -20 $(LANE)/logs/views_$*.log; exit 1; }
 
-$(LANE)/views/ecc_lane.lef: $(LANE)/6_detail_place.odb flow/lane/abstract.tcl $(FLOW_COMMON)
+$(LANE)/views/ecc_lane.lef: $(LANE_VIEW_DB) flow/lane/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
-	$(LANE_ENV) $(PNR) flow/lane/abstract.tcl > $(LANE)/logs/abstract.log 2>&1 || { tail -20 $(LANE)/logs/abstract.log; exit 1; }
+	$(LANE_ENV) VIEW_DB=$(LANE_VIEW_DB) $(PNR) flow/lane/abstract.tcl > $(LANE)/logs/abstract.log 2>&1 || { tail -20 $(LANE)/logs/abstract.log; exit 1; }
 
 # EQUIVALENCE
 # The netlist after global placement (scan stitched, repaired) against the RTL, with the scan outputs off both.

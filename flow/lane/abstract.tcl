@@ -1,6 +1,6 @@
 source flow/common/setup.tcl
 set out $::env(LANE_OUT)
-read_db $out/6_detail_place.odb
+read_db $::env(VIEW_DB)
 
 # The lane owns M1 to M5 over its whole outline, routed or not yet. A blockage on each of these layers
 # makes the abstract close them all, so the top routes over a lane on M6 and M7 alone.

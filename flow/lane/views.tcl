@@ -2,9 +2,25 @@
 set corner $::env(VIEW_CORNER)
 source flow/common/setup.tcl
 set out $::env(LANE_OUT)
-read_db $out/6_detail_place.odb
+read_db $::env(VIEW_DB)
+
+# A routed lane is timed over its built clock tree on extracted wires, a placed one with ideal clocks on the
+# placement estimate.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set ::clock_tree_built $routed
 read_sdc $::env(VIEW_SDC)
 source flow/common/parasitics.tcl
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_sdc $::env(VIEW_SDC)
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ecc_lane_$corner -cell_name ecc_lane $out/views/ecc_lane_$corner.lib
