@@ -87,7 +87,7 @@ proc clock_split_gate {gate size span master} {
         foreach pin {CLK ENA SE} {
             [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set net [clock_new_net ${base}_copy$copy]
+        set net [clock_new_net ${base}_copy${copy}_clock]
         clock_move_sinks $group $net
         [$inst findITerm GCLK] connect $net
         clock_place $inst [clock_center $group]
@@ -111,7 +111,7 @@ proc clock_leaves {root_net prefix gate_master leaf_master size span} {
     foreach group [clock_groups $flops $size $span] {
         set name ${prefix}_leaf_$leaves
         set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $leaf_master] $name]
-        set net [clock_new_net $name]
+        set net [clock_new_net ${name}_clock]
         clock_move_sinks $group $net
         [$inst findITerm Y] connect $net
         [$inst findITerm A] connect $root_net

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # buffer_ports passes over, so they get theirs by hand.
 buffer_ports -inputs -outputs
 foreach port {scan_mode scan_en} {
-    insert_buffer -net $port -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port
+    insert_buffer -net $port -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
 # CLOCK ROOTS
@@ -34,7 +34,7 @@ foreach {name master} {u_core_root.u_icg ICGx8DC u_dfi_root.u_icg ICGx8DC u_dfi_
 set core_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
 set scan_feed_x [ord::dbu_to_microns [[$core_pin getBBox] xCenter]]
 insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins u_dfi_mux.u_select/A1] \
-    -buffer_name clk_core_scan_feed -net_name clk_core_scan_feed -location [list [expr {$scan_feed_x + 1.0}] 1.5]
+    -buffer_name clk_core_scan_feed -net_name clk_core_scan_clock -location [list [expr {$scan_feed_x + 1.0}] 1.5]
 
 # LEAVES
 # Groups of up to 16 registers, each behind a gate copy or a leaf buffer. A group is also kept within 70 um
