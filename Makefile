@@ -159,9 +159,11 @@ checks: $(LANE)/6_detail_place.def
 	python3 scripts/check_shift_enable.py --def $(LANE)/6_detail_place.def
 
 # EARLY SIGN-OFF ON THE TOP'S NETLIST
-# CI does not place the top; its constraints are judged on the synthesized netlist with the lane views.
+# CI neither routes the lane nor places the top. The top's constraints are judged on its synthesized netlist,
+# built against views of the placed lane where no views of the routed lane exist yet.
 .PHONY: top-early-synth
-top-early-synth: build/top/synth.v
+top-early-synth: $(LANE)/6_detail_place.odb
+	$(MAKE) build/top/synth.v LANE_VIEW_DB=$(LANE)/6_detail_place.odb
 	signoff run signoff/pinto_ecc.toml --early build/top/synth.v --out build/signoff/pinto_ecc.early_synth
 
 CHECK_TARGETS += front checks top-early-synth
