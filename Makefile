@@ -163,7 +163,7 @@ checks: $(LANE)/6_detail_place.def
 # built against views of the placed lane where no views of the routed lane exist yet.
 .PHONY: top-early-synth
 top-early-synth: $(LANE)/6_detail_place.odb
-	$(MAKE) build/top/synth.v LANE_VIEW_DB=$(LANE)/6_detail_place.odb
+	$(MAKE) lane-views build/top/synth.v LANE_VIEW_DB=$(LANE)/6_detail_place.odb
 	signoff run signoff/pinto_ecc.toml --early build/top/synth.v --out build/signoff/pinto_ecc.early_synth
 
 CHECK_TARGETS += front checks top-early-synth
