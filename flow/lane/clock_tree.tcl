@@ -19,22 +19,29 @@ foreach port {scan_mode scan_en} {
 }
 
 # CLOCK ROOTS
-# The core root gate sits at the clk_core pin, and the DFI root mux and gate at the clk_dfi pin. The
-# clk_core input of the DFI mux is used only in test, so it gets a buffer at the clk_core pin and the
-# port itself meets only that buffer and the core root gate.
-# Clock cells are LVT. An RVT tree of the same shape came out 60 to 70 ps later at SS, which puts clk_dfi
-# past its 350 ps limit.
+# The core root gate sits at the clk_core pin. Clock cells are LVT. An RVT tree of the same shape came out 60 to
+# 70 ps later at SS, which puts clk_dfi past its 350 ps limit.
+set core_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set root_x [expr {[ord::dbu_to_microns [[$core_pin getBBox] xCenter]] + 1.0}]
 clock_root_at_port u_core_root.u_icg clk_core 0 1.5
-clock_root_at_port u_dfi_mux.u_select clk_dfi -0.5 -2.5
-clock_root_at_port u_dfi_mux.u_select_inverter clk_dfi 0.8 -2.5
-clock_root_at_port u_dfi_root.u_icg clk_dfi 0 -2.8
 foreach {name master} {u_core_root.u_icg ICGx8DC u_dfi_root.u_icg ICGx8DC u_dfi_mux.u_select AO22x2} {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster ${master}_ASAP7_75t_L]
 }
-set core_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
-set scan_feed_x [ord::dbu_to_microns [[$core_pin getBBox] xCenter]]
-insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins u_dfi_mux.u_select/A1] \
-    -buffer_name clk_core_scan_feed -net_name clk_core_scan_clock -location [list [expr {$scan_feed_x + 1.0}] 1.5]
+
+# The DFI root gate and mux go halfway between the two clock pins, over the middle of the DFI registers, which
+# lie mostly in the southern half. From the clk_dfi pin the tree is then no later in function, and in test,
+# where the clock comes from the clk_core pin, the DFI tree's latency stays within the DFI reset's bound of one
+# core period (at the clk_dfi pin it missed by 21 ps in shift).
+set middle [list [ord::microns_to_dbu $root_x] [expr {[[$block getDieArea] yMax] / 2}]]
+lassign $middle x y
+clock_place [$block findInst u_dfi_root.u_icg] $middle
+clock_place [$block findInst u_dfi_mux.u_select] [list $x [expr {$y + 540}]]
+clock_place [$block findInst u_dfi_mux.u_select_inverter] [list [expr {$x + 2000}] [expr {$y + 540}]]
+
+# The clk_core input of the DFI mux is used only in test. It gets a buffer at the clk_core pin, so that the
+# port meets only that buffer and the core root gate.
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins u_dfi_mux.u_select/A1] \
+    -buffer_name clk_core_scan_feed -net_name clk_core_scan_clock -location [list $root_x 1.5]
 
 # LEAVES
 # Groups of up to 16 registers, each behind a gate copy or a leaf buffer. A group is also kept within 70 um
@@ -80,7 +87,9 @@ puts "clock tree: hold before repair [format %.1f [sta::time_sta_ui [sta::worst_
 # REPAIR
 set_max_fanout 24 [current_design]
 set_max_transition 150 [all_outputs]
-repair_design
+# The scan enable and mode nets are under case analysis, which repair_design otherwise leaves alone, and the
+# gate copies added many loads to them.
+repair_design -case_ports
 repair_timing -setup
 
 # Hold at both corners with a small margin, and every cell that this step adds is counted.
