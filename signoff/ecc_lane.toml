@@ -48,3 +48,57 @@ output_ns = [0.0, 0.45]
 name = "clk_dfi"
 modes = ["shift"]
 input_ns = [0.0, 0.45]
+
+# STRUCTURE
+# Addresses are byte addresses of whole 32-byte lines: the interface gives address outputs with bits 4 to 0 at
+# zero and ignores those bits on address inputs.
+[[allow]]
+what = "constant_output"
+names = ["cmd_addr[0]", "cmd_addr[1]", "cmd_addr[2]", "cmd_addr[3]", "cmd_addr[4]",
+         "rsp_addr[0]", "rsp_addr[1]", "rsp_addr[2]", "rsp_addr[3]", "rsp_addr[4]",
+         "evt_addr[0]", "evt_addr[1]", "evt_addr[2]", "evt_addr[3]", "evt_addr[4]"]
+reason = "line addresses: bits 4 to 0 of every address output are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_check_base[0]", "cfg_check_base[1]", "cfg_check_base[2]", "cfg_check_base[3]", "cfg_check_base[4]",
+         "req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]"]
+reason = "line addresses: bits 4 to 0 of every address input are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.go", "u_link_dfi.run", "u_read_buffer.write_gray", "u_write_buffer.read_gray",
+        "u_write_buffer.u_write_sync.g_bit[*].u_sync.stage", "u_write_buffer.write_gray", "u_wrlat.ack",
+        "u_wrlat.request"]
+reason = "Gray-coded FIFO pointers, the reset hand-off flags and the WRLAT handshake, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfi_n"]
+to = ["u_dfi_reset.stage", "u_dfi_reset_core.stage"]
+reason = "the DFI reset is synchronized into both of the lane's domains and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_dfi.stage"]
+reason = "the core reset reaches the DFI domain only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_wrlat.hold"]
+to = ["u_wrlat.wrlat"]
+reason = "WRLAT is held on the core side and loaded on the DFI side only after the handshake request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_buffer.g_entry[*].line"]
+to = ["u_write_drive.data_q", "u_write_drive.wrdata_mask"]
+reason = "write FIFO words are read on the DFI side only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_buffer.g_entry[*].high_half", "u_read_buffer.g_entry[*].low_half"]
+to = ["u_return.stage_data", "u_return.stage_syndrome"]
+reason = "read FIFO words are read on the core side only once the synchronized write pointer shows them written"
