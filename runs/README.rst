@@ -5,7 +5,8 @@ Every run that decided something is listed here, failed ones too, with a short r
 is at SS (0.63 V, 100 C) with 5% early and late derates on cells and nets, 10% on the SRAMs, ideal clocks and
 placement parasitics, so every slack before the clock tree is an estimate. The lane views used by the top come
 from the placed lane with ideal clocks, and the SRAM has only a typical timing view, so the top's figures are
-estimates as well. Hold is with ideal clocks and no hold repair. DRC is not run before routing.
+estimates as well. Hold is with ideal clocks and no hold repair, except in L9, which is routed and extracted.
+DRC is not run before routing.
 
 Placement runs
 --------------
@@ -28,6 +29,7 @@ T11         top      placed       +27.7            0            -22.3     --    
 L8          lane     placed       +67.2            0            -11.4     0.0996    not run 11,205         `Two-entry cache`_
 T12         top      placed       -15.2            -18.9        -22.3     --        not run 10,315         `Two-entry cache`_
 T13         top      placed       -9.9             -19.5        -8.7      0.0941    not run 11,646         `Top scan`_
+L9          lane     routed, GDS  +28.4            0            +5.1      0         0       12,916         `Lane route`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow. Only T6 was taken through global routing: 890 overflowing
@@ -38,6 +40,7 @@ tracks, 0.2% of the die over 100%.
 .. _Top port stages: top-port-stages.rst
 .. _Two-entry cache: two-entry-cache.rst
 .. _Top scan: top-scan.rst
+.. _Lane route: lane-route.rst
 
 Bench runs
 ----------
