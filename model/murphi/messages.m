@@ -57,7 +57,7 @@ var
   requests: 0..REQUESTS;
   windows: 0..WINDOWS;
 
--- HELPERS
+-- FUNCTIONS
 
 function group_of(l: line_t): group_t;
 begin

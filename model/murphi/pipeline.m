@@ -69,7 +69,7 @@ var
   cancel: array[line_t] of boolean;
   registered: array[line_t] of boolean;  -- a foreground write was registered while the window was open
 
--- HELPERS
+-- FUNCTIONS
 
 function group_of(l: line_t): group_t;
 begin
