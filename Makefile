@@ -20,7 +20,7 @@ LANE_SHIFT_SDC := constraints/ecc_lane.shift.sdc
 FLOW_COMMON := flow/common/setup.tcl flow/common/parasitics.tcl
 LANE_ENV := LANE_OUT=$(LANE) LANE_NETLIST=$(LANE)/synth.v LANE_SDC=$(LANE_FUNC_SDC)
 
-lane: lane-place lane-views lane-image
+lane: lane-place lane-gds lane-views lane-image
 lane-synth: $(LANE)/synth.v
 lane-gpl: $(LANE)/5_global_place.odb
 lane-place: $(LANE)/6_detail_place.odb
