@@ -1,5 +1,8 @@
 include = "signoff/ecc_lane.limits.toml"
 design = "designs/ecc_lane.json"
+# The constraint checks time each of the lane's 1,066 ports in turn on extracted wires, about 5 s each, which
+# is longer than one time-out.
+patience = 3
 
 [files]
 synth = "build/ecc_lane/synth.v"
