@@ -151,3 +151,58 @@ proc report_clock_tree {stage file} {
     puts [read $channel]
     close $channel
 }
+
+# CONSTANT NET TREES
+# The scan enable and mode nets are constant in both modes, so repair never sees them, and their placement
+# estimate is far from the routed wires (a scan enable buffer read 51 ps of slew placed and 347 ps routed). Their
+# buffers are therefore taken out and the tree is built anew by place. levels is a list of {size span}, span in
+# microns, from the loads up; each level's groups get a buffer, until the root net can drive what is left.
+proc fanout_tree {root_net prefix master levels} {
+    set block [ord::get_db_block]
+    set loads {}
+    set dead {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [clock_sinks $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                odb::dbInst_destroy $inst
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                    lappend dead $output
+                }
+            } else {
+                lappend loads [clock_sink_point $iterm]
+            }
+        }
+    }
+
+    set sinks $loads
+    set level 0
+    foreach entry $levels {
+        lassign $entry size span
+        set span [ord::microns_to_dbu $span]
+        if {[llength [clock_groups $sinks $size $span]] == 1} {
+            break
+        }
+        set inputs {}
+        foreach group [clock_groups $sinks $size $span] {
+            set name ${prefix}_${level}_[llength $inputs]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            clock_move_sinks $group $net
+            [$inst findITerm Y] connect $net
+            clock_place $inst [clock_center $group]
+            lappend inputs [clock_sink_point [$inst findITerm A]]
+        }
+        set sinks $inputs
+        incr level
+    }
+    clock_move_sinks $sinks $root_net
+    foreach net $dead {
+        odb::dbNet_destroy $net
+    }
+    list loads [llength $loads] levels $level
+}

@@ -56,6 +56,14 @@ foreach {root prefix} {u_core_root.u_icg clk_core u_dfi_root.u_icg clk_dfi} {
     lappend root_nets [$net getName]
     puts "clock tree: $prefix [clock_leaves $net $prefix ICGx5_ASAP7_75t_L BUFx12f_ASAP7_75t_L $leaf_size $leaf_span]"
 }
+
+# SCAN ENABLE AND MODE
+# Rebuilt over the gate copies, which added 1,600 loads to the scan enable.
+foreach port {scan_en scan_mode} {
+    set port_buffer [[lindex [clock_sinks [[$block findBTerm $port] getNet]] 0] getInst]
+    set net [[$port_buffer findITerm Y] getNet]
+    puts "clock tree: $port [fanout_tree $net ${port}_tree BUFx4f_ASAP7_75t_R {{24 50} {12 80} {8 120} {8 240}}]"
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -87,9 +95,7 @@ puts "clock tree: hold before repair [format %.1f [sta::time_sta_ui [sta::worst_
 # REPAIR
 set_max_fanout 24 [current_design]
 set_max_transition 150 [all_outputs]
-# The scan enable and mode nets are under case analysis, which repair_design otherwise leaves alone, and the
-# gate copies added many loads to them.
-repair_design -case_ports
+repair_design
 repair_timing -setup
 
 # Hold at both corners with a small margin, and every cell that this step adds is counted.
