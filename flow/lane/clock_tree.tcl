@@ -35,8 +35,9 @@ foreach {name master} {u_core_root.u_icg ICGx8DC u_dfi_root.u_icg ICGx8DC u_dfi_
 set middle [list [ord::microns_to_dbu $root_x] [expr {[[$block getDieArea] yMax] / 2}]]
 lassign $middle x y
 clock_place [$block findInst u_dfi_root.u_icg] $middle
-clock_place [$block findInst u_dfi_mux.u_select] [list $x [expr {$y + 540}]]
-clock_place [$block findInst u_dfi_mux.u_select_inverter] [list [expr {$x + 2000}] [expr {$y + 540}]]
+set row_above [expr {$y + [ord::microns_to_dbu 0.54]}]
+clock_place [$block findInst u_dfi_mux.u_select] [list $x $row_above]
+clock_place [$block findInst u_dfi_mux.u_select_inverter] [list [expr {$x + [ord::microns_to_dbu 2.0]}] $row_above]
 
 # The clk_core input of the DFI mux is used only in test. It gets a buffer at the clk_core pin, so that the
 # port meets only that buffer and the core root gate.
@@ -88,7 +89,6 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 estimate_parasitics -placement
-report_clock_tree 7_clock_tree $out/reports/7_clock_tree_clocks.rpt
 report_clock_skew > $out/reports/7_clock_tree_skew.rpt
 puts "clock tree: hold before repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
