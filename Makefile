@@ -138,14 +138,15 @@ lane-early: $(LANE)/6_detail_place.def
 CHECK_TARGETS += lane-gpl lane-equiv lane-early
 
 # SIGN-OFF FRONT END
-# The lock, the design descriptions, the bench and its mutants; each run gets its own output folder, since a run
-# empties it first. The lane is tested where it stands in the block, so its bench is the block's.
+# The lock, the design descriptions, the bench with its line and branch coverage, and its mutants; each run gets
+# its own output folder, since a run empties it first. The lane is tested where it stands in the block, so its
+# bench and coverage are the block's.
 .PHONY: front front-top front-lane
 front: front-top front-lane
 front-top:
-	signoff run signoff/pinto_ecc.toml --only lock,design,bench,mutants --out build/signoff/pinto_ecc.front
+	signoff run signoff/pinto_ecc.toml --only lock,design,bench,coverage,mutants --out build/signoff/pinto_ecc.front
 front-lane:
-	signoff run signoff/ecc_lane.toml --only lock,design,bench --out build/signoff/ecc_lane.front
+	signoff run signoff/ecc_lane.toml --only lock,design,bench,coverage --out build/signoff/ecc_lane.front
 
 # PROJECT CHECKS
 # What sign-off does not measure: floorplan and scan rules, cell mix, the four-state reset simulation, each
