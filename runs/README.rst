@@ -30,6 +30,7 @@ L8          lane     placed       +67.2            0            -11.4     0.0996
 T12         top      placed       -15.2            -18.9        -22.3     --        not run 10,315         `Two-entry cache`_
 T13         top      placed       -9.9             -19.5        -8.7      0.0941    not run 11,646         `Top scan`_
 L9          lane     routed, GDS  +28.4            0            +5.1      0         0       12,916         `Lane route`_
+L10         lane     routed, GDS  +37.0            0            +5.1      0         0       12,950         `Lane route`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow. Only T6 was taken through global routing: 890 overflowing
