@@ -543,7 +543,9 @@ cross-domain    0      0     Crossings are bounded with no hold check in ``func`
 reserve         2%     1%
 =============== ====== ===== ========================================================================
 
-SLVT cells are at most 28% of the cells at each level. The flops and clock buffers are RVT.
+SLVT cells are at most 28% of the cells at each level. The flops are RVT. The clock buffers, clock gates and
+root multiplexers are LVT, because an RVT lane tree of the same shape came out 60 to 70 ps later at SS, which
+put clk_dfi past its 350 ps limit.
 
 Scan
 ----
