@@ -16,3 +16,6 @@ reference_lane = $(SYNTH) ref --top ecc_lane -I rtl/common \
 
 # Equivalence job, run in its own real folder with the inputs in in/ below it; only exit 0 passes
 equiv_lane = (cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1)
+
+# Netlist simulation from X with the kit's cell models and no timing: $(call netlist_sim,FILE_LIST,TOP,THREADS,PLUSARGS)
+netlist_sim = $(SIM) sim -f $(1) --top $(2) --threads $(3) --timescale 1ns/1ps -nospecify $(4)
