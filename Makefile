@@ -8,6 +8,8 @@ include tools/tools.mk
 
 all: lane
 
+include tests/scan/scan.mk
+
 model:
 	$(MAKE) -C model
 
@@ -167,6 +169,13 @@ top-early-synth: $(LANE)/6_detail_place.odb
 	$(MAKE) lane-views build/top/synth.v LANE_VIEW_DB=$(LANE)/6_detail_place.odb
 	signoff run signoff/pinto_ecc.toml --early build/top/synth.v --out build/signoff/pinto_ecc.early_synth
 
-CHECK_TARGETS += front checks top-early-synth
+# SCAN SHIFT ON THE PLACED LANE
+# CI does not route the lane, so its shift simulation and the broken-chain case run on the placed netlist,
+# whose chains are already stitched.
+.PHONY: scan-placed
+scan-placed: $(LANE)/6_detail_place.odb
+	$(MAKE) scan-shift-lane scan-shift-fault SCAN=build/scan/placed SCAN_LANE_DB=$(LANE)/6_detail_place.odb
+
+CHECK_TARGETS += front checks top-early-synth scan-placed
 .PHONY: check
 check: $(CHECK_TARGETS)
