@@ -9,6 +9,7 @@ include tools/tools.mk
 all: lane
 
 include tests/scan/scan.mk
+include flow/flat.mk
 
 model:
 	$(MAKE) -C model

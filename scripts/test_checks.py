@@ -112,6 +112,40 @@ CLASSES = [
 ]
 
 
+# Flat timing and clock tree judges, each on its own small session files
+def timing_judge_runs():
+    flat = ["scripts/flat_report.py", "--modes", "func", "--corners", "SS", "--lanes", "1"]
+    clock = ["scripts/clock_report.py", "--corners", "SS", "--lanes", "1"]
+    lane = ["scripts/clock_report.py", "--level", "lane", "--corners", "SS"]
+    return [
+        ("flat timing good", flat + [f"{CASES}/flat_good.tsv"], 0, "flat_report: PASS"),
+        ("flat timing hold", flat + [f"{CASES}/flat_bad_hold.tsv"], 1,
+         "flat_hold  flat hold slack -3.2 ps in func at SS, worst class top>u_lane0"),
+        ("flat timing without top parasitics", flat + [f"{CASES}/flat_no_top_spef.tsv"], 1,
+         "flat_parasitics  the top's nets had no extracted parasitics"),
+        ("flat timing missing row", flat + [f"{CASES}/flat_missing_row.tsv"], 2, "no hold row for u_lane0>top"),
+        ("flat timing missing corner", ["scripts/flat_report.py", "--modes", "func", "--corners", "SS,FF",
+                                        "--lanes", "1", f"{CASES}/flat_good.tsv"], 2, "no session for func at FF"),
+        ("flat timing missing file", flat + [f"{CASES}/no_such_file.tsv"], 2, "no such file"),
+        ("clock tree good", clock + [f"{CASES}/clock_flat_good.tsv"], 0, "clock_report: PASS"),
+        ("clock tree top insertion", clock + [f"{CASES}/clock_bad_insertion.tsv"], 1,
+         "clock_insertion_top  top insertion_core 362.4 ps at SS against 350 ps"),
+        ("clock tree skew between levels", clock + [f"{CASES}/clock_bad_skew_levels.tsv"], 1,
+         "clock_skew_levels  u_lane0 skew_levels -112.6 ps at SS against 100 ps"),
+        ("clock tree SRAM lead", clock + [f"{CASES}/clock_bad_sram_lead.tsv"], 1,
+         "clock_sram_lead  g_bank[0].u_bank.u_ram.g_macro[0].u_macro/wclk leads its input registers by 47.9 ps"),
+        ("clock tree lanes", ["scripts/clock_report.py", "--corners", "SS", f"{CASES}/clock_flat_good.tsv"], 2,
+         "clk_core reaches registers in 1 lane instances, not 8"),
+        ("clock tree lane good", lane + [f"{CASES}/clock_lane_good.tsv"], 0, "clock_report: PASS"),
+        ("clock tree lane DFI insertion", lane + [f"{CASES}/clock_lane_bad_dfi.tsv"], 1,
+         "clock_insertion_dfi  ecc_lane insertion_dfi 356.1 ps at SS against 350 ps"),
+        ("clock tree unparsed figure", lane + [f"{CASES}/clock_unparsed.tsv"], 2, "value '32O.7' is not a number"),
+    ]
+
+
+RUNS += timing_judge_runs()
+
+
 def main():
     parser = argparse.ArgumentParser(
         usage="test_checks.py [--four-state]",
