@@ -74,9 +74,10 @@ set_output_delay {*}$core_clock -min 0 [get_ports cfg_phase]
 # Scan ports carry nothing in this mode: scan_in and scan_cap_en are ignored and scan_out is undefined. The
 # inputs still reach the lanes' scan pins, whose timing views check them against clk_core and clk_dfi, so they
 # keep a bound, two core periods because their wires cross the block from the west edge, and no hold check.
-# The outputs are not timed at all.
+# The outputs are not timed at all. The input delay names the clock alone, because a reference pin would add
+# the top's clock insertion to a bound that ignores clock latency.
 set scan_inputs [get_ports {scan_in* scan_cap_en*}]
-set_input_delay {*}$core_clock 0 $scan_inputs
+set_input_delay -clock clk_core 0 $scan_inputs
 set_max_delay 1777.8 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 set_output_delay {*}$core_clock 0 [get_ports scan_out*]
@@ -100,8 +101,8 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_clk]
 # rst_core_n and rst_dfi<n>_n are asynchronous to every clock. Each enters a synchronizer (the core and cfg
 # synchronizers here, the DFI one inside its lane), so only the wire to the first stage is bounded, to one
 # core period, and hold is meaningless against a clock that the source does not know. The input delays only
-# give the timer a start.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+# give the timer a start, at the clock's edge, with no reference pin whose latency the bound would count.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 foreach n {0 1 2 3 4 5 6 7} {
     set_input_delay -clock clk_dfi$n 0 [get_ports rst_dfi${n}_n]
 }

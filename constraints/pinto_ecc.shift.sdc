@@ -41,8 +41,8 @@ set_output_delay {*}$scan_clock -min 0 [all_outputs]
 # RESETS
 # rst_core_n and rst_dfi<n>_n stay asynchronous in test, so they are bounded into their synchronizers as in
 # the functional mode, to one core period and with no hold check. The input delays only give the timer a
-# start.
+# start, at the clock's edge, with no reference pin whose latency the bound would count.
 set reset_inputs [get_ports {rst_core_n rst_dfi*_n}]
-set_input_delay {*}$scan_clock 0 $reset_inputs
+set_input_delay -clock scan_clk 0 $reset_inputs
 set_max_delay 888.9 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
