@@ -36,6 +36,22 @@ L10         lane     routed, GDS  +37.0            0            +5.1      0     
 The overflow column is the placer's final overflow. Only T6 was taken through global routing: 890 overflowing
 tracks, 0.2% of the die over 100%.
 
+Sign-off runs
+-------------
+
+Whole runs of the sign-off command, each on a routed layout. ``runs/signoff.csv`` holds the figures of the last
+run made with ``--record``, as that run wrote them.
+
+===== ======== ====== ============================================================== ========
+run   level    layout verdict                                                        commit
+===== ======== ====== ============================================================== ========
+S1    lane     L9     FAIL: slack, electrical, structure, crossings, and four checks  --
+                      that timed out
+S2    lane     L10    FAIL only through six pending rows with nothing under them      cdbfbad
+S3    lane     L10    FAIL only through the pending row of ``record``; figures         2841aff
+                      recorded
+===== ======== ====== ============================================================== ========
+
 .. _Lane first placement: lane-first-placement.rst
 .. _Top first placements: top-first-placement.rst
 .. _Top port stages: top-port-stages.rst

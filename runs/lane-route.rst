@@ -113,5 +113,26 @@ about 330 ps after each lane's pin, so the top's own insertion target of 350 ps 
 lanes cannot both hold with the planned pin arrival of 260 ps. Hold at FF is thin at +2.7 ps, against the 4 to
 6 ps that flat timing is expected to lose inside a block.
 
+Recorded sign-off of L10
+------------------------
+
+A second whole run on the same layout, ``signoff run signoff/ecc_lane.toml --record`` (commit 2841aff, the
+layout of cdbfbad), took 10,276 s, again mostly in the constraint audit. Every check passed on its own items,
+with the same figures as above, and the run wrote the lane's figures to ``runs/signoff.csv``. Its verdict was
+SIGNOFF FAIL through the pending row ``ecc_lane:record`` alone, which no longer had anything under it::
+
+    PASS  exceptions   3 of 3 items passed, 10274 s
+    PASS  clocks       16 of 16 items passed, 10275 s
+    PASS  constrained  19 of 19 items passed, 10275 s
+    PASS  sdc          21 of 21 items passed, 10276 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row ecc_lane:record: remove the row
+            note: 15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL ecc_lane (not signed off): 26 passed; failed: record; not applicable: frozen, macros, ...
+
+The row has been removed. Line coverage was 98.8% and branch coverage 98.1%, mutants 27 of 30 and 15 of 20
+in control logic. A whole run on the same layout is still needed for the lane to read SIGNOFF PASS, which the
+top's ``levels`` check asks for.
+
 .. image:: images/ecc_lane_routed.png
    :width: 30%
