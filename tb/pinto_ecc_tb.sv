@@ -449,6 +449,8 @@ class bench_model;
     int          scrub_reads  [longint];     // scrub data reads seen per line
     int          scrub_check_reads [longint];
     int          scrub_writes [longint];
+    int          fill_reads   [longint];     // fills seen per group
+    int          check_writes [longint];     // check-line write-backs seen per group
     real         scrub_read_ns [longint];     // DFI edge that registers a scrub data read's last beat
     int          fg_write_cmds [longint];
     real         disturbed_from  [CHANNELS]; // requests taken in this window meet a reset
@@ -569,6 +571,7 @@ class bench_model;
             logic [28:0] group = group_of_check_line(line);
             command.kind = CMD_CHECK;
             if (write) begin
+                check_writes[line_key(channel, group)]++;
                 if (!group_written.exists(line_key(channel, group)) && !scrub_covers_group(channel, group)) begin
                     fail($sformatf("ch%0d check-line write of group %h, never written", channel, group));
                 end
@@ -578,6 +581,7 @@ class bench_model;
                 end
                 pending_fill_group[channel] = group;
                 fill_ahead[channel] = 1'b1;
+                fill_reads[line_key(channel, group)]++;
                 fill_return_ns[line_key(channel, group)] = edge_time(channel, command.data_edge);
             end else begin
                 scrub_check_reads[line_key(channel, group)]++;
@@ -2950,6 +2954,41 @@ class bench_model;
         wait_idle(2000);
         if (req_stalls[0] == 0 || req_stalls[1] == 0) begin
             fail("read slots or write buffer never held a request back");
+        end
+
+        // Two fills in flight, then a read of each group that lacks bytes: neither read issues a fill
+        // of its own. The writes keep both groups dirty, so an eviction would show as a write-back,
+        // and the read loop is held at its limit so that both fills are still out.
+        note("reads behind two fills in flight");
+        set_latencies(1'b1);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            logic [28:0] first = base + 256 * channel + 192;
+            preload_groups(channel, first >> 3, 2);
+            send(channel, 1'b1, first + 2, random_line());
+            send(channel, 1'b1, first + 8 + 2, random_line());
+            send(channel, 1'b0, first);
+            send(channel, 1'b0, first + 8);
+            send(channel, 1'b0, first + 1);
+            send(channel, 1'b0, first + 8 + 1);
+        end
+        wait_idle(1500);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            int judged = 0;
+            for (int index = 0; index < 2; index++) begin
+                logic [28:0] group = ((base + 256 * channel + 192) >> 3) + index;
+                longint key = line_key(channel, group);
+                int fills = fill_reads.exists(key) ? fill_reads[key] : 0;
+                if (!check_writes.exists(key)) begin
+                    judged++;
+                    if (fills != 1) begin
+                        fail($sformatf("ch%0d group %h, cached with a fill pending, was filled %0d times",
+                                       channel, group, fills));
+                    end
+                end
+            end
+            if (judged == 0) begin
+                fail($sformatf("ch%0d both groups of the fill case were evicted, so it judged nothing", channel));
+            end
         end
         set_latencies(1'b0);
         check_counters();
