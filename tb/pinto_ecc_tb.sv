@@ -12,6 +12,7 @@ localparam int          WRITE_LOOP  = 40;   // command accepted to dfi_wrcmd, co
 localparam logic [33:0] CHECK_BASE  = 34'h2_0000_0000;
 localparam logic [28:0] BASE_LINE   = CHECK_BASE[33:5];
 localparam int          MAX_ERRORS  = 40;
+localparam int          PATTERNS    = 199;  // error patterns of one word: 64 data bits, 8 check bits, 127 pairs
 
 // CLOCKS
 logic clk_core;
@@ -1481,6 +1482,19 @@ class bench_model;
         end
     endfunction
 
+    // Pattern 0 to 63 flips that data bit, 64 to 71 a check bit, and 72 on the pair of data bits
+    // whose columns add up to one even syndrome
+    function automatic void inject_pattern(int channel, logic [28:0] line, int word, int pattern);
+        if (pattern < 64) begin
+            flip_data_bit(channel, line, word, pattern);
+        end else if (pattern < 72) begin
+            flip_check_bit(channel, line, word, pattern - 64);
+        end else begin
+            flip_data_bit(channel, line, word, even_pair[pattern - 72][0]);
+            flip_data_bit(channel, line, word, even_pair[pattern - 72][1]);
+        end
+    endfunction
+
     // Every tracked line against DRAM, after the lanes have written back their dirty check bytes
     task automatic clean_and_check(int limit_cycles = 600);
         logic [31:0] status;
@@ -2352,6 +2366,30 @@ class bench_model;
         expect_register(REG_IRQ_STATUS, 32'h0);
         axi_write(REG_IRQ_ENABLE, 32'h0);
         check_counters();
+
+        // Every pattern in every word of every lane. A double error leaves an even syndrome one bit
+        // from some column, which a decoder that drops one syndrome bit would take for a single error.
+        note("every error pattern in every word");
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            first = 29'h0005_8000 + 29'h100 * channel;
+            preload_groups(channel, first >> 3, (PATTERNS + 7) / 8);
+            for (int offset = 0; offset < PATTERNS; offset++) begin
+                for (int word = 0; word < 4; word++) begin
+                    inject_pattern(channel, first + offset, word, (offset + 50 * word + 7 * channel) % PATTERNS);
+                end
+                send(channel, 1'b0, first + offset);
+            end
+        end
+        wait_idle(3000);
+
+        // The scrub pipe sees every pattern too, a quarter from each of four channels at once.
+        // Channel n's patterns are rotated by 7n, so its quarter from pattern 50n starts at line 43n.
+        for (int channel = 0; channel < 4; channel++) begin
+            scrub(channel, 29'h0005_8000 + 29'h100 * channel + 43 * channel, channel == 3 ? PATTERNS - 150 : 50);
+        end
+        wait_scrubs(3000);
+        wait_idle(1000);
+        check_counters();
         clean_and_check();
     endtask
 
@@ -3045,6 +3083,32 @@ class bench_model;
         end
     endfunction
 
+    // First pair of data bits whose columns add up to each even syndrome, in increasing order
+    int even_pair [127][2];
+
+    function automatic void init_pairs();
+        int next = 0;
+        for (int syndrome = 1; syndrome < 256; syndrome++) begin
+            if (ones8(syndrome[7:0]) % 2 == 0) begin
+                even_pair[next][0] = -1;
+                even_pair[next][1] = -1;
+                for (int low = 0; low < 64 && even_pair[next][0] < 0; low++) begin
+                    for (int high = low + 1; high < 64; high++) begin
+                        if ((columns[low] ^ columns[high]) == syndrome[7:0]) begin
+                            even_pair[next][0] = low;
+                            even_pair[next][1] = high;
+                            break;
+                        end
+                    end
+                end
+                if (even_pair[next][0] < 0) begin
+                    fail($sformatf("no pair of columns gives syndrome %h", syndrome[7:0]));
+                end
+                next++;
+            end
+        end
+    endfunction
+
     function automatic logic [7:0] encode_word(logic [63:0] data);
         logic [7:0] check = 8'd0;
         for (int bit_index = 0; bit_index < 64; bit_index++) begin
@@ -3085,6 +3149,7 @@ class bench_model;
 
     task automatic main();
         init_columns();
+        init_pairs();
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
