@@ -165,3 +165,91 @@ lane's cache to two entries, and both protocol models passed in their own run.
        from a share of 40. The lane area is estimated again for them.
      - ``workload`` at the worst-case latencies
      - in place
+
+Mutant survivors
+----------------
+
+The sign-off mutants check runs the bench on each drawn mutant, with the lane tested where it stands in the
+block. We read every survivor against "Pinto-ECC interface" and either added a test or found that no stimulus
+within the interface can tell the mutant from the design. The lane's survivors are those of the full sign-off
+run of L10 and the block's those of M1, numbered as in each run's ``mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 12 50
+
+   * - mutant
+     - change
+     - outcome
+     - reason
+   * - L10 6
+     - ``hold < 4'd2`` stuck at 0 in ``lane_wrlat_sync``, so ``WRLAT`` loads without its clamp to 2
+     - unreachable
+     - Only a ``WRLAT`` of 0 or 1 reaches the clamp, and the legal values are 2 to 15.
+   * - L10 24
+     - ``update_allocate`` follows ``allocate`` alone
+     - unreachable
+     - It differs only when a clean write-back fires while the waiting request misses. The entry just
+       written back then becomes that request's entry. That entry is clean and the victim is free, so
+       commands, data and status are those of the design with a legal victim choice.
+   * - L10 25
+     - syndrome bit 5 dropped from word 2's compare with column ``C2``
+     - killed by ``errors``
+     - A double error with syndrome ``E2`` in word 2 came back CORRECTED with one bit flipped. The run now
+       reads every single-bit error and every even syndrome in every word of every lane, and scrubs them.
+   * - L10 92
+     - the lane's event fields load in every cycle, not only with ``evt_valid``
+     - unreachable
+     - The top takes ``evt_ce_words``, ``evt_ue_words``, ``evt_word``, ``evt_syndrome`` and ``evt_addr``
+       only together with ``evt_valid``, and in that cycle they hold the same values.
+   * - L10 94
+     - every fill takes read slot 1
+     - killed by ``model_cases``
+     - The second of two fills in flight took the first one's slot, so a later read of the first group
+       lacking bytes issued a fill of its own. The run now counts the fills of two such groups.
+   * - L10 102
+     - entry 0's dirty flag dropped where entry 1 hits, in the scrub's write-back decision
+     - unreachable
+     - A group is cached in at most one entry, so entries 0 and 1 never hit together.
+   * - L10 108
+     - the lane's command register loads only while ``cmd_ready`` is high
+     - unreachable
+     - A command reaches the pins one core cycle later when the top's command stage is full and the
+       lane's register is empty. Order and content are unchanged and the interface states no command
+       latency. With commands waiting the register stays full, so full rate is kept.
+   * - L10 109
+     - a write command no longer waits for its line's pointer to come back from the DFI side
+     - unreachable
+     - The command is taken at the third core edge after its line is written, and a controller that
+       pulses ``dfi_wrcmd`` on the next DFI edge has the line claimed at least 3.9 ns after the write. The
+       write pointer reaches the DFI side within two clk_dfi edges, 2.5 ns at most. The returned pointer
+       covers a synchronizer flop that resolves a cycle late, which zero-delay simulation does not show.
+       With a controller model at that earliest ``dfi_wrcmd`` every bench run still passed on this mutant.
+   * - M1 17
+     - the lower bound of lock entry 5's compare, for the second request-stage entry, taken up to four
+       lines lower
+     - unreachable
+     - Writes just below the window are marked as members. Their cancel bits lie outside the window, no
+       line of the window reads them, and the next window clears them.
+   * - M1 18
+     - lane 7's ``run_ending`` no longer requires state RUN
+     - unreachable
+     - It differs only outside RUN, where ``run`` is low, and ``run_ending`` acts only together with
+       ``run``.
+   * - M1 102
+     - channel 2's staging store no longer requires ``line_valid``
+     - unreachable
+     - ``line_taken`` already requires ``line_valid``.
+   * - M1 105
+     - the high half of lane 3's read-buffer entry 2 written in every DFI cycle while the write pointer is
+       on it
+     - unreachable
+     - The reader takes an entry only after the write pointer has passed it. The pointer would come round
+       to an unread entry only with 32 lines in the buffer, but while the reader is held the line stage and
+       the response register keep two of the 32 read slots, so the buffer holds at most 30.
+
+The fill case showed that the design keeps only the last two fills usable. A read that lacks bytes of a
+cached group whose fill is older than the last two issues another fill, although the specification's cache
+protocol says that it issues none while one is pending. The extra fill costs bandwidth, never data, and the
+``model_cases`` run checks only the case of two fills in flight. The specification or the design has to be
+brought into line.
