@@ -172,7 +172,9 @@ Mutant survivors
 The sign-off mutants check runs the bench on each drawn mutant, with the lane tested where it stands in the
 block. We read every survivor against "Pinto-ECC interface" and either added a test or found that no stimulus
 within the interface can tell the mutant from the design. The lane's survivors are those of the full sign-off
-run of L10 and the block's those of M1, numbered as in each run's ``mutants.csv``.
+run of L10 and the block's those of M1, numbered as in each run's ``mutants.csv``. The two killed mutants were
+shown failing by running the bench on the lane as that run mutated it. The block's mutants check, run again on
+the new tests, left the same four survivors. The lane's own check has not been run again yet.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +195,7 @@ run of L10 and the block's those of M1, numbered as in each run's ``mutants.csv`
        written back then becomes that request's entry. That entry is clean and the victim is free, so
        commands, data and status are those of the design with a legal victim choice.
    * - L10 25
-     - syndrome bit 5 dropped from word 2's compare with column ``C2``
+     - syndrome bit 5 taken as 0 in word 2's compare with column ``C2``
      - killed by ``errors``
      - A double error with syndrome ``E2`` in word 2 came back CORRECTED with one bit flipped. The run now
        reads every single-bit error and every even syndrome in every word of every lane, and scrubs them.
@@ -208,7 +210,7 @@ run of L10 and the block's those of M1, numbered as in each run's ``mutants.csv`
      - The second of two fills in flight took the first one's slot, so a later read of the first group
        lacking bytes issued a fill of its own. The run now counts the fills of two such groups.
    * - L10 102
-     - entry 0's dirty flag dropped where entry 1 hits, in the scrub's write-back decision
+     - entry 0's dirty flag taken as 0 where entry 1 hits, in the scrub's write-back decision
      - unreachable
      - A group is cached in at most one entry, so entries 0 and 1 never hit together.
    * - L10 108
