@@ -1,6 +1,8 @@
 include = "signoff/pinto_ecc.limits.toml"
 design = "designs/pinto_ecc.json"
-patience = 4
+# The constraint audit times each of the top's 7,671 ports in turn; at the lane's rate (1,066 ports in about
+# 2 h 50 min) it would need most of a day, so it is given two time-outs and is expected to stop there.
+patience = 2
 
 [files]
 synth = "build/top/synth.v"
@@ -55,3 +57,51 @@ name = "*"
 modes = ["shift"]
 input_ns = [1.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# STRUCTURE
+# Addresses are byte addresses of whole 32-byte lines: the interface gives address outputs with bits 4 to 0 at
+# zero and ignores those bits on address inputs.
+[[allow]]
+what = "constant_output"
+names = ["ctl0_cmd_addr[0]", "ctl0_cmd_addr[1]", "ctl0_cmd_addr[2]", "ctl0_cmd_addr[3]", "ctl0_cmd_addr[4]",
+         "ctl0_rsp_addr[0]", "ctl0_rsp_addr[1]", "ctl0_rsp_addr[2]", "ctl0_rsp_addr[3]", "ctl0_rsp_addr[4]",
+         "ctl1_cmd_addr[0]", "ctl1_cmd_addr[1]", "ctl1_cmd_addr[2]", "ctl1_cmd_addr[3]", "ctl1_cmd_addr[4]",
+         "ctl1_rsp_addr[0]", "ctl1_rsp_addr[1]", "ctl1_rsp_addr[2]", "ctl1_rsp_addr[3]", "ctl1_rsp_addr[4]",
+         "ctl2_cmd_addr[0]", "ctl2_cmd_addr[1]", "ctl2_cmd_addr[2]", "ctl2_cmd_addr[3]", "ctl2_cmd_addr[4]",
+         "ctl2_rsp_addr[0]", "ctl2_rsp_addr[1]", "ctl2_rsp_addr[2]", "ctl2_rsp_addr[3]", "ctl2_rsp_addr[4]",
+         "ctl3_cmd_addr[0]", "ctl3_cmd_addr[1]", "ctl3_cmd_addr[2]", "ctl3_cmd_addr[3]", "ctl3_cmd_addr[4]",
+         "ctl3_rsp_addr[0]", "ctl3_rsp_addr[1]", "ctl3_rsp_addr[2]", "ctl3_rsp_addr[3]", "ctl3_rsp_addr[4]",
+         "ctl4_cmd_addr[0]", "ctl4_cmd_addr[1]", "ctl4_cmd_addr[2]", "ctl4_cmd_addr[3]", "ctl4_cmd_addr[4]",
+         "ctl4_rsp_addr[0]", "ctl4_rsp_addr[1]", "ctl4_rsp_addr[2]", "ctl4_rsp_addr[3]", "ctl4_rsp_addr[4]",
+         "ctl5_cmd_addr[0]", "ctl5_cmd_addr[1]", "ctl5_cmd_addr[2]", "ctl5_cmd_addr[3]", "ctl5_cmd_addr[4]",
+         "ctl5_rsp_addr[0]", "ctl5_rsp_addr[1]", "ctl5_rsp_addr[2]", "ctl5_rsp_addr[3]", "ctl5_rsp_addr[4]",
+         "ctl6_cmd_addr[0]", "ctl6_cmd_addr[1]", "ctl6_cmd_addr[2]", "ctl6_cmd_addr[3]", "ctl6_cmd_addr[4]",
+         "ctl6_rsp_addr[0]", "ctl6_rsp_addr[1]", "ctl6_rsp_addr[2]", "ctl6_rsp_addr[3]", "ctl6_rsp_addr[4]",
+         "ctl7_cmd_addr[0]", "ctl7_cmd_addr[1]", "ctl7_cmd_addr[2]", "ctl7_cmd_addr[3]", "ctl7_cmd_addr[4]",
+         "ctl7_rsp_addr[0]", "ctl7_rsp_addr[1]", "ctl7_rsp_addr[2]", "ctl7_rsp_addr[3]", "ctl7_rsp_addr[4]"]
+reason = "line addresses: bits 4 to 0 of every address output are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl0_req_addr[0]", "ctl0_req_addr[1]", "ctl0_req_addr[2]", "ctl0_req_addr[3]", "ctl0_req_addr[4]",
+         "ctl1_req_addr[0]", "ctl1_req_addr[1]", "ctl1_req_addr[2]", "ctl1_req_addr[3]", "ctl1_req_addr[4]",
+         "ctl2_req_addr[0]", "ctl2_req_addr[1]", "ctl2_req_addr[2]", "ctl2_req_addr[3]", "ctl2_req_addr[4]",
+         "ctl3_req_addr[0]", "ctl3_req_addr[1]", "ctl3_req_addr[2]", "ctl3_req_addr[3]", "ctl3_req_addr[4]",
+         "ctl4_req_addr[0]", "ctl4_req_addr[1]", "ctl4_req_addr[2]", "ctl4_req_addr[3]", "ctl4_req_addr[4]",
+         "ctl5_req_addr[0]", "ctl5_req_addr[1]", "ctl5_req_addr[2]", "ctl5_req_addr[3]", "ctl5_req_addr[4]",
+         "ctl6_req_addr[0]", "ctl6_req_addr[1]", "ctl6_req_addr[2]", "ctl6_req_addr[3]", "ctl6_req_addr[4]",
+         "ctl7_req_addr[0]", "ctl7_req_addr[1]", "ctl7_req_addr[2]", "ctl7_req_addr[3]", "ctl7_req_addr[4]",
+         "scr_req_addr[0]", "scr_req_addr[1]", "scr_req_addr[2]", "scr_req_addr[3]", "scr_req_addr[4]"]
+reason = "line addresses: bits 4 to 0 of every address input are ignored"
+
+# The configuration port answers every access with OKAY, takes whole words and ignores the byte offset.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "AXI4-Lite responses are always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[0]", "axi_wstrb[1]",
+         "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "AXI4-Lite: registers are whole 32-bit words, so address bits 1 and 0 and the write strobes are ignored"
