@@ -1,0 +1,26 @@
+# ROUTER HOOKS
+# The flow's steps that have no OpenROAD command of their own. A tool that takes OpenROAD's commands alone can
+# replace these bodies: plain extract_parasitics, and repair_timing between incremental routes.
+
+# Extraction that the timer reads at once, without writing and reading a SPEF
+proc extract_wires {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Setup and hold repair on routed wires, in rounds that route their changes and extract again
+proc repair_on_routes {rules top_layer {every_gain 0}} {
+    set gain [expr {$every_gain ? "-all_gains" : ""}]
+    repair_routed_timing {*}$gain -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+        -route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
+}
+
+# The router's repair buffers every net into or over a hardened block against crosstalk, which no limit of
+# this design asks for
+proc keep_crosstalk_buffers_off {} {
+    set_signoff_parts -noise_cures 0
+}
+
+# Registers and ports in the fan-in of some pins; OpenROAD's all_fanin -startpoints_only
+proc fanin_startpoints {pins} {
+    get_fanin -to $pins -startpoints_only
+}
