@@ -7,6 +7,7 @@ include tools/tools.mk
 .PHONY: all lane lane-synth lane-gpl lane-place lane-views lane-image lane-equiv lane-early model
 
 all: lane
+.DEFAULT_GOAL := all
 
 include tests/scan/scan.mk
 include flow/flat.mk
@@ -20,7 +21,7 @@ LANE_RTL := $(sort $(wildcard rtl/common/*.v rtl/lane/*.v))
 LANE_HEADERS := $(wildcard rtl/common/*.vh)
 LANE_FUNC_SDC := constraints/ecc_lane.func.sdc
 LANE_SHIFT_SDC := constraints/ecc_lane.shift.sdc
-FLOW_COMMON := flow/common/setup.tcl flow/common/parasitics.tcl
+FLOW_COMMON := flow/common/setup.tcl flow/common/parasitics.tcl tools/router.tcl
 LANE_ENV := LANE_OUT=$(LANE) LANE_NETLIST=$(LANE)/synth.v LANE_SDC=$(LANE_FUNC_SDC)
 
 lane: lane-place lane-gds lane-views lane-image
@@ -134,6 +135,34 @@ $(LANE)/equiv/pass: $(LANE)/5_global_place.odb $(LANE_RTL) $(LANE_HEADERS) tools
 # EARLY SIGN-OFF ON THE PLACED LANE
 lane-early: $(LANE)/6_detail_place.def
 	signoff run signoff/ecc_lane.toml --early $<
+
+# SIGN-OFF FROM A CLEAN CHECKOUT
+# Both levels to GDS, the sign-off command on the lane and then on the top, whose levels check reads the lane's
+# run, and the project's own checks on the routed levels. Every step runs whatever the one before it gave, and
+# the target fails if any of them failed.
+.PHONY: signoff signoff-scripts
+signoff: lane top-gds
+	status=0; \
+	signoff run signoff/ecc_lane.toml || status=1; \
+	signoff run signoff/pinto_ecc.toml || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+# Each staging bank pairs its SRAMs with their pins facing the logic between them.
+TOP_MACRO_FACING := --macro-facing '.*g_macro\[[02]\]\.u_macro=E' --macro-facing '.*g_macro\[[13]\]\.u_macro=W'
+
+signoff-scripts:
+	status=0; \
+	$(MAKE) scan-shift SCAN_TOP_DB=build/top/final.odb || status=1; \
+	$(MAKE) -k flat-timing clock-report clock-report-lane || status=1; \
+	python3 scripts/cell_mix.py --level ecc_lane --def $(LANE)/final.def || status=1; \
+	python3 scripts/cell_mix.py --level pinto_ecc --def build/top/final.def --lef $(TOP_LANE_LEF) || status=1; \
+	python3 scripts/check_floorplan.py --level ecc_lane --def $(LANE)/final.def --settings flow/lane/floorplan.tcl \
+		|| status=1; \
+	python3 scripts/check_floorplan.py --level pinto_ecc --def build/top/final.def --lef $(TOP_LANE_LEF) \
+		--settings flow/top/global_route.tcl --halo 1.0 $(TOP_MACRO_FACING) || status=1; \
+	python3 scripts/test_checks.py --four-state || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each area adds its targets to CHECK_TARGETS in its own include; the lane adds its flow through global

@@ -1,7 +1,7 @@
 # TOP
 # The lanes enter as hard macros through their views. TOP_LANE_LEF and TOP_LANE_LIB may point at other views
 # of the same ports, such as an outline abstract while the lane is not yet placed.
-.PHONY: top top-synth top-floorplan top-gpl top-place top-image top-early
+.PHONY: top top-synth top-floorplan top-gpl top-place top-image top-early top-cts top-route top-gds
 
 TOP := build/top
 TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v))
@@ -9,9 +9,10 @@ TOP_FUNC_SDC := constraints/pinto_ecc.func.sdc
 TOP_SHIFT_SDC := constraints/pinto_ecc.shift.sdc
 TOP_LANE_LEF ?= build/ecc_lane/views/ecc_lane.lef
 TOP_LANE_LIB ?= build/ecc_lane/views/ecc_lane_SS.lib
-TOP_COMMON := flow/common/setup.tcl flow/common/parasitics.tcl flow/top/macros.tcl
-TOP_ENV := TOP_OUT=$(TOP) TOP_NETLIST=$(TOP)/synth.v TOP_SDC=$(TOP_FUNC_SDC) \
-	TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB=$(TOP_LANE_LIB)
+TOP_COMMON := flow/common/setup.tcl flow/common/parasitics.tcl tools/router.tcl flow/top/macros.tcl
+TOP_LANE_CLOCKS ?= build/ecc_lane/reports/final_clocks.rpt
+TOP_ENV := TOP_OUT=$(TOP) TOP_NETLIST=$(TOP)/synth.v TOP_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB=$(TOP_LANE_LIB) TOP_LANE_CLOCKS=$(TOP_LANE_CLOCKS)
 
 top: top-place top-image
 top-synth: $(TOP)/synth.v
@@ -66,6 +67,60 @@ $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.def &: $(TOP)/5_global_place.odb
 $(TOP)/%.png: $(TOP)/%.def flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen TOP_LANE_LEF=$(TOP_LANE_LEF) IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_init -exit flow/top/image.tcl \
 		> $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
+
+# CLOCK TREE TO GDS
+# These stages load the slow and fast corners together, with the lane's view of each. The clock tree
+# balances the top's flops to the lanes' registers, whose delay behind their pin it takes from the routed
+# lane's clock report.
+TOP_CORNERS := flow/common/corners.tcl flow/top/macro_corners.tcl flow/common/parasitics.tcl flow/common/checks.tcl \
+	flow/common/added_cells.tcl flow/top/added_cells.tcl flow/top/report.tcl flow/top/clock_report.tcl \
+	$(foreach corner,SS FF,build/ecc_lane/views/ecc_lane_$(corner).lib)
+top-cts: $(TOP)/7_clock_tree.odb
+top-route: $(TOP)/final.def $(TOP)/reports/final_shift.rpt
+top-gds: $(TOP)/final.gds $(TOP)/final.png
+
+$(TOP)/7_clock_tree.odb $(TOP)/7_clock_tree.def $(TOP)/7_clock_tree.v &: $(TOP)/6_detail_place.odb $(TOP_FUNC_SDC) \
+		flow/top/clock_tree.tcl flow/top/clock_trunk.tcl flow/common/clock_build.tcl $(TOP_CORNERS) $(TOP_LANE_CLOCKS)
+	$(TOP_ENV) $(PNR) flow/top/clock_tree.tcl > $(TOP)/logs/7_clock_tree.log 2>&1 || { tail -20 $(TOP)/logs/7_clock_tree.log; exit 1; }
+
+$(TOP)/8_global_route.odb $(TOP)/8_global_route.def &: $(TOP)/7_clock_tree.odb $(TOP_FUNC_SDC) \
+		flow/top/global_route.tcl flow/top/clock_trunk.tcl $(TOP_CORNERS) $(TOP_LANE_CLOCKS)
+	$(TOP_ENV) $(PNR) flow/top/global_route.tcl > $(TOP)/logs/8_global_route.log 2>&1 || { tail -20 $(TOP)/logs/8_global_route.log; exit 1; }
+
+$(TOP)/9_detail_route.odb $(TOP)/9_detail_route.def &: $(TOP)/8_global_route.odb $(TOP_FUNC_SDC) \
+		flow/top/detail_route.tcl $(TOP_CORNERS)
+	$(TOP_ENV) $(PNR) flow/top/detail_route.tcl > $(TOP)/logs/9_detail_route.log 2>&1 || { tail -20 $(TOP)/logs/9_detail_route.log; exit 1; }
+
+# The router rests on the last violations of its first route, and its repair on extracted wires then keeps
+# no round. The ECO stage routes again from another seed and repairs with every round that gains.
+$(TOP)/9_eco.odb $(TOP)/9_eco.def &: $(TOP)/9_detail_route.odb $(TOP_FUNC_SDC) flow/top/eco.tcl $(TOP_CORNERS)
+	$(TOP_ENV) $(PNR) flow/top/eco.tcl > $(TOP)/logs/9_eco.log 2>&1 || { tail -20 $(TOP)/logs/9_eco.log; exit 1; }
+
+# The final database is the routed one with every row filled; its timing is read on extracted wires.
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_eco.odb $(TOP_FUNC_SDC) \
+		flow/top/final.tcl $(TOP_CORNERS)
+	$(TOP_ENV) $(PNR) flow/top/final.tcl > $(TOP)/logs/10_final.log 2>&1 || { tail -20 $(TOP)/logs/10_final.log; exit 1; }
+
+# The shift mode on the final layout, for the record; the flow repairs the functional mode only.
+$(TOP)/reports/final_shift.rpt: $(TOP)/final.odb $(TOP_SHIFT_SDC) flow/top/shift_timing.tcl $(TOP_CORNERS)
+	$(TOP_ENV) $(PNR) flow/top/shift_timing.tcl > $(TOP)/logs/10_shift_timing.log 2>&1 || { tail -20 $(TOP)/logs/10_shift_timing.log; exit 1; }
+
+# GDS
+# As for the lane, KLayout streams the final DEF and merges in the cells' layouts and the routed lane's.
+# The staging SRAM has an abstract only, so its cell stays empty.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_LANE_LEF)
+TOP_CELL_GDS := $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LANE_GDS ?= build/ecc_lane/final.gds
+
+$(TOP)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_LANE_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(TOP_LANE_GDS)
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=pinto_ecc -rd in_def=$(TOP)/final.def \
+		-rd in_files="$(TOP_CELL_GDS) $(TOP_LANE_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/11_gds.log 2>&1 || { tail -20 $(TOP)/logs/11_gds.log; exit 1; }
 
 # EARLY SIGN-OFF ON THE PLACED TOP
 top-early: $(TOP)/6_detail_place.def

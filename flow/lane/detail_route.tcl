@@ -19,12 +19,11 @@ finish_route
 # Setup and hold at both corners on the routed wires. Each round routes its changes and extracts again. The
 # constraints are read again first, so that the port budgets count from the mean arrival over routed clocks.
 set rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_wires $rules
 read_sdc $::env(LANE_SDC)
 report_stage 9_detail_route_before_repair $out/reports/9_detail_route_before_repair.rpt
 set before [cell_names]
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
-    -route_args {-bottom_routing_layer M1 -top_routing_layer M5}
+repair_on_routes $rules M5
 report_added_cells 9_detail_route_repair $before $out/reports/9_detail_route_added.rpt
 report_stage 9_detail_route $out/reports/9_detail_route.rpt
 

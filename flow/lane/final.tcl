@@ -25,7 +25,7 @@ write_verilog $out/final.v
 
 # TIMING ON EXTRACTED WIRES
 # The constraints are read again over the extracted wires, as sign-off reads them.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires $platform/rcx_patterns.rules
 read_sdc $::env(LANE_SDC)
 write_spef $out/final.spef
 report_stage final $out/reports/final.rpt

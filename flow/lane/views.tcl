@@ -17,7 +17,7 @@ set ::clock_tree_built $routed
 read_sdc $::env(VIEW_SDC)
 source flow/common/parasitics.tcl
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_wires $platform/rcx_patterns.rules
     read_sdc $::env(VIEW_SDC)
 } else {
     estimate_parasitics -placement

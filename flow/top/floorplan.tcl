@@ -37,23 +37,26 @@ set row_height 0.270
 set lane_grid 0.432 ;# common multiple of the site width and the M5 track pitch, so lane pins stay on tracks
 set die_width [expr {ceil((8 * $lane_width + 9 * $channel) / $lane_grid) * $lane_grid}]
 set margin 1.08 ;# core inset on the south, west and east edges, four rows
-set die_height [expr {round($die_width / 4.0 / $row_height) * $row_height + $margin}]
-set strip_height [expr {$die_height - $lane_height}]
+set north_gap 0.54 ;# die edge above the lanes, two rows
+set die_height [expr {round($die_width / 4.0 / $row_height) * $row_height + $margin + $north_gap}]
+set strip_height [expr {$die_height - $north_gap - $lane_height}]
 puts "block $die_width x $die_height um, lanes $lane_width x $lane_height um, south strip $strip_height um"
 if {$strip_height < 60.0} {
     error "south strip of $strip_height um cannot hold the staging banks and port registers"
 }
 
 # The core stops short of the south, west and east edges, so the supply straps, which end at the core, keep
-# clear of the pins on M4 to M7. The lanes reach the north edge, which is also the core's.
+# clear of the pins on M4 to M7. The lanes reach the core's north edge. The die stands 0.54 um above it,
+# because a lane pin flush with the die's edge leaves the router no way into the M3 pins among them
+# (DRT-0073, for every one of the 1,040 M3 DFI pins).
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$die_width - $margin}] $die_height] -site asap7sc7p5t
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $north_gap}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # LANE ROW
-# North edges on the block's north edge, spaced evenly from west to east.
+# North edges on the core's north edge, spaced evenly from west to east.
 set pitch [expr {($die_width - 8 * $lane_width) / 9.0}]
-set lane_y [expr {$die_height - $lane_height}]
+set lane_y [expr {$die_height - $north_gap - $lane_height}]
 foreach lane $lanes n {0 1 2 3 4 5 6 7} {
     set x [expr {floor(($pitch + $n * ($lane_width + $pitch)) / $lane_grid) * $lane_grid}]
     $lane setOrient R0
@@ -71,7 +74,10 @@ set sram_height [dbu [$sram_master getHeight]]
 set pair_channel 12.0
 set back_gap 2.0
 set bank_width [expr {4 * $sram_width + 2 * $pair_channel + $back_gap}]
-set sram_y [expr {$margin + round(($strip_height - $margin - $sram_height) / 2.0 / $row_height) * $row_height}]
+# The SRAM pins are M4 stubs on its side edge, so its y must put them on M4 tracks (0.048 um pitch) as well
+# as on the rows, or the router finds no way into them (DRT-0073).
+set sram_grid 2.16
+set sram_y [expr {round(($margin + ($strip_height - $margin - $sram_height) / 2.0) / $sram_grid) * $sram_grid}]
 set placed {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
@@ -90,7 +96,12 @@ foreach inst [$block getInsts] {
     # Words 0 and 2 are mirrored so that their pins face east, towards words 1 and 3.
     set offsets [list 0.0 [expr {$sram_width + $pair_channel}] \
         [expr {2 * $sram_width + $pair_channel + $back_gap}] [expr {3 * $sram_width + 2 * $pair_channel + $back_gap}]]
-    set x [expr {round(($bank_x + [lindex $offsets $word]) / 0.054) * 0.054}]
+    # The pin column stands halfway between two M5 tracks (0.048 um pitch, 0.012 offset). With a track
+    # through the pins, the router enters them by vias whose M4 lands 24 nm from the SRAM's own M4 supply
+    # stripes and breaks corner spacing, about 300 violations per SRAM; halfway, the banks kept about 190
+    # in all. Mirrored, the pins lie on the macro's east edge, 8.348 um from its origin.
+    set pin_offset [expr {$word % 2 == 0 ? $sram_width - 0.012 : 0.012}]
+    set x [expr {round(($bank_x + [lindex $offsets $word] + $pin_offset - 0.036) / 0.048) * 0.048 + 0.036 - $pin_offset}]
     $inst setOrient [expr {$word % 2 == 0 ? "MY" : "R0"}]
     $inst setLocation [um $x] [um $sram_y]
     $inst setPlacementStatus FIRM
@@ -178,7 +189,7 @@ proc spread_pins {names edge from to layers} {
     }
 }
 
-# DFI pins: exactly on the lane's own pin, at the north edge, on the lane pin's layer.
+# DFI pins: at the north edge right above the lane's own pin, on the lane pin's layer and track.
 foreach lane $lanes {
     foreach iterm [$lane getITerms] {
         set net [$iterm getNet]
@@ -186,15 +197,16 @@ foreach lane $lanes {
             continue
         }
         set box [$iterm getBBox]
-        if {[$box yMax] < [um $die_height]} {
+        if {[$box yMax] < [um [expr {$die_height - $north_gap}]]} {
             continue
         }
+        set height [dbu [expr {[$box yMax] - [$box yMin]}]]
         foreach bterm [$net getBTerms] {
             set mpin [lindex [[$iterm getMTerm] getMPins] 0]
             set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
             place_pin -pin_name [$bterm getName] -layer [$layer getName] \
-                -location [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-                -pin_size [list [dbu [expr {[$box xMax] - [$box xMin]}]] [dbu [expr {[$box yMax] - [$box yMin]}]]]
+                -location [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {$die_height - $height / 2.0}]] \
+                -pin_size [list [dbu [expr {[$box xMax] - [$box xMin]}]] $height]
         }
     }
 }
