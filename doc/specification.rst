@@ -476,6 +476,13 @@ two sinks of the two levels are more than 100 ps apart. The lane's south-edge po
 side of its band and the top's registers that drive them on the late side of its own, which keeps the
 top-to-lane paths clear of hold.
 
+The first routed layouts missed these targets. The lane's own trees take 327.7 ps (clk_core) and 309.5 ps
+(clk_dfi) at SS in run L10, against 130 and 200 ps. The top's trunk then had to be balanced to the lanes'
+registers, not their pins, and in run T16 the lane pins are reached at 530 to 566 ps and the top's registers
+and the lanes' registers at about 840 to 880 ps. Skew within each level and across levels holds (45.2 ps in the
+top, 27.9 ps in a lane and 35.9 ps across levels in flat timing), but the 350 ps and 600 ps insertion limits
+do not. As planned above, the next step is to shorten the lane tree.
+
 Constraints
 -----------
 
@@ -584,3 +591,10 @@ static IR drop                  3% a rail, 1.0% lane and 2.0% top              s
 throughput                      102.4 GB/s                                     testbench ``workload``
 read hit latency                9 core cycles                                  testbench ``workload``
 =============================== ============================================== ================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a31e64b. At the freeze the top's die measures 1,013.90 x 255.15 um (run T16) and
+the lane's 113.24 x 169.02 um (run L10). Synthesis gives 46,671 cells for the lane and 57,422 for the top.
+Every later change to the RTL needs a reason from a report, a review or a failing test.

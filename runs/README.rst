@@ -2,14 +2,14 @@ Runs
 ====
 
 Every run that decided something is listed here, failed ones too, with a short record beside this file. Timing
-is at SS (0.63 V, 100 C) with 5% early and late derates on cells and nets, 10% on the SRAMs, ideal clocks and
-placement parasitics, so every slack before the clock tree is an estimate. The lane views used by the top come
-from the placed lane with ideal clocks, and the SRAM has only a typical timing view, so the top's figures are
-estimates as well. Hold is with ideal clocks and no hold repair, except in L9, which is routed and extracted.
-DRC is not run before routing.
+is at SS (0.63 V, 100 C) with 5% early and late derates on cells and nets and 10% on the SRAMs. Before the clock
+tree it rests on ideal clocks and placement parasitics, so every slack there is an estimate. Up to T13 the top
+used views of the placed lane with ideal clocks; from T14 on it uses the routed lane's views of L10, written one
+corner per session. The SRAM has only a typical timing view, so every top figure that rests on it is an
+estimate too. DRC is not run before routing.
 
-Placement runs
---------------
+Layout runs
+-----------
 
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 run         level    stage        clk_core WNS ps  TNS ps       hold ps   overflow  DRC     cell area um2  record
@@ -31,10 +31,16 @@ T12         top      placed       -15.2            -18.9        -22.3     --    
 T13         top      placed       -9.9             -19.5        -8.7      0.0941    not run 11,646         `Top scan`_
 L9          lane     routed, GDS  +28.4            0            +5.1      0         0       12,916         `Lane route`_
 L10         lane     routed, GDS  +37.0            0            +5.1      0         0       12,950         `Lane route`_
+T14         top      placed       -118.4           -1,128       -10.3     --        not run 11,623         `Top route`_
+T15         top      routed, GDS  -39.7            -913         -6.9      0         2,623   13,918         `Top route`_
+T16         top      routed, GDS  +0.1             0            +5.1      0         620     14,003         `Top route`_
+T17         top      global route -170.0           -23,970      --        --        --      --             `Top route`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
-The overflow column is the placer's final overflow. Only T6 was taken through global routing: 890 overflowing
-tracks, 0.2% of the die over 100%.
+The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,
+and the DRC column counts the router's violations left after detailed routing. Of the placed runs only T6 was
+taken through global routing: 890 overflowing tracks, 0.2% of the die over 100%. Routed runs give hold as the
+worse of SS and FF, on extracted wires.
 
 Sign-off runs
 -------------
@@ -58,6 +64,7 @@ S3    lane     L10    FAIL only through the pending row of ``record``; figures  
 .. _Two-entry cache: two-entry-cache.rst
 .. _Top scan: top-scan.rst
 .. _Lane route: lane-route.rst
+.. _Top route: top-route.rst
 
 Bench runs
 ----------
