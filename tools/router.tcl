@@ -24,3 +24,24 @@ proc keep_crosstalk_buffers_off {} {
 proc fanin_startpoints {pins} {
     get_fanin -to $pins -startpoints_only
 }
+
+# Closing passes after the detailed route, which the router keeps apart from detailed_route
+proc finish_detailed_route {} {
+    finish_route
+}
+
+# Router violations to a report, and the wiring's own connectivity check
+proc check_routed_layout {report} {
+    detailed_route -check_only -output_drc $report -verbose 1
+    check_wiring
+}
+
+# Keep some nets to a range of routing layers, such as M6-M7
+proc hold_nets_to_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
+# Trees below the given nets only, without the builder's own timing-driven sizing
+proc build_clock_nets {nets args} {
+    clock_tree_synthesis -clk_nets $nets -no_timing {*}$args
+}
