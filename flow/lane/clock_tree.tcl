@@ -74,7 +74,7 @@ estimate_parasitics -placement
 set mux_input [[$block findInst u_dfi_mux.u_select] findITerm A1]
 set scan_feed [$mux_input getNet]
 $mux_input disconnect
-clock_tree_synthesis -clk_nets $root_nets -no_timing -max_skew 30 \
+build_clock_nets $root_nets -max_skew 30 \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 $mux_input connect $scan_feed

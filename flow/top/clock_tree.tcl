@@ -162,13 +162,13 @@ foreach cell $trunk_cells {
     }
 }
 assign_ndr -ndr clock_trunk -net [$root_net getName]
-set_net_routing -layers M6-M7 [get_nets [trunk_nets]]
+hold_nets_to_layers M6-M7 [get_nets [trunk_nets]]
 detailed_placement
 estimate_parasitics -placement
 
 # REGION TREES
-clock_tree_synthesis -clk_nets [concat [lmap net $region_nets { $net getName }] [$cfg_root getName]] \
-    -no_timing -max_skew 30 -root_buf BUFx24_ASAP7_75t_L \
+build_clock_nets [concat [lmap net $region_nets { $net getName }] [$cfg_root getName]] \
+    -max_skew 30 -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 report_cts -out_file $out/reports/7_clock_tree_cts.rpt
 detailed_placement

@@ -19,7 +19,7 @@ set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_A
 # Eight threads whatever the caller gives, so that the route repeats.
 set_thread_count 8
 detailed_route -output_drc $out/reports/9_detail_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-finish_route
+finish_detailed_route
 
 # REPAIR ON EXTRACTED WIRES
 # Setup and hold at both corners on the routed wires. Each round routes its changes and extracts again. The
@@ -43,5 +43,4 @@ write_def $out/9_detail_route.def
 # CHECKS
 # The kit's technology LEF has no antenna rules, so the antenna check finds nothing and no diode is placed.
 check_antennas -report_file $out/reports/9_detail_route_antennas.rpt
-detailed_route -check_only -output_drc $out/reports/9_detail_route_check.rpt -verbose 1
-check_wiring
+check_routed_layout $out/reports/9_detail_route_check.rpt

@@ -21,7 +21,7 @@ set_thread_count 8
 # The first route rests on its last violations. A new seed starts the router again from the routed wires,
 # which it keeps where they are clean.
 detailed_route -or_seed 7 -output_drc $out/reports/9_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-finish_route
+finish_detailed_route
 
 # REPAIR ON EXTRACTED WIRES
 # As in the routing stage, but a round is kept for any gain, since the misses left are small and many.
@@ -41,5 +41,4 @@ write_def $out/9_eco.def
 
 # CHECKS
 check_antennas -report_file $out/reports/9_eco_antennas.rpt
-detailed_route -check_only -output_drc $out/reports/9_eco_check.rpt -verbose 1
-check_wiring
+check_routed_layout $out/reports/9_eco_check.rpt

@@ -21,7 +21,7 @@ set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_A
 # The trunk keeps to M6 and M7, the fastest layers that the top owns. Left free, the router put up to 223 um
 # of a 270 um trunk segment on M4.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_net_routing -layers M6-M7 [get_nets [trunk_nets]]
+hold_nets_to_layers M6-M7 [get_nets [trunk_nets]]
 global_route -verbose -congestion_report_file $out/reports/8_global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_top_stage 8_global_route_before_repair $out/reports/8_global_route_before_repair.rpt
