@@ -112,6 +112,10 @@ and +163.8 ps at TT and FF, with hold +5.1 ps at FF, in both modes. Inside a lan
 block as alone (+5.1 ps at FF). The clock report reads the top's registers at up to 877.7 ps and the lanes' at
 up to 868.0 ps at SS, with 45.2 ps of skew in the top and at most 35.9 ps across levels.
 
+The early sign-off run on T16's final DEF (``--early``, ideal clocks, 30 minutes) passed sdc, constrained and
+exceptions, which the whole run cannot finish on 7,671 ports, and the scan shift simulation passed all 140
+chains on T16's routed netlist with the routed lanes (311 s).
+
 What failed or was not checked
 ------------------------------
 
