@@ -105,3 +105,36 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[0]", "axi_wstrb[1]",
          "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "AXI4-Lite: registers are whole 32-bit words, so address bits 1 and 0 and the write strobes are ignored"
+
+# CROSSINGS
+# The searched mode is func. The lanes synchronize their own resets and crossings inside, which the search
+# does not enter, so the paths into their pins are listed by what the lane does with them.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "the core reset is synchronized into clk_core and used synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dfi*_n"]
+to = ["u_lane*.rst_dfi_n"]
+reason = "each DFI reset goes straight to its lane, which synchronizes it into both of its domains"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.stage[1]"]
+to = ["u_lane*.rst_core_n"]
+reason = "the synchronized core reset enters each lane, which synchronizes it again into its DFI domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "scan_cap_en[0]"]
+to = ["u_lane*.scan_in", "u_cfg_clock_gate.u_icg.ENA"]
+reason = "scan inputs carry nothing in the functional mode, where scan_mode and scan_en are low"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.scan_out"]
+to = ["scan_out"]
+reason = "scan outputs are undefined in the functional mode and are read only in shift"
