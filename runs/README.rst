@@ -56,6 +56,8 @@ S1    lane     L9     FAIL: slack, electrical, structure, crossings, and four ch
 S2    lane     L10    FAIL only through six pending rows with nothing under them      cdbfbad
 S3    lane     L10    FAIL only through the pending row of ``record``; figures         2841aff
                       recorded
+S4    top      T16    not finished in the session; size open, structure, crossings      f1c116b
+                      and lvs failed, ten checks passed (see `Top route`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst
@@ -77,6 +79,9 @@ B1    sign-off bench check on the block          24 of 24 items, throughput 102.
 M1    sign-off mutants check on the block        28 of 30 caught (bar 26), 18 of 20 in control    020fc5c
                                                  logic (bar 14); four survivors that change no
                                                  output the contract lets a test reach
+B2    sign-off bench, coverage and mutants       24 of 24 items, 102.4 GB/s, 5.41 cycles; lines   aa70249
+      checks on the block, strengthened bench    98.9%, branches 97.9%; 28 of 30 and 18 of 20
+                                                 mutants caught, the same four survivors
 ===== ========================================== ================================================ ==========
 
 The pictures in ``images/`` are the flow's own (``flow/common/image.tcl`` and ``flow/top/image.tcl``), reduced

@@ -116,6 +116,28 @@ The early sign-off run on T16's final DEF (``--early``, ideal clocks, 30 minutes
 exceptions, which the whole run cannot finish on 7,671 ports, and the scan shift simulation passed all 140
 chains on T16's routed netlist with the routed lanes (311 s).
 
+Whole sign-off run (S4)
+-----------------------
+
+``signoff run signoff/pinto_ecc.toml -j 6`` was started on T16 at 04:04 (commit 1797512 without its
+configuration change, that is the configuration of f1c116b) and had not ended when this record was written at
+about 06:00. Its timing sessions ran one after another beside other jobs, about 30 minutes each, and the
+constraint audit that follows them stops at its time-out in any case, so the run could give no verdict in this
+session. The checks it had finished::
+
+    PASS  lock, design, bench (24 of 24), coverage, equiv, gatesim (24 of 24), grid, mutants, rtl, placement
+    OPEN  size         fail cells: 57236 cells (at most 51000), buffers and ties aside; 34000 planned
+    FAIL  structure    84 constant outputs and 53 unread inputs not listed under [[allow]]
+    FAIL  crossings    194 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to
+                       u_core_reset_sync.stage[0] (clk_core), rst_dfi0_n (asynchronous) to u_lane0.rst_dfi_n ...
+    FAIL  lvs          88 shorts: VDD to _017937_ to _018586_ to _018805_, VSS to _018573_, ...
+
+The structure and crossings entries were then written, and each check passes on its own on the same layout
+(``--only structure``, ``--only crossings``). The rtl check compared 62,165 points, 66 of them on 20,000
+random cycles, and the block's mutants check caught 28 of 30 and 18 of 20 in control logic. Not finished in S4:
+drc, routing, power, ir, corners, parasitics, slack, electrical, the constraint audit's four checks, levels and
+record. The slack and electrical figures above come from the separate run on the same layout.
+
 What failed or was not checked
 ------------------------------
 
