@@ -56,8 +56,9 @@ S1    lane     L9     FAIL: slack, electrical, structure, crossings, and four ch
 S2    lane     L10    FAIL only through six pending rows with nothing under them      cdbfbad
 S3    lane     L10    FAIL only through the pending row of ``record``; figures         2841aff
                       recorded
-S4    top      T16    not finished in the session; size open, structure, crossings      f1c116b
-                      and lvs failed, ten checks passed (see `Top route`_)
+S4    top      T16    not finished in the session; size open, structure, crossings,     f1c116b
+                      lvs, slack and electrical failed, eleven checks passed (see
+                      `Top route`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

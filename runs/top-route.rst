@@ -121,7 +121,7 @@ Whole sign-off run (S4)
 
 ``signoff run signoff/pinto_ecc.toml -j 6`` was started on T16 at 04:04 (commit 1797512 without its
 configuration change, that is the configuration of f1c116b) and had not ended when this record was written at
-about 06:00. Its timing sessions ran one after another beside other jobs, about 30 minutes each, and the
+about 06:10. Its timing sessions ran one after another beside other jobs, about 30 minutes each, and the
 constraint audit that follows them stops at its time-out in any case, so the run could give no verdict in this
 session. The checks it had finished::
 
@@ -134,9 +134,10 @@ session. The checks it had finished::
 
 The structure and crossings entries were then written, and each check passes on its own on the same layout
 (``--only structure``, ``--only crossings``). The rtl check compared 62,165 points, 66 of them on 20,000
-random cycles, and the block's mutants check caught 28 of 30 and 18 of 20 in control logic. Not finished in S4:
-drc, routing, power, ir, corners, parasitics, slack, electrical, the constraint audit's four checks, levels and
-record. The slack and electrical figures above come from the separate run on the same layout.
+random cycles, and the block's mutants check caught 28 of 30 and 18 of 20 in control logic. By 06:10 it had
+also failed slack and electrical on exactly the items of the separate run above, and passed corners. Not
+finished in S4 by then: drc, routing, power, ir, parasitics, the constraint audit's four checks, levels and
+record.
 
 What failed or was not checked
 ------------------------------
