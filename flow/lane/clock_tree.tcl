@@ -19,13 +19,14 @@ foreach port {scan_mode scan_en} {
 }
 
 # CLOCK ROOTS
-# The core root gate sits at the clk_core pin. Clock cells are LVT. An RVT tree of the same shape came out 60 to
-# 70 ps later at SS, which puts clk_dfi past its 350 ps limit.
+# The core root gate sits at the clk_core pin. Clock cells are SLVT: the same tree in LVT came out 60 ps later
+# for clk_core and 48 ps later for clk_dfi at SS, and the lane's registers must be early enough for the skew
+# limit across levels, since the top's own registers are capped at 350 ps from its pin.
 set core_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
 set root_x [expr {[ord::dbu_to_microns [[$core_pin getBBox] xCenter]] + 1.0}]
 clock_root_at_port u_core_root.u_icg clk_core 0 1.5
 foreach {name master} {u_core_root.u_icg ICGx8DC u_dfi_root.u_icg ICGx8DC u_dfi_mux.u_select AO22x2} {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster ${master}_ASAP7_75t_L]
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster ${master}_ASAP7_75t_SL]
 }
 
 # The DFI root gate and mux go halfway between the two clock pins, over the middle of the DFI registers, which
@@ -39,23 +40,27 @@ set row_above [expr {$y + [ord::microns_to_dbu 0.54]}]
 clock_place [$block findInst u_dfi_mux.u_select] [list $x $row_above]
 clock_place [$block findInst u_dfi_mux.u_select_inverter] [list [expr {$x + [ord::microns_to_dbu 2.0]}] $row_above]
 
+# SLVT buffers are lifted from the flow's dont-use list only while the clock cells are built.
+unset_dont_use [get_lib_cells */BUFx*_ASAP7_75t_SL]
+
 # The clk_core input of the DFI mux is used only in test. It gets a buffer at the clk_core pin, so that the
 # port meets only that buffer and the core root gate.
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins u_dfi_mux.u_select/A1] \
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins u_dfi_mux.u_select/A1] \
     -buffer_name clk_core_scan_feed -net_name clk_core_scan_clock -location [list $root_x 1.5]
 
 # LEAVES
 # Groups of up to 16 registers, each behind a gate copy or a leaf buffer. A group is also kept within 70 um
 # of width and height together, or the widest groups of a gate put the slew at their registers over 60 ps at
-# TT. Later steps may resize the gates, but only within LVT.
-set_dont_use {ICG*_R ICG*_SL}
+# TT. Later steps may resize the gates, but only within SLVT, the one flavour that the flow otherwise keeps out.
+set_dont_use {ICG*_R ICG*_L}
+unset_dont_use [get_lib_cells */ICGx*_ASAP7_75t_SL]
 set leaf_size 16
 set leaf_span [ord::microns_to_dbu 70]
 set root_nets {}
 foreach {root prefix} {u_core_root.u_icg clk_core u_dfi_root.u_icg clk_dfi} {
     set net [[[$block findInst $root] findITerm GCLK] getNet]
     lappend root_nets [$net getName]
-    puts "clock tree: $prefix [clock_leaves $net $prefix ICGx5_ASAP7_75t_L BUFx12f_ASAP7_75t_L $leaf_size $leaf_span]"
+    puts "clock tree: $prefix [clock_leaves $net $prefix ICGx5_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL $leaf_size $leaf_span]"
 }
 
 # SCAN ENABLE AND MODE
@@ -75,9 +80,10 @@ set mux_input [[$block findInst u_dfi_mux.u_select] findITerm A1]
 set scan_feed [$mux_input getNet]
 $mux_input disconnect
 build_clock_nets $root_nets -max_skew 30 \
-    -root_buf BUFx24_ASAP7_75t_L \
-    -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+    -root_buf BUFx24_ASAP7_75t_SL \
+    -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 $mux_input connect $scan_feed
+set_dont_use {BUFx*_SL}
 report_cts -out_file $out/reports/7_clock_tree_cts.rpt
 
 detailed_placement
