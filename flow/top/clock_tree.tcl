@@ -51,16 +51,17 @@ foreach inst [$block getInsts] {
 
 # LEAVES
 # As in the lane: each clock gate is copied beside every group of up to 16 of its registers within 70 um,
-# and the ungated registers get leaf buffers in groups of the same size.
-set_dont_use {ICG*_R ICG*_SL}
+# and the ungated registers get leaf buffers in groups of the same size. Clock cells are SLVT, as in the
+# lane: the region trees came out about 85 ps earlier at SS than in LVT.
+set_dont_use {ICG*_R ICG*_L}
 set leaf_size 16
 set leaf_span [ord::microns_to_dbu 70]
 set top_root [[[$block findInst u_core_clock_gate.u_icg] findITerm GCLK] getNet]
 set cfg_root [[[$block findInst u_cfg_clock_gate.u_icg] findITerm GCLK] getNet]
-puts "clock tree: clk_top [clock_leaves $top_root clk_top ICGx5_ASAP7_75t_L BUFx12f_ASAP7_75t_L $leaf_size $leaf_span]"
-puts "clock tree: clk_cfg [clock_leaves $cfg_root clk_cfg ICGx5_ASAP7_75t_L BUFx12f_ASAP7_75t_L $leaf_size $leaf_span]"
+puts "clock tree: clk_top [clock_leaves $top_root clk_top ICGx5_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL $leaf_size $leaf_span]"
+puts "clock tree: clk_cfg [clock_leaves $cfg_root clk_cfg ICGx5_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL $leaf_size $leaf_span]"
 foreach name {u_core_clock_mux.u_select u_core_clock_gate.u_icg u_cfg_clock_gate.u_icg} master {AO22x2 ICGx8DC ICGx8DC} {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster ${master}_ASAP7_75t_L]
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster ${master}_ASAP7_75t_SL]
 }
 
 # TRUNK
@@ -85,7 +86,11 @@ set middle_x [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2.0}]
 set mux [$block findInst u_core_clock_mux.u_select]
 set root_net [[$mux findITerm Y] getNet]
 set mux_point [lmap value [$mux getLocation] { ord::dbu_to_microns $value }]
-set middle [lindex [trunk_path $root_net trunk_root $trunk_master $mux_point [list $middle_x $trunk_y] $trunk_step] end]
+# The root multiplexer drives only a strong buffer beside it. Left to drive the first 150 um of trunk, it
+# took 107 ps at SS with a 203 ps slew.
+lassign $mux_point mux_x mux_y
+set mux_buffer [trunk_buffer trunk_mux_buffer BUFx24_ASAP7_75t_SL $root_net [expr {$mux_x + 2.0}] $mux_y]
+set middle [lindex [trunk_path [trunk_output $mux_buffer] trunk_root $trunk_master $mux_point [list $middle_x $trunk_y] $trunk_step] end]
 set quarter_nodes {}
 foreach x $quarters side {west east} {
     set path [trunk_path [trunk_output $middle] trunk_$side $trunk_master [list $middle_x $trunk_y] [list $x $trunk_y] $trunk_step]
@@ -168,8 +173,8 @@ estimate_parasitics -placement
 
 # REGION TREES
 build_clock_nets [concat [lmap net $region_nets { $net getName }] [$cfg_root getName]] \
-    -max_skew 30 -root_buf BUFx24_ASAP7_75t_L \
-    -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+    -max_skew 30 -root_buf BUFx24_ASAP7_75t_SL \
+    -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 report_cts -out_file $out/reports/7_clock_tree_cts.rpt
 detailed_placement
 set ::clock_tree_built 1

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source flow/common/parasitics.tcl
 unset_dont_use [get_lib_cells *_SL]
-set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL *xp33_* ICG*_R ICG*_SL}
+set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL *xp33_* ICG*_R ICG*_L}
 
 # DETAILED ROUTE
 # Eight threads whatever the caller gives, so that the route repeats.

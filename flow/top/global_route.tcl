@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source flow/common/parasitics.tcl
 unset_dont_use [get_lib_cells *_SL]
-set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL *xp33_* ICG*_R ICG*_SL}
+set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL *xp33_* ICG*_R ICG*_L}
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and clocks on M4 to M7; the lanes block M1 to M5 over their area and the SRAMs M1 to M4.
