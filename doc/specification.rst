@@ -476,12 +476,22 @@ two sinks of the two levels are more than 100 ps apart. The lane's south-edge po
 side of its band and the top's registers that drive them on the late side of its own, which keeps the
 top-to-lane paths clear of hold.
 
-The first routed layouts missed these targets. The lane's own trees take 327.7 ps (clk_core) and 309.5 ps
-(clk_dfi) at SS in run L10, against 130 and 200 ps. The top's trunk then had to be balanced to the lanes'
-registers, not their pins, and in run T16 the lane pins are reached at 530 to 566 ps and the top's registers
-and the lanes' registers at about 840 to 880 ps. Skew within each level and across levels holds (45.2 ps in the
-top, 27.9 ps in a lane and 35.9 ps across levels in flat timing), but the 350 ps and 600 ps insertion limits
-do not. As planned above, the next step is to shorten the lane tree.
+The first routed layouts missed these targets. The lane's own trees took 327.7 ps (clk_core) and 309.5 ps
+(clk_dfi) at SS in run L10, against 130 and 200 ps, and in run T16 the lane pins were reached at 528 to 560 ps
+and the registers of both levels at about 830 to 890 ps. Skew within each level and across levels holds (45.2
+ps in the top, 27.9 ps in a lane and 35.9 ps across levels in flat timing), but the 350 ps and 600 ps
+insertion limits do not.
+
+Clock cells are therefore SLVT at both levels (root gates and multiplexers, gate copies, leaf buffers and the
+built trees), and the top's root multiplexer drives only a BUFx24 beside it. Routed with these changes, the
+lane's trees take 265.5 and 267.5 ps (run L11), and in run T18 the lane pins come at 483 to 512 ps and the
+top's registers at 745 to 788 ps. The lane's tree is close to its floor: a shallower tree placed by script
+reached its farthest gates later, because on ASAP7 150 um of clock wire costs about as much as a buffer. The
+trunk runs at about 0.3 ps/um whatever its buffers and steps, so over the 1,010 um from the southwest pin the
+eastern taps cannot come before about 380 ps, the top's eastern registers before about 510 ps, or the lanes'
+registers before about 640 ps. With this floorplan neither insertion limit can be met at SS, and both stay
+open. Hold between the levels is then kept by balancing the top's registers to the lanes' registers, as now,
+rather than by hold cells.
 
 Constraints
 -----------
@@ -551,8 +561,8 @@ reserve         2%     1%
 =============== ====== ===== ========================================================================
 
 SLVT cells are at most 28% of the cells at each level. The flops are RVT. The clock buffers, clock gates and
-root multiplexers are LVT, because an RVT lane tree of the same shape came out 60 to 70 ps later at SS, which
-put clk_dfi past its 350 ps limit.
+root multiplexers are SLVT, because the same lane tree came out 60 to 70 ps later at SS in RVT and about 60 ps
+later in LVT (run L11). They are about 3% of a lane's cells.
 
 Scan
 ----

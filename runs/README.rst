@@ -35,6 +35,8 @@ T14         top      placed       -118.4           -1,128       -10.3     --    
 T15         top      routed, GDS  -39.7            -913         -6.9      0         2,623   13,918         `Top route`_
 T16         top      routed, GDS  +0.1             0            +5.1      0         620     14,003         `Top route`_
 T17         top      global route -170.0           -23,970      --        --        --      --             `Top route`_
+L11         lane     routed, GDS  +59.7            0            +5.0      0         0       12,956         `Clock insertion`_
+T18         top      routed       -6.4             -41.2        -8.4      0         464     13,867         `Clock insertion`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,
@@ -68,6 +70,7 @@ S4    top      T16    not finished in the session; size open, structure, crossin
 .. _Top scan: top-scan.rst
 .. _Lane route: lane-route.rst
 .. _Top route: top-route.rst
+.. _Clock insertion: clock-insertion.rst
 
 Bench runs
 ----------
