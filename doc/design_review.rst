@@ -165,6 +165,17 @@ lane's cache to two entries, and both protocol models passed in their own run.
        from a share of 40. The lane area is estimated again for them.
      - ``workload`` at the worst-case latencies
      - in place
+   * - DR-19
+     - Found by the routed runs, not by the reviews. A lane tree of 130 ps and a trunk at 0.27 ps/um are
+       out of reach on ASAP7: the lane's tree takes about 255 ps even in SLVT, and the trunk runs at about
+       0.3 ps/um, so over 1,010 um from the southwest pin the top's eastern registers come at 510 ps or
+       later and the lanes' registers at 640 ps or later at SS, against the 350 and 600 ps limits.
+     - serious
+     - SLVT clock cells at both levels and a strong buffer at the root multiplexer (about 100 ps). The top's
+       registers stay balanced to the lanes' registers, which keeps the levels within 100 ps for hold. The
+       limits are not relaxed and stay open.
+     - ``make clock-report``, runs L11 and T18
+     - open
 
 Mutant survivors
 ----------------
