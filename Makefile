@@ -104,11 +104,14 @@ $(LANE)/%.png: $(LANE)/%.def flow/common/image.tcl $(FLOW_COMMON)
 
 # VIEWS
 # Liberty from an SDC without driving cells, one corner per session. The views come from the routed lane;
-# LANE_VIEW_DB may name an earlier database of the same ports, such as the placed one.
+# LANE_VIEW_DB may name an earlier database of the same ports, such as the placed one. One view serves both
+# modes, so the functional constraints are followed by the test arcs of constraints/ecc_lane.views.sdc.
 LANE_VIEW_DB ?= $(LANE)/final.odb
-$(LANE)/views/ecc_lane.views.sdc: $(LANE_FUNC_SDC)
+LANE_VIEWS_SDC := constraints/ecc_lane.views.sdc
+$(LANE)/views/ecc_lane.views.sdc: $(LANE_FUNC_SDC) $(LANE_VIEWS_SDC)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(LANE_FUNC_SDC) > $@
+	cat $(LANE_VIEWS_SDC) >> $@
 
 $(LANE)/views/ecc_lane_%.lib: $(LANE_VIEW_DB) $(LANE)/views/ecc_lane.views.sdc flow/lane/views.tcl $(FLOW_COMMON)
 	$(LANE_ENV) VIEW_DB=$(LANE_VIEW_DB) VIEW_CORNER=$* VIEW_SDC=$(LANE)/views/ecc_lane.views.sdc $(PNR) flow/lane/views.tcl \

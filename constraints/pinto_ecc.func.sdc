@@ -32,6 +32,26 @@ foreach n {0 1 2 3 4 5 6 7} {
 set_case_analysis 0 [get_ports scan_mode] ;# functional operation, test multiplexers on their functional inputs
 set_case_analysis 0 [get_ports scan_en] ;# no shift, every scan flop takes its D input
 
+# LANE VIEWS
+# The lanes' views serve both modes, so they also relate the DFI pins to clk_core, which reaches the DFI
+# registers only in test, through each lane's DFI root mux. Flat timing reads the lanes' netlists instead,
+# where the mux under case analysis does the same, so this applies only where the views are loaded.
+if {[llength [get_lib_cells -quiet */ecc_lane]]} {
+    set test_pins {dfi_rddata_valid dfi_wrcmd dfi_wrdata_en}
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend test_pins dfi_rddata\[$bit\] dfi_wrdata\[$bit\]
+    }
+    for {set bit 0} {$bit < 16} {incr bit} {
+        lappend test_pins dfi_wrdata_mask\[$bit\]
+    }
+    foreach n {0 1 2 3 4 5 6 7} {
+        foreach pin $test_pins {
+            # Test-only arc: in this mode the lane's DFI registers run on clk_dfi alone
+            set_disable_timing -from clk_core -to $pin [get_cells u_lane$n]
+        }
+    }
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
