@@ -18,6 +18,19 @@ sdc = ["constraints/ecc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ecc_lane.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ecc_lane.capture.sdc"]
+
+# CAPTURE CLOCK
+# The locked limits give scan_clk its 10 ns period and uncertainty in shift alone. Capture runs on the same test
+# clock, so it gets the same figures here, which keeps it from falling back to the core's target period.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.050]
+
 # SCAN
 [[inserted]]
 hold = { scan_mode = 0, scan_en = 0, scan_cap_en = 0 }
@@ -40,16 +53,16 @@ input_ns = [0.0, 0.4444]
 name = ["sts_*", "evt_*"]
 output_ns = [0.0, 0.4444]
 
-# SHIFT MODE
+# TEST MODES
 [[timing.port]]
 name = "dfi_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "clk_dfi"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.45]
 
 # STRUCTURE
