@@ -95,10 +95,14 @@ from = ["rst_dfi_n"]
 to = ["u_dfi_reset.stage", "u_dfi_reset_core.stage"]
 reason = "the DFI reset is synchronized into both of the lane's domains and used synchronously"
 
+# rst_core_n comes from the top's reset synchronizer. In capture that synchronizer and both of the lane's trees
+# run on scan_clk, so the path into the DFI reset synchronizer is a path of one clock, timed for hold, and no
+# crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_dfi.stage"]
+modes = ["func"]
 reason = "the core reset reaches the DFI domain only through its synchronizer"
 
 [[crossing]]
