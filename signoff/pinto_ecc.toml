@@ -18,6 +18,19 @@ sdc = ["constraints/pinto_ecc.func.sdc"]
 name = "shift"
 sdc = ["constraints/pinto_ecc.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/pinto_ecc.capture.sdc"]
+
+# CAPTURE CLOCK
+# The locked limits give scan_clk its 10 ns period and uncertainty in shift alone. Capture runs on the same test
+# clock, so it gets the same figures here, which keeps it from falling back to the core's target period.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.050]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
@@ -54,7 +67,7 @@ input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [1.0, 2.0]
 output_ns = [0.0, 2.0]
 
@@ -107,8 +120,10 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "ax
 reason = "AXI4-Lite: registers are whole 32-bit words, so address bits 1 and 0 and the write strobes are ignored"
 
 # CROSSINGS
-# The searched mode is func. The lanes synchronize their own resets and crossings inside, which the search
-# does not enter, so the paths into their pins are listed by what the lane does with them.
+# The searched modes are func and capture. The lanes synchronize their own resets and crossings inside, which
+# the search does not enter, so the paths into their pins are listed by what the lane does with them. In
+# capture every register and lane pin is on scan_clk and the scan ports are timed against it, so only the
+# asynchronous resets cross there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -125,16 +140,19 @@ reason = "each DFI reset goes straight to its lane, which synchronizes it into b
 scheme = "other"
 from = ["u_core_reset_sync.stage[1]"]
 to = ["u_lane*.rst_core_n"]
+modes = ["func"]
 reason = "the synchronized core reset enters each lane, which synchronizes it again into its DFI domain"
 
 [[crossing]]
 scheme = "static"
 from = ["scan_in", "scan_cap_en[0]"]
 to = ["u_lane*.scan_in", "u_cfg_clock_gate.u_icg.ENA"]
+modes = ["func"]
 reason = "scan inputs carry nothing in the functional mode, where scan_mode and scan_en are low"
 
 [[crossing]]
 scheme = "static"
 from = ["u_lane*.scan_out"]
 to = ["scan_out"]
+modes = ["func"]
 reason = "scan outputs are undefined in the functional mode and are read only in shift"
