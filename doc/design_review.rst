@@ -145,10 +145,11 @@ lane's cache to two entries, and both protocol models passed in their own run.
      - In scan capture one clock pulses the DFI and core trees of a lane, whose latencies differ, and the
        paths between them race without a hold check.
      - serious
-     - ``scan_cap_en`` gates each domain at its clock roots, so a capture can pulse one domain alone. A
-       capture constraint set with hold checked is planned with the scan work.
-     - capture constraint set, ``slack``
-     - gates built; constraint set planned
+     - ``scan_cap_en`` gates each domain at its clock roots, so a capture can pulse one domain alone. The
+       ``capture`` constraint set holds both enables high and checks hold between the trees.
+     - ``slack`` in ``capture`` (run K1)
+     - gates and constraint set in place; hold in capture missed on the routed lane and not yet checked at
+       the top
    * - DR-17
      - Cache entries pinned by reads in flight run out under scattered reads, and the channel's throughput
        halves.

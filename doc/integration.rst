@@ -177,8 +177,9 @@ DFI logic, so the ``clk_dfi<n>`` inputs are not used. ``scan_mode`` must be set 
 kept steady, because it switches the clock roots. Every flop is on a chain of at most 2,000 flops, so one load
 takes at most 20 us at 100 MHz. A chain port with no chain behind it reads low.
 
-Until a capture constraint set checks hold between the DFI and core trees, the test program sets only one
-bit of ``scan_cap_en`` in each capture. Capturing both domains at once can race between the trees.
+The test program sets only one bit of ``scan_cap_en`` in each capture, because capturing both domains at once
+can race between the DFI and core trees. The block's capture constraints check that case, and the hold they
+ask for is not yet met inside the lanes nor checked at the top.
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_cap_en`` are tied low. ``scan_in`` is ignored and
 ``scan_out`` may be left open.
@@ -194,7 +195,7 @@ ports                           clock      budget outside the block    driver   
 ``cfg_phase``                   clk_core   400 ps of 888.9 ps                         10 fF
 ``axi_*``                       clk_cfg    980 ps of 1777.8 ps         BUFx4f_ASAP7   10 fF
 ``irq``                         clk_cfg    980 ps of 1777.8 ps                        10 fF
-``scan_in``, ``scan_out``       scan_clk   timed in shift only         BUFx4f_ASAP7   10 fF
+``scan_in``, ``scan_out``       scan_clk   timed in shift and capture  BUFx4f_ASAP7   10 fF
 ``scan_mode``, ``scan_en``      none       steady within each mode     BUFx4f_ASAP7
 ``scan_cap_en``                 none       steady within each mode     BUFx4f_ASAP7
 ``rst_core_n``                  none       asynchronous                BUFx4f_ASAP7

@@ -275,8 +275,12 @@ Every clock root has a ``clock_gate``. In functional mode (``scan_mode`` low) th
 (``scan_mode`` high, ``scan_en`` low) ``scan_cap_en[0]`` lets the core-domain trees pulse and ``scan_cap_en[1]``
 the DFI trees. Each lane's DFI root is a ``clock_mux`` (``clk_dfi``, ``clk_core``, selected by ``scan_mode``)
 followed by its gate, so in test the lane's DFI tree runs from the lane's ``clk_core`` input, which then
-carries ``scan_clk``. A test program can thus capture one domain at a time, which avoids the hold races between
-the DFI and core trees until a capture constraint set checks them.
+carries ``scan_clk``.
+
+With both bits set, one ``scan_clk`` pulse clocks both trees of a lane, and the paths between them race unless
+they meet hold. The ``capture`` constraints time that case. On the routed lane this hold is not met yet (run
+K1), and at the top it has not been checked, so a test program captures one domain at a time until both are
+closed.
 
 Sizes and margins
 -----------------
@@ -424,10 +428,9 @@ clock                           source                                         p
 ``scan_clk``                    test pin on the west edge                      10 ns      every flop, in test
 =============================== ============================================== ========== ===============================
 
-At the lane level the DFI clock is ``clk_dfi``, and in shift ``scan_clk`` is defined on the lane's ``clk_core``
-port. The modes are ``func`` (``scan_mode`` and ``scan_en`` low) and ``shift`` (both high), held by case
-analysis. A third set, ``capture`` (``scan_mode`` high, ``scan_en`` low, hold checked between the trees), is
-planned with the scan work.
+At the lane level the DFI clock is ``clk_dfi``, and in the test modes ``scan_clk`` is defined on the lane's
+``clk_core`` port. The modes are ``func`` (``scan_mode`` and ``scan_en`` low), ``shift`` (both high) and
+``capture`` (``scan_mode`` high, ``scan_en`` low, both ``scan_cap_en`` bits high), held by case analysis.
 
 In test ``scan_clk`` replaces clk_core at the top's root mux beside the pin, the clk_cfg divider is bypassed,
 and every lane's DFI root mux selects the lane's ``clk_core`` input. There is then one scan clock
@@ -511,6 +514,13 @@ as the locked limits expect. Times are in ps and loads in fF, the units of the A
   same hold exception as in ``func``, with that reason written beside them. The scan shift simulation and the
   floorplan and scan rules check show that every such flop is on a chain with its scan enable on
   ``scan_en``. Every other path keeps its hold check in ``shift``.
+- In ``capture`` every flop takes ``D`` and one ``scan_clk`` edge clocks both trees, so the crossing paths are
+  paths of one clock. They keep setup and hold with no exception. The DFI tree has a clock of its own name,
+  ``scan_clk_dfi``, generated on its root gate as in ``shift``, so that its ports count from its own registers.
+  The DFI reset stays asynchronous and is bounded as in ``func``.
+- At the top both test sets put ``scan_clk`` on the ``clk_dfi<n>`` ports too, because the lanes' timing views
+  relate their DFI pins to their ``clk_dfi`` pin. The ``shift`` and ``capture`` sets share their clocks, port
+  delays and reset bounds, and they must be changed together.
 
 Power
 -----
@@ -575,7 +585,7 @@ Targets
 target                          value                                          measured by
 =============================== ============================================== ================================
 setup                           met at SS (0.63 V, 100 C), ``func``             sign-off ``slack``
-hold                            met at SS, TT and FF, ``func`` and ``shift``    sign-off ``slack``
+hold                            met at SS, TT and FF, in every mode            sign-off ``slack``
 uncertainty                     setup 25 ps core, 30 ps DFI, 50 ps cfg,        sign-off ``sdc``
                                 hold 10 ps
 port budgets                    DFI 450 ps, ``ctl*`` and ``scr_*`` 400 ps,      sign-off ``sdc`` and ``slack``
