@@ -61,6 +61,25 @@ S4    top      T16    not finished in the session; size open, structure, crossin
                       `Top route`_)
 ===== ======== ====== ============================================================== ========
 
+Constraint runs
+---------------
+
+Single sign-off checks and early runs that decided something about a constraint set.
+
+===== ======== ====== ============================================================== ========
+run   level    layout result                                                         commit
+===== ======== ====== ============================================================== ========
+K0    lane     L10    early: sdc failed, the capture clock fell back to the core's     --
+                      target period (`Scan capture`_)
+K1    lane     L10    slack: func and shift pass, hold in capture fails at SS, TT      36468ab
+                      and FF (`Scan capture`_)
+K2    lane     L10    early: sdc, constrained and exceptions pass in all three modes   36468ab
+K3    lane     L10    crossings: pass, with capture searched                           9e0fc2b
+K4    lane     L10    electrical: pass in all three modes                              9e0fc2b
+K5    top      T16    early on the synthesized netlist: sdc, constrained and           0de7932
+                      exceptions pass in all three modes
+===== ======== ====== ============================================================== ========
+
 .. _Lane first placement: lane-first-placement.rst
 .. _Top first placements: top-first-placement.rst
 .. _Top port stages: top-port-stages.rst
@@ -68,6 +87,7 @@ S4    top      T16    not finished in the session; size open, structure, crossin
 .. _Top scan: top-scan.rst
 .. _Lane route: lane-route.rst
 .. _Top route: top-route.rst
+.. _Scan capture: scan-capture.rst
 
 Bench runs
 ----------
