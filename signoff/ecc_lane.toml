@@ -18,6 +18,19 @@ sdc = ["constraints/ecc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ecc_lane.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ecc_lane.capture.sdc"]
+
+# CAPTURE CLOCK
+# The locked limits give scan_clk its 10 ns period and uncertainty in shift alone. Capture runs on the same test
+# clock, so it gets the same figures here, which keeps it from falling back to the core's target period.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.050]
+
 # SCAN
 [[inserted]]
 hold = { scan_mode = 0, scan_en = 0, scan_cap_en = 0 }
@@ -40,16 +53,16 @@ input_ns = [0.0, 0.4444]
 name = ["sts_*", "evt_*"]
 output_ns = [0.0, 0.4444]
 
-# SHIFT MODE
+# TEST MODES
 [[timing.port]]
 name = "dfi_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "clk_dfi"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.45]
 
 # STRUCTURE
@@ -82,10 +95,14 @@ from = ["rst_dfi_n"]
 to = ["u_dfi_reset.stage", "u_dfi_reset_core.stage"]
 reason = "the DFI reset is synchronized into both of the lane's domains and used synchronously"
 
+# rst_core_n comes from the top's reset synchronizer. In capture that synchronizer and both of the lane's trees
+# run on scan_clk, so the path into the DFI reset synchronizer is a path of one clock, timed for hold, and no
+# crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_dfi.stage"]
+modes = ["func"]
 reason = "the core reset reaches the DFI domain only through its synchronizer"
 
 [[crossing]]
