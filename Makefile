@@ -21,8 +21,9 @@ LANE_RTL := $(sort $(wildcard rtl/common/*.v rtl/lane/*.v))
 LANE_HEADERS := $(wildcard rtl/common/*.vh)
 LANE_FUNC_SDC := constraints/ecc_lane.func.sdc
 LANE_SHIFT_SDC := constraints/ecc_lane.shift.sdc
+LANE_CAPTURE_SDC := constraints/ecc_lane.capture.sdc
 FLOW_COMMON := flow/common/setup.tcl flow/common/parasitics.tcl tools/router.tcl
-LANE_ENV := LANE_OUT=$(LANE) LANE_NETLIST=$(LANE)/synth.v LANE_SDC=$(LANE_FUNC_SDC)
+LANE_ENV := LANE_OUT=$(LANE) LANE_NETLIST=$(LANE)/synth.v LANE_SDC=$(LANE_FUNC_SDC) LANE_CAPTURE_SDC=$(LANE_CAPTURE_SDC)
 
 lane: lane-place lane-gds lane-views lane-image
 lane-synth: $(LANE)/synth.v
@@ -69,7 +70,12 @@ $(LANE)/7_clock_tree.odb $(LANE)/7_clock_tree.def $(LANE)/7_clock_tree.v &: $(LA
 		flow/lane/clock_tree.tcl flow/common/clock_build.tcl flow/common/added_cells.tcl $(LANE_CORNERS)
 	$(LANE_ENV) $(PNR) flow/lane/clock_tree.tcl > $(LANE)/logs/7_clock_tree.log 2>&1 || { tail -20 $(LANE)/logs/7_clock_tree.log; exit 1; }
 
-$(LANE)/8_global_route.odb $(LANE)/8_global_route.def &: $(LANE)/7_clock_tree.odb $(LANE_FUNC_SDC) \
+# Hold in scan capture, in a session with the capture constraints alone.
+$(LANE)/7_capture_hold.odb $(LANE)/7_capture_hold.def &: $(LANE)/7_clock_tree.odb $(LANE_CAPTURE_SDC) \
+		flow/lane/capture_hold.tcl flow/common/added_cells.tcl $(LANE_CORNERS)
+	$(LANE_ENV) $(PNR) flow/lane/capture_hold.tcl > $(LANE)/logs/7_capture_hold.log 2>&1 || { tail -20 $(LANE)/logs/7_capture_hold.log; exit 1; }
+
+$(LANE)/8_global_route.odb $(LANE)/8_global_route.def &: $(LANE)/7_capture_hold.odb $(LANE_FUNC_SDC) \
 		flow/lane/global_route.tcl flow/common/added_cells.tcl $(LANE_CORNERS)
 	$(LANE_ENV) $(PNR) flow/lane/global_route.tcl > $(LANE)/logs/8_global_route.log 2>&1 || { tail -20 $(LANE)/logs/8_global_route.log; exit 1; }
 

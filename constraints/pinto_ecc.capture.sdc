@@ -2,12 +2,21 @@
 
 # SCAN_CLK
 # As in shift, scan_clk replaces clk_core at the root multiplexer beside the pin and reaches every lane through
-# the trunk, where it also clocks the lane's DFI tree. The lanes' timing views relate their DFI pins to their
-# clk_dfi pin, so the clock is also defined on the clk_dfi ports, and one clock from nine ports puts every lane
-# pin on scan_clk. The clk_cfg gate passes every pulse while scan_cap_en[0] is high.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_dfi*}]
+# the trunk, where it also clocks the lane's DFI tree through its root mux. The clk_cfg gate passes every pulse
+# while scan_cap_en[0] is high.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 50 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# CLK_DFI0 TO CLK_DFI7
+# As in shift: the PHY clocks reach only the lanes' DFI root muxes, which do not pass them in test. They keep a
+# clock because the lanes' views give clk_dfi as a clock pin; every arc of the views from that pin is taken out
+# below, so nothing is timed on these clocks.
+foreach n {0 1 2 3 4 5 6 7} {
+    create_clock -name clk_dfi$n -period 1250 [get_ports clk_dfi$n]
+    set_clock_uncertainty -setup 50 [get_clocks clk_dfi$n]
+    set_clock_uncertainty -hold 10 [get_clocks clk_dfi$n]
+}
 
 # MODE
 set_case_analysis 1 [get_ports scan_mode] ;# test, scan_clk at the root and the cfg divider bypassed
@@ -15,6 +24,17 @@ set_case_analysis 0 [get_ports scan_en] ;# capture, every scan flop takes its D 
 # Both capture enables are held high because only then does one pulse clock the core, cfg and DFI trees
 # together, which is the case in which paths between them race. With a bit low its trees stand still.
 set_case_analysis 1 [get_ports {scan_cap_en[0] scan_cap_en[1]}]
+
+# LANE VIEWS
+# As in shift, the views hold the functional arcs from clk_dfi as well as the test arcs from clk_core. Flat
+# timing reads the lanes' netlists instead, where the DFI root mux under case analysis does the same, so this
+# applies only where the views are loaded.
+if {[llength [get_lib_cells -quiet */ecc_lane]]} {
+    foreach n {0 1 2 3 4 5 6 7} {
+        # In test every lane's DFI registers take clk_core through the root mux, so no arc starts at clk_dfi
+        set_disable_timing -from clk_dfi [get_cells u_lane$n]
+    }
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

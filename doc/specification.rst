@@ -528,9 +528,16 @@ as the locked limits expect. Times are in ps and loads in fF, the units of the A
   paths of one clock. They keep setup and hold with no exception. The DFI tree has a clock of its own name,
   ``scan_clk_dfi``, generated on its root gate as in ``shift``, so that its ports count from its own registers.
   The DFI reset stays asynchronous and is bounded as in ``func``.
-- At the top both test sets put ``scan_clk`` on the ``clk_dfi<n>`` ports too, because the lanes' timing views
-  relate their DFI pins to their ``clk_dfi`` pin. The ``shift`` and ``capture`` sets share their clocks, port
-  delays and reset bounds, and they must be changed together.
+- The lane's timing views serve every mode, so they are written with ``scan_mode`` free: through the DFI root
+  mux they relate the DFI pins to the ``clk_core`` pin as well as to the ``clk_dfi`` pin, the path behind the
+  mux having a clock of its own name bounded between the trees as in ``shift``. The top takes out the other
+  mode's arcs on each lane: those from ``clk_core`` to the DFI pins in ``func``, and every arc from ``clk_dfi``
+  in ``shift`` and ``capture``, where ``scan_clk`` is defined on its own pin only and the ``clk_dfi<n>`` ports
+  keep clocks that time nothing. The ``shift`` and ``capture`` sets share their clocks, port delays and reset
+  bounds, and they must be changed together.
+- The lane's flow repairs hold in ``capture`` in a stage of its own after the clock tree, with the capture
+  constraints alone and 20 ps more hold uncertainty between the two trees than sign-off uses, because that
+  mode is not repaired again after routing.
 
 Power
 -----

@@ -4,7 +4,7 @@ source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/common/added_cells.tcl
 set out $::env(LANE_OUT)
-read_db $out/7_clock_tree.odb
+read_db $out/7_capture_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 source flow/common/parasitics.tcl
