@@ -28,7 +28,24 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
 set_clock_uncertainty -hold 30.0 -from [get_clocks scan_clk] -to [get_clocks scan_clk_dfi]
 set_clock_uncertainty -hold 30.0 -from [get_clocks scan_clk_dfi] -to [get_clocks scan_clk]
 set before [cell_names]
+
+# CORE RESET INTO THE DFI RESET SYNCHRONIZER
+# This path has a window of its own. In capture it needs about 52 ps more delay at FF than the input buffer
+# gives, since the DFI tree is clocked later than the core tree's mean arrival, from which the input counts.
+# In function the core period bounds it into the synchronizer from 444.4 ps after that mean arrival, which
+# leaves about 150 ps at SS for the whole path. A cell's delay at SS is 2.2 (BUFx6f) to 2.5 (BUFx2, delay
+# cells) times that at FF here, so only the fastest ratio leaves room on both sides: eight BUFx6f give about
+# 64 ps at FF and 140 ps at SS, about 12 ps of hold in capture and 11 ps of setup in function. They are kept
+# from resizing, and the repair below passes this path by.
+set reset_d [get_pins {u_core_reset_dfi.stage[0]$_DFF_P_/D}]
+for {set i 0} {$i < 8} {incr i} {
+    set buffer [insert_buffer -load_pins $reset_d -buffer_cell BUFx6f_ASAP7_75t_L \
+        -buffer_name capture_reset_delay -net_name capture_reset_delay]
+    set_dont_touch $buffer
+}
+set_false_path -hold -from [get_ports rst_core_n] -to $reset_d
 repair_timing -hold -hold_margin 5
+unset_path_exceptions -hold -from [get_ports rst_core_n] -to $reset_d
 report_added_cells 7_capture_hold $before $out/reports/7_capture_hold.rpt
 
 # LEGALIZATION
@@ -41,6 +58,8 @@ estimate_parasitics -placement
 check_supplies {VDD VSS}
 report_stage 7_capture_hold $out/reports/7_capture_hold_stage.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/reports/7_capture_hold_paths.rpt
+report_checks -path_delay min -to $reset_d -format full_clock_expanded > $out/reports/7_capture_hold_reset.rpt
+report_checks -path_delay min -to $reset_d -corner FF >> $out/reports/7_capture_hold_reset.rpt
 
 write_db $out/7_capture_hold.odb
 write_def $out/7_capture_hold.def
