@@ -23,8 +23,7 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
 
 # Paths inside one tree are those of the functional mode, which the clock tree stage repaired with the same
 # margin. The paths between the trees get 20 ps more, as hold uncertainty between the two clocks in this
-# session only, because the routed lane's wires are longer than the placement estimate and this mode is not
-# repaired again after routing.
+# session only, because this mode is not repaired again after routing.
 set_clock_uncertainty -hold 30.0 -from [get_clocks scan_clk] -to [get_clocks scan_clk_dfi]
 set_clock_uncertainty -hold 30.0 -from [get_clocks scan_clk_dfi] -to [get_clocks scan_clk]
 set before [cell_names]
@@ -33,10 +32,11 @@ set before [cell_names]
 # This path has a window of its own. In capture it needs about 52 ps more delay at FF than the input buffer
 # gives, since the DFI tree is clocked later than the core tree's mean arrival, from which the input counts.
 # In function the core period bounds it into the synchronizer from 444.4 ps after that mean arrival, which
-# leaves about 150 ps at SS for the whole path. A cell's delay at SS is 2.2 (BUFx6f) to 2.5 (BUFx2, delay
-# cells) times that at FF here, so only the fastest ratio leaves room on both sides: eight BUFx6f give about
-# 64 ps at FF and 140 ps at SS, about 12 ps of hold in capture and 11 ps of setup in function. They are kept
-# from resizing, and the repair below passes this path by.
+# leaves about 150 ps at SS for the whole path. A buffer's delay at SS is about 2.2 (BUFx6f) to 2.5 (BUFx2)
+# times its delay at FF on this path, so the faster ratio is taken: eight BUFx6f give about 64 ps at FF and 140
+# ps at SS on the placement estimate. The hold repair's own delay cells were made fast again by the functional
+# setup repair of the next stage, so these buffers are kept from resizing, and the repair below passes this
+# path by.
 set reset_d [get_pins {u_core_reset_dfi.stage[0]$_DFF_P_/D}]
 for {set i 0} {$i < 8} {incr i} {
     set buffer [insert_buffer -load_pins $reset_d -buffer_cell BUFx6f_ASAP7_75t_L \
@@ -46,6 +46,13 @@ for {set i 0} {$i < 8} {incr i} {
 set_false_path -hold -from [get_ports rst_core_n] -to $reset_d
 repair_timing -hold -hold_margin 5
 unset_path_exceptions -hold -from [get_ports rst_core_n] -to $reset_d
+
+# The functional repair of the next stages does not see these paths' hold and took some of these cells out
+# again (runs K8 and K9: write buffer words into the write drive 2.9 and 10.0 ps short at FF), so every cell
+# that this step adds is kept.
+foreach name [dict keys [dict remove [cell_names] {*}[dict keys $before]]] {
+    set_dont_touch [get_cells $name]
+}
 report_added_cells 7_capture_hold $before $out/reports/7_capture_hold.rpt
 
 # LEGALIZATION
