@@ -8,10 +8,10 @@ proc extract_wires {rules} {
 }
 
 # Setup and hold repair on routed wires, in rounds that route their changes and extract again
-proc repair_on_routes {rules top_layer {every_gain 0}} {
+proc repair_on_routes {rules top_layer {every_gain 0} {bottom_layer M1}} {
     set gain [expr {$every_gain ? "-all_gains" : ""}]
     repair_routed_timing {*}$gain -hold_margin 5 -extract_args [list -ext_model_file $rules] \
-        -route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
 
 # The router's repair buffers every net into or over a hardened block against crosstalk, which no limit of
