@@ -20,7 +20,7 @@ set_thread_count 8
 # ROUTE AGAIN
 # The first route rests on its last violations. A new seed starts the router again from the routed wires,
 # which it keeps where they are clean.
-detailed_route -or_seed 7 -output_drc $out/reports/9_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -or_seed 7 -output_drc $out/reports/9_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 finish_detailed_route
 
 # REPAIR ON EXTRACTED WIRES
@@ -29,7 +29,7 @@ extract_wires $rules
 read_sdc $::env(TOP_SDC)
 report_top_stage 9_eco_before_repair $out/reports/9_eco_before_repair.rpt
 set before [cell_names]
-repair_on_routes $rules M7 1
+repair_on_routes $rules M7 1 M2
 report_top_added_cells 9_eco_repair $before $out/reports/9_eco_added.rpt
 
 report_top_stage 9_eco $out/reports/9_eco.rpt
