@@ -37,6 +37,14 @@ T16         top      routed, GDS  +0.1             0            +5.1      0     
 T17         top      global route -170.0           -23,970      --        --        --      --             `Top route`_
 L11         lane     routed, GDS  +59.7            0            +5.0      0         0       12,956         `Clock insertion`_
 T18         top      routed       -6.4             -41.2        -8.4      0         464     13,867         `Clock insertion`_
+L12         lane     routed, GDS  +77.9            0            +5.1      0         0       12,975         `Scan capture`_
+L13         lane     routed, GDS  +23.7            0            +5.6      0         0       13,075         `Scan capture`_
+L14         lane     routed, GDS  +26.0            0            +5.1      0         0       --             `Scan capture`_
+L15         lane     routed, GDS  +57.6            0            +6.1      0         0       13,079         `Scan capture`_
+T20         top      routed, GDS  +6.1             0            +5.1      3         457     13,863         `Top routing`_
+T21         top      routed, GDS  -21.4            -191.0       -15.0     2         223     13,820         `Top routing`_
+T22         top      routed, GDS  +5.5             0            +5.1      3         3       13,864         `Top routing`_
+T23         top      global route --               --           --        --        --      --             `Top routing`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,
@@ -61,6 +69,14 @@ S3    lane     L10    FAIL only through the pending row of ``record``; figures  
 S4    top      T16    not finished in the session; size open, structure, crossings,     f1c116b
                       lvs, slack and electrical failed, eleven checks passed (see
                       `Top route`_)
+S5a   lane     L10    stopped by the machine's memory at 08:18, holding 12.2 GB,     94cdd06
+                      while a CI check ran beside it (`Top sign-off`_)
+S5    lane     L10    started at 08:24; the machine was replaced before it ended,    94cdd06
+                      and its results were lost
+S6a   top      T16    stopped by the machine's memory after 38 min (14.3 GB)         94cdd06
+                      (`Top sign-off`_)
+S6b   top      T16    stopped by the machine's memory after 48 min (29.4 GB); eleven 94cdd06
+                      checks passed and size open before it (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 Constraint runs
@@ -80,6 +96,14 @@ K3    lane     L10    crossings: pass, with capture searched                    
 K4    lane     L10    electrical: pass in all three modes                              9e0fc2b
 K5    top      T16    early on the synthesized netlist: sdc, constrained and           0de7932
                       exceptions pass in all three modes
+K6    top      T16    own timing sessions with the lanes' views for every mode:      d9b4739
+                      shift DFI output hold from -510.2 to +51.7 ps at SS
+                      (`Lane views`_)
+K7    lane     L12    slack: hold in capture fails on the core reset path only         248d454
+                      (`Scan capture`_)
+K8    lane     L13    slack: hold in capture -2.9 ps at FF on 4 write buffer words   835519d
+K9    lane     L14    slack: hold in capture -10.0 ps at FF on 19 such words           --
+K10   lane     L15    slack and electrical pass in all three modes                     c0a4e1d
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst
@@ -91,6 +115,9 @@ K5    top      T16    early on the synthesized netlist: sdc, constrained and    
 .. _Top route: top-route.rst
 .. _Clock insertion: clock-insertion.rst
 .. _Scan capture: scan-capture.rst
+.. _Lane views: lane-views.rst
+.. _Top routing: top-routing.rst
+.. _Top sign-off: top-signoff.rst
 
 Bench runs
 ----------

@@ -103,6 +103,44 @@ Hold in capture is not met at the lane, so the test program keeps capturing one 
 setup slack in capture equals shift's (+51.8 ps at SS, on the DFI reset's bound), since the 10 ns period
 leaves every other path about 9 ns.
 
+Hold repair in capture (L12 to L15)
+-----------------------------------
+
+The lane's flow now repairs hold in capture in a stage of its own (``flow/lane/capture_hold.tcl``), between
+the clock tree and global routing, in a session that reads the capture constraints alone, with 20 ps more
+hold uncertainty between the two trees than sign-off uses. Each layout below was routed to GDS by ``make
+lane`` and checked with ``signoff run signoff/ecc_lane.toml --only slack,electrical``; electrical passed in
+all three modes every time.
+
+===== ====== ==================================================== ===================================================
+run   layout flow change                                          slack check
+===== ====== ==================================================== ===================================================
+K7    L12    the stage added, with the hold repair's margin of    hold in capture -26.6, -27.1 and -26.9 ps at SS,
+             20 ps at first, which added 12,571 cells, most on    TT and FF, on ``rst_core_n`` into
+             paths inside one tree, and then with the 20 ps on    ``u_core_reset_dfi`` alone
+             paths between the trees only (622 cells, 0.33% of
+             cell area)
+K8    L13    eight BUFx6f on that reset path, kept from resizing  the reset path passes; hold in capture -2.9 ps at
+                                                                  FF on 4 write buffer words into the write drive
+K9    L14    40 ps in place of 20 between the trees (not          hold in capture -10.0 ps at FF on 19 such words
+             committed)
+K10   L15    20 ps again, and every cell that the stage adds kept pass: setup +5.7 ps, hold +25.3, +13.9 and +5.0
+                                                                  ps at SS, TT and FF, in every mode
+===== ====== ==================================================== ===================================================
+
+- On L12 the stage had put three delay cells on the reset path, and the functional setup repair of the next
+  stage made them BUFx6f again: in function that path is bounded into its synchronizer at one core period from
+  444.4 ps after the core tree's mean arrival, which leaves about 150 ps at SS for the whole path, while
+  capture needs about 52 ps more than the input buffer at FF. The window fits only cells whose delay at SS is
+  a small multiple of that at FF: BUFx2 read 28.6 ps at SS and 11.4 ps at FF there, BUFx6f about 19 and 8.6.
+  With eight BUFx6f the path reads +5.7 ps of setup at SS in function and shift, the lane's worst setup path.
+- On L13 and L14 the misses were paths whose hold cells from the capture stage were gone by the global route:
+  the functional repair there does not see capture hold and took them out. More margin (L14) only moved the
+  loss elsewhere. The stage now keeps every cell it adds (947 on L14, 627 on L15).
+
+The figures of L15 at SS (flow, extracted): clk_core +57.6 ps, clk_dfi +5.0 ps on the reset path, hold +6.1 ps,
+no router violation, 64,174 cells and 13,078.9 um2.
+
 Top
 ---
 
@@ -115,14 +153,16 @@ K5 reads the capture set cleanly on the top's netlist, as CI will (CI uses views
 The same early run on T16's final DEF read all three modes' constraints in its timing sessions without a
 warning, but the machine ran out of memory beside other jobs before its audit sessions ended, and it gave no
 verdict. A crossings run on the top (``--only crossings``) was stopped the same way. So the top's capture set is
-judged only on the netlist, and its crossing entries for capture only at the lane. In shift the top's DFI outputs
-miss output hold by 454 ps, because the lanes' views launch them from the ``clk_dfi<n>`` pins
-(``pinto_ecc:slack``). The capture set relates those pins in the same way, so we expect the same miss there,
-though it was not measured.
+judged only on the netlist, and its crossing entries for capture only at the lane. K5 ran with the top's
+first capture set, which put ``scan_clk`` on the ``clk_dfi<n>`` ports as the shift set then did. Both test sets
+now define ``scan_clk`` on its own pin and take out the lanes' ``clk_dfi`` arcs, since the lanes' views carry
+the test arcs from ``clk_core`` (run K6, ``runs/lane-views.rst``); the capture set with that change has not
+been read at the top by the sign-off command yet.
 
 Not run
 -------
 
 The top's slack in capture, the constraint audit without ``--early`` (clocks, sdc, constrained and exceptions,
 hours at the lane), flat timing in capture, and a simulation of a capture cycle. Any change to the lane's
-clock tree moves the latencies above, so K1 must be run again on each new lane layout.
+clock tree moves the latencies above, so the slack check must be run again on each new lane layout, as K7 to
+K10 were.

@@ -18,7 +18,7 @@ set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_A
 # DETAILED ROUTE
 # Eight threads whatever the caller gives, so that the route repeats. M1 carries only the cells' own pins,
 # as in the lane: routed on M1 too, the packed hold cells in the channel tops and along the south edge left
-# 255 M1 corner spacing violations of 457 after the ECO stage (run T20); from M2 up, 17 were left in all
+# 255 M1 corner spacing violations of 457 after the ECO stage (run T20); from M2 up, 3 were left in all
 # (run T22, from the same global route).
 set_thread_count 8
 detailed_route -output_drc $out/reports/9_detail_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
