@@ -45,6 +45,7 @@ T20         top      routed, GDS  +6.1             0            +5.1      3     
 T21         top      routed, GDS  -21.4            -191.0       -15.0     2         223     13,820         `Top routing`_
 T22         top      routed, GDS  +5.5             0            +5.1      3         3       13,864         `Top routing`_
 T23         top      global route --               --           --        --        --      --             `Top routing`_
+T24         top      routed, GDS  +0.6             0            +5.3      1         11      13,870         `Top routing`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,

@@ -16,7 +16,7 @@ T22         L12      T20's global route, then detailed routes from    +5.5      
                      M2 up
 T23         L13      one site of padding beside every delay cell      --           --        --          --
                      before legalization (trial)
-T24         L15      T22's routing from synthesis on                  not yet run
+T24         L15      T22's routing from synthesis on                  +0.6         +5.3      11          13,869.6
 =========== ======== ================================================ ============ ========= =========== ==========
 
 Router violations (T20, T22)
@@ -58,3 +58,29 @@ hold cells from 3,860 to 1,517 and the router violations to 223, but setup misse
 endpoints and hold by 15.0 ps, all in the request stages behind the controller inputs (the same endpoints that
 T18 missed by less), so it was not taken. The band stays a trial (it is not in the flow), and the electrical
 check's port buffer item stays pending.
+
+The rebuilt top (T24)
+---------------------
+
+T24 is ``make top-gds`` at commit a4edf40 on the views of L15 (the lane rebuilt on this machine by ``make lane``,
+which gave L15's figures again: clk_core +57.6 ps, clk_dfi +5.0 ps, hold +6.1 ps). Its detailed route and ECO
+stage run from M2 up, as T22's did, but from a global route of their own (overflow 1 before the stage's repair; the incremental route after the
+repair started from an overflow of 469 on 5 nets and printed no final figure).
+The flow's figures on extracted wires:
+
+- setup: clk_core +0.6 ps, clk_cfg +81.2 ps, the DFI clocks +126.6 ps; hold +25.0 ps at SS and +5.3 ps at FF;
+- worst class slacks (setup/hold ps): top to lane +67.6/+15.2, lane to top +28.0/+26.4, into the SRAMs
+  +172.4/+6.0, out of the SRAMs +51.3/+143.5;
+- 100,368 standard cells, 13,869.6 um2, SLVT 19.2% of cells; hold cells 12,488 and 1,086.6 um2 (7.8% of cell
+  area): same-domain 609.6, lane pins 344.3, macro 70.0 and scan 62.7 um2;
+- clock: the top's flops at 728.5 to 786.8 ps from the pin at SS (58.3 ps of skew), the lanes' clk_core pins at
+  474.2 to 510.0 ps, the SRAM clock pins at 729.0 to 785.2 ps;
+- SRAM clock lead over the input registers up to 51.4 ps on ``g_bank[3]`` macros 2 and 3 (25.2 to 51.4 ps over
+  their 80 registers), against 40 ps; the other banks read at most 25.1 ps;
+- 11 router violations after the ECO stage (the report lists 14 markers: 11 shorts, 6 on M4, 4 on M2 and 1
+  on M6, and 3 end-of-line markers on M2), all inside 0.7 x 7 um at x = 373.7 to 374.4 um, y = 1.8 to 8.2 um
+  on the south edge, where channel 2's request stage registers (``entry0``/``entry1`` bits 256 to 284) stand
+  in a column with about thirty hold and rebuffer cells around them.
+
+.. image:: images/pinto_ecc_routed.png
+   :width: 100%
