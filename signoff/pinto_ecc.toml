@@ -146,15 +146,17 @@ modes = ["func"]
 reason = "the synchronized core reset enters each lane, which synchronizes it again into its DFI domain"
 
 [[crossing]]
-scheme = "static"
-from = ["scan_in", "scan_cap_en[0]"]
-to = ["u_lane*.scan_in", "u_cfg_clock_gate.u_icg.ENA"]
-modes = ["func"]
-reason = "scan inputs carry nothing in the functional mode, where scan_mode and scan_en are low"
+scheme = "other"
+from = ["u_core_reset_sync.stage[1]"]
+to = ["u_lane*.rst_core_n"]
+modes = ["capture"]
+reason = "in capture each lane's DFI tree runs on scan_clk through its root mux, so the synchronized core reset into the lane's DFI reset synchronizer is a path within scan_clk, timed for setup and hold by the capture constraints; the clk_dfi clocks on the PHY clock ports clock nothing in this mode"
 
+# The lanes' views carry the test arcs, so the lanes' capture enables are endpoints of the top, and the lanes'
+# scan outputs are launched by clk_core and timed to the scan_out ports, which leaves no crossing there.
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.scan_out"]
-to = ["scan_out"]
+from = ["scan_in", "scan_cap_en"]
+to = ["u_lane*.scan_in", "u_lane*.scan_cap_en", "u_cfg_clock_gate.u_icg.ENA"]
 modes = ["func"]
-reason = "scan outputs are undefined in the functional mode and are read only in shift"
+reason = "scan inputs and capture enables carry nothing in the functional mode: with scan_mode and scan_en low every scan flop takes its D input, and each clock gate's enable is high whatever scan_cap_en gives"
