@@ -71,16 +71,32 @@ The flow's figures on extracted wires:
 - setup: clk_core +0.6 ps, clk_cfg +81.2 ps, the DFI clocks +126.6 ps; hold +25.0 ps at SS and +5.3 ps at FF;
 - worst class slacks (setup/hold ps): top to lane +67.6/+15.2, lane to top +28.0/+26.4, into the SRAMs
   +172.4/+6.0, out of the SRAMs +51.3/+143.5;
-- 100,368 standard cells, 13,869.6 um2, SLVT 19.2% of cells; hold cells 12,488 and 1,086.6 um2 (7.8% of cell
+- 100,368 standard cells, 13,869.6 um2, SLVT 19.2% of cells; hold cells 13,488 and 1,086.6 um2 (7.8% of cell
   area): same-domain 609.6, lane pins 344.3, macro 70.0 and scan 62.7 um2;
 - clock: the top's flops at 728.5 to 786.8 ps from the pin at SS (58.3 ps of skew), the lanes' clk_core pins at
   474.2 to 510.0 ps, the SRAM clock pins at 729.0 to 785.2 ps;
 - SRAM clock lead over the input registers up to 51.4 ps on ``g_bank[3]`` macros 2 and 3 (25.2 to 51.4 ps over
   their 80 registers), against 40 ps; the other banks read at most 25.1 ps;
+- the project's checks on T24 and L15 (``scripts/cell_mix.py`` and ``scripts/check_floorplan.py``, as ``make
+  signoff-scripts`` runs them) pass: hold cells 7.83% of the top's standard-cell area by its own classes (macro
+  and lane pins 3.03%, same-domain 4.36%, scan 0.44%) and 4.18% of the lane's, SLVT 19.2% and 3.0%, and the
+  floorplan, pin, keep-out, orientation, layer and chain rules of both levels;
 - 11 router violations after the ECO stage (the report lists 14 markers: 11 shorts, 6 on M4, 4 on M2 and 1
   on M6, and 3 end-of-line markers on M2), all inside 0.7 x 7 um at x = 373.7 to 374.4 um, y = 1.8 to 8.2 um
   on the south edge, where channel 2's request stage registers (``entry0``/``entry1`` bits 256 to 284) stand
   in a column with about thirty hold and rebuffer cells around them.
+
+That spot is the east end of channel 2's port register fence (``ports_ctl2``, x = 262.7 to 375.0 um, y = 1.1
+to 7.3 um). The fence was sized for its registers at about half density, but the repair stages' hold and
+rebuffer cells, which join no fence, were legalized into the same rows at its end (five hold cells stand at
+y = 3.5 um between x = 373.5 and 374.4 um), and the wires of the request stage turn north there. A fix belongs
+in placement (room at the fences' ends, or padding on the fenced registers) and is to be judged at the detailed
+route of a rebuilt top; it was not tried in this run.
+
+A trial that moved no cell (T24r, not kept in the flow) read T24's ECO database, took the wires off the 285
+signal nets that the markers name or that reach one of the 169 cells within 2 um of them, and routed them again
+from M2 up with the rest fixed. The router ended with 24 violations in place of 11 (19 shorts: 8 on M2, 4 on M4 and 7 on
+M6), at the same timing (clk_core +0.6 ps, hold +5.2 ps at FF), which points at the placement as the cause.
 
 .. image:: images/pinto_ecc_routed.png
    :width: 100%

@@ -1,5 +1,5 @@
 Top: whole sign-off runs and the machine's memory
-================================================
+=================================================
 
 The top's first whole run (S4, on T16) had not ended when its session closed. Two more whole runs of the same
 layout, ``signoff run signoff/pinto_ecc.toml --record``, were started with the time-outs lengthened by a quarter
@@ -30,3 +30,26 @@ The top's whole run therefore needs the machine to itself: about 30 GB for the c
 each timing session of the flat top, on a machine of 47 GB. At the rate of S4 it then takes four to five
 hours, most of it in DRC over 531 windows and in the two constraint audits that stop at their time-outs. It is
 the first thing to run in the next session, with nothing beside it.
+
+Whole run on T24 (S8)
+---------------------
+
+``signoff run signoff/pinto_ecc.toml --record -j 6`` was started on T24 at 13:24, at commit 4df2b5e, beside the
+lane's whole run (S7), which was given the lower claim on memory. It passed its first checks in 51 minutes::
+
+    PASS  lock, structure, design, bench (24 of 24), coverage, equiv, gatesim (24 of 24), mutants, rtl
+    OPEN  size         fail cells: 57231 cells (at most 51000), buffers and ties aside; 34000 planned
+    FAIL  crossings    16 unlisted crossings in func (scan_cap_en[0] and [1] to the lanes' scan_cap_en pins),
+                       8 in capture (u_core_reset_sync.stage[1] to the lanes' rst_core_n), and the entry
+                       static/u_lane*.scan_out matching no crossing
+    OPEN  lvs          fail shorts: 7 shorts: net43967 to net54061, net44052 to net44116, ...
+
+The command's own process held 26.9 GB during LVS. Its DRC then ran the deck on the die's 531 windows, three to
+five at a time, at about 2.7 windows a minute, and its first timing session (func at SS) had written its
+reports but no check had judged them. At that rate DRC alone would
+have ended near 17:25, after the time this session could give it, so the run was stopped at 14:55 with 135
+windows done, and the checks that judge the layout were run on their own instead (run K11). S8 gave no verdict.
+
+The crossings items come from two changes since the top's last crossing run: the lanes' views now carry the
+test arcs (run K6), which makes the lanes' capture enables endpoints and times the lanes' scan outputs from
+clk_core, and the capture mode is new. The configuration now lists the first two and drops the third.
