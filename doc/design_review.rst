@@ -147,9 +147,10 @@ lane's cache to two entries, and both protocol models passed in their own run.
      - serious
      - ``scan_cap_en`` gates each domain at its clock roots, so a capture can pulse one domain alone. The
        ``capture`` constraint set holds both enables high and checks hold between the trees.
-     - ``slack`` in ``capture`` (run K1)
-     - gates and constraint set in place; hold in capture missed on the routed lane and not yet checked at
-       the top
+     - ``slack`` in ``capture`` (runs K1, K10 and K11)
+     - gates and constraint set in place; the lane's flow repairs hold in capture, and the routed lane meets
+       it at every corner (K10); the top in capture (K11) shows no miss of its own,
+       only the top's internal hold misses of every mode
    * - DR-17
      - Cache entries pinned by reads in flight run out under scattered reads, and the channel's throughput
        halves.

@@ -78,6 +78,14 @@ S6a   top      T16    stopped by the machine's memory after 38 min (14.3 GB)    
                       (`Top sign-off`_)
 S6b   top      T16    stopped by the machine's memory after 48 min (29.4 GB); eleven 94cdd06
                       checks passed and size open before it (`Top sign-off`_)
+S7a   lane     L15    started in the session before; the machine was replaced before it  bc5145d
+                      ended, and its results were lost
+S7    lane     L15    22 checks passed and none failed; stopped unfinished at the      4df2b5e
+                      session's end in the constraint audit of capture, the last of
+                      the three modes' audits (`Top sign-off`_)
+S8    top      T24    stopped in DRC after 135 of 531 windows; nine checks passed,     4df2b5e
+                      size and lvs open, crossings failed on three entries since
+                      written (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 Constraint runs
@@ -105,6 +113,8 @@ K7    lane     L12    slack: hold in capture fails on the core reset path only  
 K8    lane     L13    slack: hold in capture -2.9 ps at FF on 4 write buffer words   835519d
 K9    lane     L14    slack: hold in capture -10.0 ps at FF on 19 such words           --
 K10   lane     L15    slack and electrical pass in all three modes                     c0a4e1d
+K11   top      T24    crossings, placement, macros, grid, power, parasitics and      08e53dd
+                      corners pass; slack and electrical open (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

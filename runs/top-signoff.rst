@@ -53,3 +53,42 @@ windows done, and the checks that judge the layout were run on their own instead
 The crossings items come from two changes since the top's last crossing run: the lanes' views now carry the
 test arcs (run K6), which makes the lanes' capture enables endpoints and times the lanes' scan outputs from
 clk_core, and the capture mode is new. The configuration now lists the first two and drops the third.
+
+The lane's whole run on L15 (S7)
+--------------------------------
+
+``signoff run signoff/ecc_lane.toml --record -j 4`` was started on L15 at 11:37, at commit a4edf40 (the same
+lane sources and configuration as 4df2b5e). In its first 2 h 1 min it passed lock, size, placement, structure,
+design, lvs, grid, crossings, equiv, rtl, power, parasitics, electrical, slack (45 of 45 items, capture
+included), corners, ir, routing, coverage, bench, drc, gatesim and mutants, 22 checks with none failed (rebuilt,
+frozen, antenna and macros had nothing to judge). What was left is the constraint audit, which times each of the
+lane's ports in turn in each mode: func and shift ran side by side from 12:26 to about 15:35, and the capture
+audit started only at about 15:09 and had timed 1527 of its about 2,070 port steps at 17:07, at 9 to 16 a minute. The
+session had to end before it did, so S7 gave no verdict, and clocks, sdc, constrained, exceptions, levels,
+goals, faults and record were not judged. The lane's run should start first in a session, on a machine with
+nothing else on it, so that its three audits run side by side from the start; that takes about 3.5 hours.
+
+The layout checks on T24 (K11)
+------------------------------
+
+``signoff run signoff/pinto_ecc.toml --only crossings,placement,macros,grid,routing,power,ir,corners,parasitics,slack,electrical
+-j 6 --out build/signoff/pinto_ecc.K11`` on T24 at commit 08e53dd, started at 14:55. Its timing sessions ran
+one at a time, about 8 minutes each::
+
+    PASS  crossings (9 of 9), placement, macros (11 of 11), grid, power (12 of 12), parasitics, corners
+    OPEN  electrical   fail port_buffers: 1169 ports meet logic with no buffer or pad between: dfi0_wrdata[0], ...
+    OPEN  slack        fail setup/func/SS: -0.018012 ns, ctl1_req_addr[21] to
+                       g_channel[1].u_request_stage.entry1[272]$_DFF_P_/D; 170 of 40715 endpoints miss
+                       fail hold/func/FF: -0.022905 ns, u_correct_pipe.stage_line[5][28]$_DFF_P_/QN to
+                       g_channel[6].u_scrub_channel.result_entry0[56]$_DFF_P_/D; 1258 of 40548 endpoints miss
+                       (and hold at SS -4.2 ps on 1 endpoint and at TT -11.9 ps on 32, in each mode; 288 at FF
+                       in shift and in capture)
+
+Routing and ir had not ended when this record was written. The worst hold path launches in clock region 3,
+fed from the trunk's west half, and captures in region 4, fed from the east half through six pad buffers: at FF
+the capture clock arrives at 603.4 ps and the launch clock at 490.4 ps, and reconvergence gives back only
+25.9 ps, since the two paths part at the trunk's root. The flow's final report reads hold +5.3 ps at FF and
+the project's flat timing +4.7 ps on the same layout with the same constraints, so something in the way the
+two read these paths differs from sign-off's reading by about 28 ps; that is the first thing to find in the
+next session. In shift the DFI output hold miss of T16 (-454 ps) is gone, as run K6 predicted, and capture
+shows no miss of its own.
