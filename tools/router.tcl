@@ -41,6 +41,12 @@ proc hold_nets_to_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
 
+# Setup or hold repair that moves no cell of the design, only those that it adds or resizes, for an ECO on a
+# routed layout
+proc repair_in_place {args} {
+    repair_timing {*}$args -skip_cell_moves
+}
+
 # Trees below the given nets only, without the builder's own timing-driven sizing
 proc build_clock_nets {nets args} {
     clock_tree_synthesis -clk_nets $nets -no_timing {*}$args
