@@ -178,6 +178,18 @@ lane's cache to two entries, and both protocol models passed in their own run.
        limits are not relaxed and stay open.
      - ``make clock-report``, runs L11 and T18
      - open
+   * - DR-20
+     - Found by the routed runs, not by the reviews. The router's own extraction reads the top's clock trunk,
+       double-width M6 and M7 wires of about 1.65 kOhm and 20 to 60 fF a stage, up to 15 ps a stage faster
+       than OpenRCX with the kit's rules and via resistances, which the open timing tools read. The flow
+       closed hold between the top's clock regions at +5.3 ps at FF, where sign-off read -22.9 ps on 1,258
+       endpoints (runs T24 and K11).
+     - serious
+     - OpenRCX extracts the routed top in OpenROAD, and a scripted ECO stage repairs setup and then hold on
+       that extraction at both corners, moving no cell that it does not add or resize. The top's final
+       report and flat timing read the same extraction.
+     - ``slack``; runs T25 and K12
+     - in place
 
 Mutant survivors
 ----------------

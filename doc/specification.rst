@@ -392,6 +392,9 @@ Block outline
 
 - The eight lanes stand in one row along the north edge, lane 0 at the west, with 12 um channels. The row is
   8 x 107 + 7 x 12, about 940 um, and the block about 950 um wide with its edge margins.
+- Eight rows (2.16 um) lie between the lanes' north edges and the core's: four keep clear of the lanes' 1 um
+  row halo, and four hold a buffer for each DFI output and DFI reset port, right under its pin and over the
+  lane's own pin, and the hold cells of the DFI inputs. The die's edge stands 0.54 um above the core.
 - At about 4:1 the block is about 950 x 240 um. The south strip below the lanes is then about 79 um tall.
 - Under each lane lie its controller port stages and lock compare, next to the block's south edge, and the
   lane's ``req_*`` and ``rsp_*`` wiring runs straight up to it.

@@ -13,9 +13,10 @@ FLAT_LANE_DB ?= build/ecc_lane/final.odb
 FLAT_COMMON := flow/flat/measure.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl
 
 # The top's parasitics for one corner: $(call flat_top_spef,CORNER). The kit has one set of extraction rules, so
-# one file serves every corner. Set it empty to time a top that is not yet routed, which the judge then fails
-# for want of them.
-flat_top_spef ?= build/top/final.spef
+# one file serves every corner. It is OpenRCX's extraction of the final DEF, which reads the top's clock trunk
+# as the open timing tools do (design review DR-20). Set it empty to time a top that is not yet routed, which the
+# judge then fails for want of them.
+flat_top_spef ?= build/top/final.rcx.spef
 
 # NETLISTS
 # Instances without connections (fill and taps) have no timing, and in the routed lane they are three cells in four.

@@ -76,7 +76,7 @@ TOP_CORNERS := flow/common/corners.tcl flow/top/macro_corners.tcl flow/common/pa
 	flow/common/added_cells.tcl flow/top/added_cells.tcl flow/top/report.tcl flow/top/clock_report.tcl \
 	$(foreach corner,SS FF,build/ecc_lane/views/ecc_lane_$(corner).lib)
 top-cts: $(TOP)/7_clock_tree.odb
-top-route: $(TOP)/final.def $(TOP)/reports/final_shift.rpt
+top-route: $(TOP)/final.def $(TOP)/reports/final_shift.rpt $(TOP)/reports/final_rcx.rpt
 top-gds: $(TOP)/final.gds $(TOP)/final.png
 
 $(TOP)/7_clock_tree.odb $(TOP)/7_clock_tree.def $(TOP)/7_clock_tree.v &: $(TOP)/6_detail_place.odb $(TOP_FUNC_SDC) \
@@ -96,10 +96,27 @@ $(TOP)/9_detail_route.odb $(TOP)/9_detail_route.def &: $(TOP)/8_global_route.odb
 $(TOP)/9_eco.odb $(TOP)/9_eco.def &: $(TOP)/9_detail_route.odb $(TOP_FUNC_SDC) flow/top/eco.tcl $(TOP_CORNERS)
 	$(TOP_ENV) $(PNR) flow/top/eco.tcl > $(TOP)/logs/9_eco.log 2>&1 || { tail -20 $(TOP)/logs/9_eco.log; exit 1; }
 
+# OpenRCX extracts the routed layout in OpenROAD, from its DEF, and the hold ECO repairs setup and hold on
+# that extraction, which reads the clock trunk slower than the router's own (design review DR-20).
+TOP_RCX_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_LANE_LEF)
+$(TOP)/%.rcx.spef: $(TOP)/%.def flow/common/extract_rcx.tcl $(TOP_LANE_LEF)
+	RCX_MACRO_LEFS="$(TOP_RCX_LEFS)" RCX_DEF=$< RCX_SPEF=$@ openroad -no_init -threads $(THREADS) -exit \
+		flow/common/extract_rcx.tcl > $(TOP)/logs/$*_rcx.log 2>&1 || { tail -20 $(TOP)/logs/$*_rcx.log; exit 1; }
+
+$(TOP)/9_hold.odb $(TOP)/9_hold.def &: $(TOP)/9_eco.odb $(TOP)/9_eco.rcx.spef $(TOP_FUNC_SDC) flow/top/hold_eco.tcl \
+		$(TOP_CORNERS)
+	$(TOP_ENV) TOP_RCX_SPEF=$(TOP)/9_eco.rcx.spef $(PNR) flow/top/hold_eco.tcl > $(TOP)/logs/9_hold.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/9_hold.log; exit 1; }
+
 # The final database is the routed one with every row filled; its timing is read on extracted wires.
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_eco.odb $(TOP_FUNC_SDC) \
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_hold.odb $(TOP_FUNC_SDC) \
 		flow/top/final.tcl $(TOP_CORNERS)
 	$(TOP_ENV) $(PNR) flow/top/final.tcl > $(TOP)/logs/10_final.log 2>&1 || { tail -20 $(TOP)/logs/10_final.log; exit 1; }
+
+# The final layout's timing on OpenRCX's extraction, as the open timing tools read it.
+$(TOP)/reports/final_rcx.rpt: $(TOP)/final.odb $(TOP)/final.rcx.spef $(TOP_FUNC_SDC) flow/top/final_rcx.tcl $(TOP_CORNERS)
+	$(TOP_ENV) TOP_RCX_SPEF=$(TOP)/final.rcx.spef $(PNR) flow/top/final_rcx.tcl > $(TOP)/logs/10_final_rcx.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/10_final_rcx.log; exit 1; }
 
 # The shift mode on the final layout, for the record; the flow repairs the functional mode only.
 $(TOP)/reports/final_shift.rpt: $(TOP)/final.odb $(TOP_SHIFT_SDC) flow/top/shift_timing.tcl $(TOP_CORNERS)

@@ -25,15 +25,32 @@ unset_dont_use [get_lib_cells *_SL]
 set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL *xp33_*}
 
 # PORT BUFFERS
-# Every switching port meets a buffer, except the DFI ports and clocks, whose pins stand right above the
-# lanes' own pins at the north edge, where there are no rows. The mode inputs are under case analysis, which
-# buffer_ports passes over, so they get theirs by hand.
-set lane_side_nets [get_nets -of_objects [get_ports {dfi* rst_dfi*}]]
-set_dont_touch $lane_side_nets
+# Every switching port meets a buffer; the DFI ports' buffers stand in the rows between the lanes and the north
+# edge. The mode inputs are under case analysis, which buffer_ports passes over, so they get theirs by hand, as
+# does any other input that still drives a single pin that is not a buffer's (buffer_ports passed over
+# scan_in[128] in run T24).
 buffer_ports -inputs -outputs
-unset_dont_touch $lane_side_nets
 foreach port {scan_mode scan_en} {
     insert_buffer -net $port -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+set clock_ports {clk_core scan_clk clk_dfi0 clk_dfi1 clk_dfi2 clk_dfi3 clk_dfi4 clk_dfi5 clk_dfi6 clk_dfi7}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+        continue
+    }
+    set name [$bterm getName]
+    puts "port buffer by hand: $name"
+    set load [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -buffer_name port_buffer -net_name port_buffered
 }
 
 # SRAM CLOCKS

@@ -37,26 +37,30 @@ set row_height 0.270
 set lane_grid 0.432 ;# common multiple of the site width and the M5 track pitch, so lane pins stay on tracks
 set die_width [expr {ceil((8 * $lane_width + 9 * $channel) / $lane_grid) * $lane_grid}]
 set margin 1.08 ;# core inset on the south, west and east edges, four rows
-set north_gap 0.54 ;# die edge above the lanes, two rows
-set die_height [expr {round($die_width / 4.0 / $row_height) * $row_height + $margin + $north_gap}]
-set strip_height [expr {$die_height - $north_gap - $lane_height}]
+set north_gap 0.54 ;# die edge above the core, two rows
+# Rows above the lanes for the DFI port buffers: four rows clear of the lanes' 1 um tap halo, and four rows for
+# the 1,168 buffers of the DFI outputs and resets, 146 a lane, and the hold cells of the DFI inputs.
+set port_strip 2.16
+set die_height [expr {round($die_width / 4.0 / $row_height) * $row_height + $margin + $north_gap + $port_strip}]
+set lane_top [expr {$die_height - $north_gap - $port_strip}]
+set strip_height [expr {$lane_top - $lane_height}]
 puts "block $die_width x $die_height um, lanes $lane_width x $lane_height um, south strip $strip_height um"
 if {$strip_height < 60.0} {
     error "south strip of $strip_height um cannot hold the staging banks and port registers"
 }
 
 # The core stops short of the south, west and east edges, so the supply straps, which end at the core, keep
-# clear of the pins on M4 to M7. The lanes reach the core's north edge. The die stands 0.54 um above it,
-# because a lane pin flush with the die's edge leaves the router no way into the M3 pins among them
-# (DRT-0073, for every one of the 1,040 M3 DFI pins).
+# clear of the pins on M4 to M7. The lanes stand 2.16 um below the core's north edge, under the rows of the
+# port buffers. The die stands 0.54 um above the core, because a pin flush with the die's edge leaves the
+# router no way into the M3 pins among them (DRT-0073, for every one of the 1,040 M3 DFI pins).
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $north_gap}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # LANE ROW
-# North edges on the core's north edge, spaced evenly from west to east.
+# North edges under the port buffers' rows, spaced evenly from west to east.
 set pitch [expr {($die_width - 8 * $lane_width) / 9.0}]
-set lane_y [expr {$die_height - $north_gap - $lane_height}]
+set lane_y [expr {$lane_top - $lane_height}]
 foreach lane $lanes n {0 1 2 3 4 5 6 7} {
     set x [expr {floor(($pitch + $n * ($lane_width + $pitch)) / $lane_grid) * $lane_grid}]
     $lane setOrient R0
@@ -197,7 +201,7 @@ foreach lane $lanes {
             continue
         }
         set box [$iterm getBBox]
-        if {[$box yMax] < [um [expr {$die_height - $north_gap}]]} {
+        if {[$box yMax] < [um $lane_top]} {
             continue
         }
         set height [dbu [expr {[$box yMax] - [$box yMin]}]]

@@ -22,6 +22,15 @@ set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_A
 # of a 270 um trunk segment on M4.
 set_routing_layers -signal M2-M7 -clock M4-M7
 hold_nets_to_layers M6-M7 [get_nets [trunk_nets]]
+
+# The east end of channel 2's port register fence, at x = 374 um on the south edge, is where detailed
+# routing left all of its last violations in runs T24, T25 and T26 (11 to 14). There about 180 nets cross a
+# strip 7 um tall on M4, and 170 on M2, between the fence and the cells east of it, over rows full of port
+# registers. Global routing there gets half the capacity on M2 to M4, so that some of those nets go round
+# further north, where the strip below bank 1 has room.
+foreach layer {M2 M3 M4} {
+    set_global_routing_region_adjustment {368.0 0.0 380.0 12.0} -layer $layer -adjustment 0.5
+}
 global_route -verbose -congestion_report_file $out/reports/8_global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_top_stage 8_global_route_before_repair $out/reports/8_global_route_before_repair.rpt
