@@ -22,7 +22,9 @@ set block [ord::get_db_block]
 # failed by 23 ps on OpenRCX's wires (runs T24 and K11). Here both corners read OpenRCX's SPEF of the routed
 # layout, the constraints are read again over it, and setup, then hold, are repaired with no cell moved but
 # those that repair adds or resizes. Routing the repair cost the controller input paths 6.6 ps of setup in
-# run T25 (-1.6 ps after repair, -8.2 ps on the final layout), so setup is repaired to 10 ps of margin.
+# run T25 (-1.6 ps after repair, -8.2 ps on the final layout), so setup is repaired to 10 ps of margin, and hold
+# repair keeps that margin too: in run T27 it took the controller inputs' setup down to about 0 ps with hold
+# buffers, and routing them left -8.3 ps.
 read_spef $::env(TOP_RCX_SPEF)
 read_sdc $::env(TOP_SDC)
 report_top_stage 9_hold_before_repair $out/reports/9_hold_before_repair.rpt
@@ -35,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_in_place -setup -setup_margin 10
-repair_in_place -hold -hold_margin 3
+repair_in_place -hold -hold_margin 3 -setup_margin 10
 detailed_placement
 
 # Every net on a cell that is new, resized or moved loses its wires and is routed again.
