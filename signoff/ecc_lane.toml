@@ -1,8 +1,9 @@
 include = "signoff/ecc_lane.limits.toml"
 design = "designs/ecc_lane.json"
 # The constraint checks time each of the lane's 1,066 ports in turn on extracted wires, about 5 s each, which
-# is longer than one time-out.
-patience = 3
+# is longer than one time-out. With other runs on the machine, the three audits had not ended after 180 minutes
+# (run S9), so every time-out is five times the command's own.
+patience = 5
 
 [files]
 synth = "build/ecc_lane/synth.v"

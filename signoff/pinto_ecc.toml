@@ -6,10 +6,14 @@ design = "designs/pinto_ecc.json"
 # about 55 minutes in run S4, so every time-out is lengthened by a quarter, which leaves the whole run near five hours.
 patience = 1.25
 
+# The top's build folder; -D top=FOLDER judges a trial layout built with make TOP=FOLDER.
+[vars]
+top = "build/top"
+
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 # MODES
 [[mode]]
