@@ -108,8 +108,8 @@ lane's cache to two entries, and both protocol models passed in their own run.
      - minor
      - The SRAM lead is at most 40 ps and inside the top's 80 ps band. Hold into the SRAMs at FF is met by the
        input registers' clock-to-output.
-     - ``clock insertion and skew report``, ``slack``
-     - planned
+     - ``make clock-report``, ``slack``; runs T24 and T28
+     - in place: the lead was 52.1 ps at bank 3 in T24 and is at most 34.2 ps at SS in T28
    * - DR-12
      - The top's power mesh was planned on M8 and M9, which the top does not route and the SoC owns.
      - minor
@@ -188,7 +188,7 @@ lane's cache to two entries, and both protocol models passed in their own run.
      - OpenRCX extracts the routed top in OpenROAD, and a scripted ECO stage repairs setup and then hold on
        that extraction at both corners, moving no cell that it does not add or resize. The top's final
        report and flat timing read the same extraction.
-     - ``slack``; runs T25 and K12
+     - ``slack``; runs T25, T28, K12 and K13
      - in place
 
 Mutant survivors

@@ -46,12 +46,17 @@ T21         top      routed, GDS  -21.4            -191.0       -15.0     2     
 T22         top      routed, GDS  +5.5             0            +5.1      3         3       13,864         `Top routing`_
 T23         top      global route --               --           --        --        --      --             `Top routing`_
 T24         top      routed, GDS  +0.6             0            +5.3      1         11      13,870         `Top routing`_
+T25         top      routed, GDS  -8.2             -169.1       +3.3      1         13      14,102         `Top hold ECO`_
+T26         top      routed       +0.5             0            +5.2      1         14      --             `Top hold ECO`_
+T27         top      routed, GDS  -8.3             -46.6        +3.0      778       0       13,899         `Top hold ECO`_
+T28         top      routed, GDS  -1.1             -2.7         +2.9      778       0       14,011         `Top hold ECO`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,
 and the DRC column counts the router's violations left after detailed routing. Of the placed runs only T6 was
 taken through global routing: 890 overflowing tracks, 0.2% of the die over 100%. Routed runs give hold as the
-worse of SS and FF, on extracted wires.
+worse of SS and FF, on extracted wires: up to T24 the router's extraction, from T25 on OpenRCX's, which sign-off
+reads too (design review DR-20). T26 was stopped in its ECO route and gives the routing stage's figures.
 
 Sign-off runs
 -------------
@@ -86,6 +91,9 @@ S7    lane     L15    22 checks passed and none failed; stopped unfinished at th
 S8    top      T24    stopped in DRC after 135 of 531 windows; nine checks passed,     4df2b5e
                       size and lvs open, crossings failed on three entries since
                       written (`Top sign-off`_)
+S9    lane     L15    FAIL: 22 checks passed; clocks, sdc, constrained and           03f6b09
+                      exceptions stopped at their 180-minute time-out in the
+                      constraint audits (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 Constraint runs
@@ -115,6 +123,9 @@ K9    lane     L14    slack: hold in capture -10.0 ps at FF on 19 such words    
 K10   lane     L15    slack and electrical pass in all three modes                     c0a4e1d
 K11   top      T24    crossings, placement, macros, grid, power, parasitics and      08e53dd
                       corners pass; slack and electrical open (`Top sign-off`_)
+K12   top      T25    slack: every hold item passes (+3.7 ps at FF), setup -8.1 ps   03f6b09
+                      on 71 controller inputs; electrical open on the DFI port
+                      buffers and 2 slew pins (`Top hold ECO`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst
@@ -129,6 +140,7 @@ K11   top      T24    crossings, placement, macros, grid, power, parasitics and 
 .. _Lane views: lane-views.rst
 .. _Top routing: top-routing.rst
 .. _Top sign-off: top-signoff.rst
+.. _Top hold ECO: top-hold-eco.rst
 
 Bench runs
 ----------

@@ -92,3 +92,23 @@ the project's flat timing +4.7 ps on the same layout with the same constraints, 
 two read these paths differs from sign-off's reading by about 28 ps; that is the first thing to find in the
 next session. In shift the DFI output hold miss of T16 (-454 ps) is gone, as run K6 predicted, and capture
 shows no miss of its own.
+
+The lane's whole run on L15 (S9)
+--------------------------------
+
+``signoff run signoff/ecc_lane.toml --record -j 8`` was started on L15 at 17:44, at commit 03f6b09, first in the
+session, with the three constraint audits side by side from 17:57. In its first 70 minutes it passed the same 22
+checks as S7 (slack 45 of 45 items, with setup +5.7 ps and hold +5.0 ps), and frozen, rebuilt, antenna and
+macros had nothing to judge. Layout runs of the top (T25 to T28), a sign-off run of the top (K12) and a CI check
+then shared the machine, and the three audits, each one process on one core, had each done about 1,600 of their
+some 2,070 port steps when their 180-minute time-out (``patience = 3``) stopped them at 21:13::
+
+    ERROR sdc          0 of 1 items passed, 12538 s
+            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
+    ERROR exceptions, clocks, constrained: the same
+    SIGNOFF FAIL ecc_lane (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions
+
+The run wrote its figures to ``runs/signoff.csv`` (setup 5.722 ps, hold 5.018 ps, cell area 13,079 um2, power
+17.08 mW); the audits' own figures are missing from it, since they never ended. The lane's patience is now 5, the
+four checks are pending rows, and the run is to be repeated with the machine to itself. The lane's audits passed
+within 180 minutes once before, on L10 in run S3, on a machine with less beside them.
