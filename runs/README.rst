@@ -126,6 +126,11 @@ K11   top      T24    crossings, placement, macros, grid, power, parasitics and 
 K12   top      T25    slack: every hold item passes (+3.7 ps at FF), setup -8.1 ps   03f6b09
                       on 71 controller inputs; electrical open on the DFI port
                       buffers and 2 slew pins (`Top hold ECO`_)
+K13   top      T28    slack: every hold item passes (+0.8 ps at FF), setup -5.3 ps   cbc2e97
+                      on 35 controller inputs; electrical open on scan_in[128]
+                      alone (`Top sign-off`_)
+K14   top      T28    lvs: no short and no open; passes but for the pending row,     cbc2e97
+                      now removed (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

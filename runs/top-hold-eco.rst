@@ -1,5 +1,5 @@
 Top: hold on OpenRCX's extraction, the port buffer rows and the last router violations
-=====================================================================================
+======================================================================================
 
 Why sign-off read hold 28 ps worse than the flow
 ------------------------------------------------
@@ -162,3 +162,9 @@ SRAM clock lead over input registers    40 ps            34.2 ps (bank 2, macro 
 ======================================= ================ =========================================================
 
 The SRAM clock lead is now within its limit; the two insertion figures are not (design review DR-19).
+
+``make scan-shift`` on T28 and L15 shifted a pattern through all 140 chains of the block (2,109 shift cycles) on
+the routed netlists and found every bit at its ``scan_out``, with the new port buffers in the chains' paths::
+
+    scan_shift: PASS 140 chains, 2109 shift cycles
+    scan_shift: build/scan/top simulated in 237 s, exit status 0

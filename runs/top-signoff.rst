@@ -112,3 +112,40 @@ The run wrote its figures to ``runs/signoff.csv`` (setup 5.722 ps, hold 5.018 ps
 17.08 mW); the audits' own figures are missing from it, since they never ended. The lane's patience is now 5, the
 four checks are pending rows, and the run is to be repeated with the machine to itself. The lane's audits passed
 within 180 minutes once before, on L10 in run S3, on a machine with less beside them.
+
+Sign-off's timing and LVS on T28 (K13, K14)
+-------------------------------------------
+
+``signoff run signoff/pinto_ecc.toml --only slack,electrical -j 4 --out build/signoff/pinto_ecc.K13b`` on T28 at
+commit cbc2e97, from 21:46 to 22:59 (a first attempt that also took routing and lvs was stopped after 22
+minutes, while the command was still reading the routing check's first tile, and is not counted)::
+
+    OPEN  electrical   18 of 19 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[128]
+    OPEN  slack        53 of 54 items passed
+            fail setup/func/SS: -0.00529 ns (at least 0), ctl7_req_data[8] to
+                 g_channel[7].u_request_stage.entry0[8]$_DFF_P_/D; 35 of 40736 endpoints miss, by 0.09608 ns in all
+    figures: period_ns=0.8889 setup_slack_ns=-0.00529 hold_slack_ns=0.000835
+
+Worst slack of each session's reports, in ps:
+
+======== ================ ================ ================
+mode     SS setup / hold  TT setup / hold  FF setup / hold
+======== ================ ================ ================
+func     -5.3 / +32.5     +111.3 / +19.6   +129.9 / +0.8
+shift    +813.9 / +32.5   +841.0 / +19.6   +853.2 / +5.3
+capture  +813.9 / +32.5   +841.0 / +19.6   +853.2 / +5.3
+======== ================ ================ ================
+
+Every hold item passes, in every mode and at every corner, for the first time at the top. The flow read the
+same setup paths at -1.1 ps and flat timing at -5.1 ps; sign-off's -5.3 ps is the flat figure, and the 4 ps
+between them and the flow was not traced. The DFI ports' buffers are in; ``scan_in[128]`` lost its buffer after
+the clock tree stage, where the flow looks for inputs without one.
+
+``signoff run signoff/pinto_ecc.toml --only lvs -j 2 --out build/signoff/pinto_ecc.K14`` on the same layout, from
+21:46 to 22:19::
+
+    lvs  gds/wires, gds/cells, wells, devices, ports (0 of 7671 lack their label), shorts (0 shorts), opens
+         (0 of 112961 nets open): pass; pending/*: nothing fails under the pending row pinto_ecc:lvs: remove the row
+
+The row is removed. Routing, DRC and the whole run on T28 were not run in this session.
