@@ -108,8 +108,14 @@ $(TOP)/9_hold.odb $(TOP)/9_hold.def &: $(TOP)/9_eco.odb $(TOP)/9_eco.rcx.spef $(
 	$(TOP_ENV) TOP_RCX_SPEF=$(TOP)/9_eco.rcx.spef $(PNR) flow/top/hold_eco.tcl > $(TOP)/logs/9_hold.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/9_hold.log; exit 1; }
 
+# The setup ECO repairs, on OpenRCX's extraction of the routed hold ECO, what routing the hold buffers cost.
+$(TOP)/9_setup.odb $(TOP)/9_setup.def &: $(TOP)/9_hold.odb $(TOP)/9_hold.rcx.spef $(TOP_FUNC_SDC) flow/top/setup_eco.tcl \
+		flow/top/trim_hold.tcl $(TOP_CORNERS)
+	$(TOP_ENV) TOP_RCX_SPEF=$(TOP)/9_hold.rcx.spef $(PNR) flow/top/setup_eco.tcl > $(TOP)/logs/9_setup.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/9_setup.log; exit 1; }
+
 # The final database is the routed one with every row filled; its timing is read on extracted wires.
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_hold.odb $(TOP_FUNC_SDC) \
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_setup.odb $(TOP_FUNC_SDC) \
 		flow/top/final.tcl $(TOP_CORNERS)
 	$(TOP_ENV) $(PNR) flow/top/final.tcl > $(TOP)/logs/10_final.log 2>&1 || { tail -20 $(TOP)/logs/10_final.log; exit 1; }
 

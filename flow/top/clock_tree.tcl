@@ -28,8 +28,9 @@ set_dont_use {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_L SDFH*_A
 # Every switching port meets a buffer; the DFI ports' buffers stand in the rows between the lanes and the north
 # edge. The mode inputs are under case analysis, which buffer_ports passes over, so they get theirs by hand, as
 # does any other input that still drives a single pin that is not a buffer's (buffer_ports passed over
-# scan_in[128] in run T24).
-buffer_ports -inputs -outputs
+# scan_in[128] in run T24). The port buffer is a plain buffer: left to choose, buffer_ports took the delay cell
+# HB1xp67, 139 ps at SS on every controller input (run T28).
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 foreach port {scan_mode scan_en} {
     insert_buffer -net $port -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
@@ -52,6 +53,18 @@ foreach bterm [$block getBTerms] {
     set load [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == input"]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -buffer_name port_buffer -net_name port_buffered
 }
+# Timing repair removes buffers that it finds needless, and in run T28 it left scan_in[128] with none: each
+# port's own net is dont_touch from here on, so that its buffer stays (it may still be resized).
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clock_ports || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr port_nets
+}
+puts "port nets kept: $port_nets"
 
 # SRAM CLOCKS
 # Off the clock while the trees are built, so that the builder does not give the SRAMs a tree of their own.
