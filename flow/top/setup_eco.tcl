@@ -21,8 +21,9 @@ set block [ord::get_db_block]
 # The hold ECO keeps a 10 ps setup margin on its own estimate of the wires it adds, and routing them takes more:
 # in run T29 a hold buffer for one of a port register pair cost the other register 98 ps at SS, where the
 # repair had allowed for less than 88, and setup ended at -9.9 ps on 29 endpoints with hold at FF up to 46 ps
-# in hand on the same paths. This stage extracts the routed hold ECO again with OpenRCX and repairs setup to a
-# 10 ps margin by resizing while it holds 3 ps of hold margin, and then steps down the delay cells on the paths
+# in hand on the same paths. This stage reads OpenRCX's extraction of the routed hold ECO, delays the clock of
+# the SRAMs that lead their input registers by too much and of one register (below), repairs hold and then setup
+# to a 10 ps margin by resizing, with 3 ps of hold margin, and then steps down the delay cells on the paths
 # still below that margin (trim_hold.tcl); no cell is moved but those added or resized, and changed nets are
 # routed again, as in the hold ECO.
 read_spef $::env(TOP_RCX_SPEF)
@@ -43,6 +44,25 @@ global_route -start_incremental
 # it 175 ps of hold slack. Its clock pin gets one buffer, which clocks it about 15 ps later at SS.
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins {u_scrub_control.scr_req_ready$_DFF_P_/CLK}] \
     -buffer_name useful_skew_scr_req_ready -net_name useful_skew_scr_req_ready_clock
+
+# SRAM CLOCK LEAD
+# The clock tree stage hangs each SRAM's clock buffer a level above the leaves where the placed estimate gives
+# it a lead of at most 40 ps over its input registers, and routing adds to that: in run T31 the first SRAM of
+# bank 0 led its registers by up to 53.1 ps at SS on OpenRCX (flat clock report). Each SRAM that leads by more
+# than 36 ps here gets one buffer in front of its two clock pins, and hold repair then mends what the later
+# clock costs at its inputs, which need 50 ps of hold, keeping the setup margin.
+set lead_buffers 0
+foreach line [sram_leads] {
+    if {[llength $line] < 4 || [lindex $line 2] <= 36.0} {
+        continue
+    }
+    incr lead_buffers
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins [lindex $line 0]/?clk] \
+        -buffer_name sram_lead_$lead_buffers -net_name sram_lead_${lead_buffers}_clock
+}
+puts "SRAM clock lead: $lead_buffers SRAM clocks delayed by a buffer"
+report_sram_leads 9_setup_sram_lead $out/reports/9_setup_sram.rpt
+repair_in_place -hold -hold_margin 3 -setup_margin 10
 
 repair_in_place -setup -setup_margin 10 -hold_margin 3
 # The repair leaves the delay cells of the port registers' hold fixes alone (run T29: +0.04 ps after it, with
