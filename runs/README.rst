@@ -50,6 +50,10 @@ T25         top      routed, GDS  -8.2             -169.1       +3.3      1     
 T26         top      routed       +0.5             0            +5.2      1         14      --             `Top hold ECO`_
 T27         top      routed, GDS  -8.3             -46.6        +3.0      778       0       13,899         `Top hold ECO`_
 T28         top      routed, GDS  -1.1             -2.7         +2.9      778       0       14,011         `Top hold ECO`_
+T29         top      routed, GDS  +0.04            0            +2.4      766       0       13,973         `Top setup ECO`_
+T30         top      routed, GDS  -0.01            -0.01        +2.4      766       0       13,969         `Top setup ECO`_
+T31         top      routed, GDS  +9.4             0            +2.4      766       0       13,969         `Top setup ECO`_
+T32         top      routed, GDS  +7.4             0            +2.4      766       0       14,014         `Top setup ECO`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,
@@ -94,6 +98,9 @@ S8    top      T24    stopped in DRC after 135 of 531 windows; nine checks passe
 S9    lane     L15    FAIL: 22 checks passed; clocks, sdc, constrained and           03f6b09
                       exceptions stopped at their 180-minute time-out in the
                       constraint audits (`Top sign-off`_)
+S10   lane     L15    no verdict: 22 checks passed, then the command was stopped by   32dd63a
+                      the machine's memory at 01:16 while top checks ran beside it;
+                      its orphaned audits ended by 03:20 unjudged (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 Constraint runs
@@ -146,6 +153,7 @@ K14   top      T28    lvs: no short and no open; passes but for the pending row,
 .. _Top routing: top-routing.rst
 .. _Top sign-off: top-signoff.rst
 .. _Top hold ECO: top-hold-eco.rst
+.. _Top setup ECO: top-setup-eco.rst
 
 Bench runs
 ----------

@@ -149,3 +149,27 @@ the clock tree stage, where the flow looks for inputs without one.
          (0 of 112961 nets open): pass; pending/*: nothing fails under the pending row pinto_ecc:lvs: remove the row
 
 The row is removed. Routing, DRC and the whole run on T28 were not run in this session.
+
+The lane's whole run on L15 (S10)
+---------------------------------
+
+``signoff run signoff/ecc_lane.toml --record -j 8`` (patience 5) was started on L15 at 23:50 on the next day, at
+commit 32dd63a, first in the session and at first alone. By 00:42 it had passed 22 checks (lock, placement,
+size, structure, design, crossings, lvs, equiv, grid, parasitics, electrical, slack with 45 of 45 items,
+corners, routing, coverage, rtl, bench, power, drc, ir, gatesim and mutants; frozen, rebuilt, antenna and
+macros had nothing to judge). The mutants check left the six survivors that the design review reads as
+unreachable (L10's 6, 24, 92, 102, 108 and 109, by the same lines). Its three constraint audits ran from
+00:09.
+
+At 01:16 the kernel stopped the command's own process (12.6 GB) for want of memory, while a sign-off run of the
+top (K15, timing) and the top's routing check (K16, one OpenROAD session of 11.5 GB) ran beside it, with two
+small timing sessions of other work::
+
+    Out of memory: Killed process 20858 (python3) total-vm:16890540kB, anon-rss:12571432kB, ... oom_score_adj:0
+
+The three audit processes, left without their parent, ran on and wrote all of their port steps by about 03:20
+(about 2,070 in each of the two passes of each mode; func, the slowest, from 00:09 to 03:20), but nothing was left
+to judge them, and the run gave no verdict and recorded nothing. Runs S6a and S6b at the start of this record had
+shown the risk; the top's checks should not have been started beside it. The audits' pace shows that on this
+machine and sign-off version they end within about 3 h 15 min, within the lane's 300-minute time-out. The four
+audit checks stay pending rows.

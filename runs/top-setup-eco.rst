@@ -1,0 +1,184 @@
+Top: plain port buffers and the setup ECO
+=========================================
+
+T28 missed setup at sign-off by 5.3 ps on 35 controller inputs (run K13), and one input, scan_in[128], had no
+port buffer. Both came from the port buffers: ``buffer_ports`` had taken the delay cell HB1xp67 (139 ps at
+SS) for every port, and a later repair stage had removed scan_in[128]'s. Runs T29 to T31 start from T28's
+placement (``6_detail_place``, unchanged since T26) and go through the clock tree stage again.
+
+T29: plain port buffers on dont_touch port nets
+-----------------------------------------------
+
+The clock tree stage now calls ``buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R`` and then
+marks every signal port's own net dont_touch (7,659 nets), so that later repairs may resize a port buffer but
+never take it away. The clock tree stage ended at -89.5 ps (T28: -90.7 ps), global routing at -24.7 ps
+(T28: -15.8 ps), and the router left no violation. At the end of the hold ECO (``9_hold``), on OpenRCX's
+extraction:
+
+======================== ============================================
+setup, func, SS          -9.9 ps on 29 endpoints (TNS -61.0 ps), worst ``g_channel[4].u_request_stage.entry1[29]``
+hold at FF / SS          +2.4 ps / +38.3 ps
+======================== ============================================
+
+The worst path shows why: ``ctl4_req_data[29]`` passes its port buffer (resized by the repair to HB1xp67 in
+SLVT, 26 ps at SS) and then three delay cells, HB4, HB2 and HB4 (330 ps at SS). Before the hold ECO this
+endpoint had +88 ps of setup and +7.7 ps of hold at FF; the hold ECO then put the HB2 on the chain that feeds
+both registers of the port pair (``entry0`` and ``entry1``) for a hold miss of the other one, within its
+10 ps setup margin on its own estimate, and routed it took 98 ps. The same endpoint ends with +46 ps of hold
+slack at FF. The hold ECO's own setup repair, which only resizes, had left the setup misses as they were.
+
+A first setup ECO stage (``9_setup``: OpenRCX extraction of the routed hold ECO, ``repair_timing -setup
+-setup_margin 10 -hold_margin 3`` with no cell moved, and the changed nets routed again) took T29 to +0.04 ps
+on OpenRCX, with the controller inputs at +0.87 ps and worse; the repair stopped there on its own measure of
+area against slack. A second round of the same repair on its result changed one cell, and one with a larger
+area allowance ended at -1.6 ps. This is the T29 that sign-off judged.
+
+Sign-off on T29 (K15, K16)
+--------------------------
+
+``signoff run signoff/pinto_ecc.toml -D top=build/t29 --only slack,electrical -j 6`` (K15, 82 min, with the
+lane's whole run and the routing check beside it)::
+
+    FAIL  electrical   19 of 20 items passed, 4920 s
+            fail pending/*: nothing fails under the pending row pinto_ecc:electrical: remove the row
+    OPEN  slack        53 of 54 items passed, 4924 s
+            fail setup/func/SS: -0.001014 ns (at least 0), ctl3_req_data[31] to g_channel[3].u_request_stage.entry0[31]$_DFF_P_/D; 10 of 40736 endpoints miss, by 0.006317 ns in all
+    figures: period_ns=0.8889 setup_slack_ns=-0.001014 hold_slack_ns=0.002801
+
+Every port now has its buffer, and every hold item passes (+2.8 ps at FF). Sign-off read the controller
+inputs about 1.9 ps worse than the flow (+0.87 ps in the flow against -1.0 ps). The ten misses had 28 to 42
+ps of hold slack at FF behind their delay cells (``ctl3_req_data[31]``: HB1, HB4, HB4, HB2 with +34.1 and
++30.9 ps of hold at FF on the two registers that it feeds).
+
+``signoff run signoff/pinto_ecc.toml -D top=build/t29 --only routing -j 4`` (K16, 44 min)::
+
+    FAIL  routing      6 of 7 items passed, 2631 s
+            fail pending/*: nothing fails under the pending row pinto_ecc:routing: remove the row
+    figures: wire_length_um=2.2465e+06
+
+The routing check read the die in seven strips twice, with tiles of 17 and of 21 um, and found 227 and 97
+markers; none stood in both readings, and the check counts only those, so it passes: 0 rule violations, 0
+shorts, 0 opens of 114,606 signal nets. (In T28's first attempt, K13, the run had been stopped after the
+first strip at 17 um, whose 12 markers were read as findings.) A bare reading of one of T29's markers with
+OpenROAD's checker on the same DEF, a 20 x 24 nm "Min Width" on a patch that the router joined to a via's
+enclosure, went away with a gcell step of 2,000 or 2,600 nm in place of the check's 2,428, and so did five
+markers at another place; that is why the check reads twice.
+
+T30: delay cells trimmed on setup paths
+---------------------------------------
+
+The setup ECO stage then steps down the delay cells (HB1xp67 to HB4xp67, each in its own threshold voltage)
+on the worst path of every endpoint below 10 ps of setup, one size at a time, and takes a step back when the
+worst hold slack through the cell would fall below 10 ps (``flow/top/trim_hold.tcl``). In T30 it found 510
+delay cells and took 292 steps. On OpenRCX, every controller input was at +8.6 ps or better, and the one
+endpoint below 0 was ``u_scrub_control.scr_req_ready`` at -0.01 ps: its register stands by its port at the
+west end and takes lane 7's ``sts_busy`` across about 880 um, after lane 7's 470 ps from clock to output; the
+paths that it launches had 126 ps of setup and 10 ps of hold slack, and those into it 175 ps of hold slack.
+
+T31: one clock buffer of useful skew
+------------------------------------
+
+The setup ECO stage gives that register's clock pin one buffer (BUFx2 in SLVT) before it repairs. T31 is T30
+with it. The stage found 570 delay cells and took 324 steps, and the router left no violation. The register's
+clock now arrives at 815.7 ps at SS on OpenRCX, 16.7 ps later; setup into it reads +13.6 ps, and its output
+to the port ``scr_req_ready`` keeps 160.2 ps of setup slack. It is an output port register, and whether it
+stays within the port-skew bound of the sign-off clocks check is not known, since that check cannot run at the
+top (``signoff/pending``, pinto_ecc:clocks). On OpenRCX's extraction of the final layout:
+
+======================== ============================================
+setup, func, SS          +9.4 ps, worst ``g_channel[7].u_request_stage.entry0[57]``; clk_cfg +60.3 ps
+hold at FF / SS          +2.4 ps / +38.3 ps
+cells                    104,962 (13,968.8 um2), SLVT 19.9% at the start of the setup ECO
+hold cells               15,639, 1,212 um2, 8.7% of cell area (scan 1,163, macro 1,032, lane 4,847, same-domain 8,597;
+                         T30's count, the stage's last report)
+top clk_core registers   743.7 to 803.0 ps (router's extraction), skew 59.3 ps
+router violations        0
+======================== ============================================
+
+The flat clock report on T31 (``make flat-timing clock-report``) then read the first SRAM of bank 0 leading
+its input registers by up to 53.1 ps at SS, against the 40 ps of design review DR-11 (T28: 34.2 ps). The
+clock tree stage, whose SRAM buffers are unchanged since T28, had read 41.4 ps on the placed estimate, and the
+router's extraction 46.9 ps on the final layout. A sign-off run of slack, electrical and routing on T31 (K17)
+was stopped when this was found; the DRC run on T31 (K18) was let go on.
+
+T32: SRAM clocks delayed where they lead too far
+------------------------------------------------
+
+The setup ECO stage now reads each SRAM's lead on OpenRCX's extraction before it repairs, puts one BUFx4f in
+SLVT in front of the two clock pins of each SRAM that leads by more than 36 ps, and repairs hold in place
+with the 10 ps setup margin kept, before the setup repair and the trim. In T32 five SRAMs got a buffer (bank
+0 macros 0, 2 and 3, bank 3 macros 0 and 1), each of which moved the SRAM's clock 50 to 60 ps later, far more
+than the 15 to 20 ps that was looked for; the largest lead fell to 32.5 ps and the smallest to -48.0 ps (the
+SRAM clocked after its registers), and hold repair added 766 hold buffers, most of them on those SRAMs'
+inputs. The trim then found 570 delay cells and took 325 steps; the router left no violation. T32 is the
+layout that ``make`` now builds (``build/top``). On OpenRCX's extraction of the final layout:
+
+======================== ============================================
+setup, func, SS          +7.4 ps, worst ``g_channel[7].u_request_stage.entry1[205]``; clk_cfg +60.2 ps
+hold at FF / SS          +2.4 ps / +38.3 ps
+cells                    105,733 (14,014.3 um2), SLVT 19.7%
+hold cells               16,402, 1,257.6 um2, 9.0% of cell area (scan 1,176, macro 1,539, lane 4,853,
+                         same-domain 8,834)
+SRAM clock lead          at most 32.4 ps (router's extraction)
+top clk_core registers   743.4 to 802.7 ps (router's extraction), skew 59.3 ps
+router violations        0
+======================== ============================================
+
+A buffer of a smaller delay would have kept more lead for the SRAMs' hold and cost fewer hold buffers; the
+stage does not yet size it to the lead that it has to remove.
+
+Flat timing, clock report and scan shift on T32
+-----------------------------------------------
+
+``make -k flat-timing clock-report clock-report-lane THREADS=4`` on T32 with L15, the top's parasitics from
+OpenRCX and each lane's from its own flow::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS
+    func   SS            7.0          0.0       25.6          0.0
+    func   TT          106.3          0.0       14.2          0.0
+    func   FF          152.3          0.0        2.7          0.0
+    shift  SS          287.9          0.0       25.6          0.0
+    shift  TT          457.2          0.0       14.2          0.0
+    shift  FF          541.4          0.0        6.1          0.0
+    Worst setup path: 7.0 ps in func at SS, ports>top: ctl7_req_data[205] -> g_channel[7].u_request_stage.entry1[205]$_DFF_P_/D
+    Worst hold path: 2.7 ps in func at FF, ports>top: ctl4_req_data[7] -> g_channel[4].u_request_stage.entry0[7]$_DFF_P_/D
+
+Every class within the top, within each lane and between the levels meets setup and hold at every corner,
+and the project's flat report lists no pending row (T28: -5.1 ps of setup). The clock report at SS:
+
+======================================= ================ =========================================================
+figure                                  limit            T32
+======================================= ================ =========================================================
+top registers' insertion                350 ps           864.2 ps, skew 69.5 ps (T28: 849.3 ps, 43.8 ps)
+lanes' registers' insertion             600 ps           779.7 to 832.0 ps (u_lane5), skew 18.4 ps
+clk_dfi insertion                       350 ps           268.8 ps, skew 18.2 ps
+skew between top and lane registers     100 ps           64.8 ps at most (u_lane1)
+SRAM clock lead over input registers    40 ps            33.1 ps (bank 2, macro 0; 23.0 ps at FF)
+======================================= ================ =========================================================
+
+The top's skew grew from 43.8 to 69.5 ps with T29's new clock tree stage, within its 80 ps; why the same
+tree scripts gave 26 ps more with the new port buffers was not traced. On T31, before the SRAM step, the same
+report read 53.1 ps of SRAM lead. The two insertion figures stay open (design review DR-19).
+
+``make scan-shift SCAN_TOP_DB=build/top/final.odb`` on T32 and L15 shifted a pattern through all 140 chains
+of the block on the routed netlists and found every bit at its ``scan_out``::
+
+    scan_shift: PASS 140 chains, 2109 shift cycles
+    scan_shift: build/scan/top simulated in 188 s, exit status 0
+
+DRC on T31 (K18, stopped)
+-------------------------
+
+``signoff run signoff/pinto_ecc.toml -D top=build/t31 --only drc -j 5 --out build/signoff/pinto_ecc.K18`` was
+started on T31 at 02:18, beside other runs. It spent 38 minutes cutting the GDS into its 531 windows and then
+ran the deck on them at two to three windows a minute; it was stopped at 03:47, with 136 windows done, to free
+memory for the runs below, and it judged nothing. T32 differs from T31 by the SRAM step of the setup ECO
+(773 cells added or resized and their nets routed again), so DRC has judged neither layout.
+
+The deck's reports of the 136 windows hold markers in 25 rules. Fifteen of them also stand in the lane's
+41 windows of run S10, whose drc check passed with a note that 12 rules which stock blocks break too are not
+judged: V4.M5.AUX.2, V2.M3.AUX.2, LIG.S.4-5, M4.S.5, V0.S.1, LIG.LISD.S.7, M4.W.5, M4.S.3, GATE.S.1,
+GCUT.AUX.1, M4.S.4, ACTIVE.AUX.1, V1.M2.EN.2, M2.A.1 and a rule with a blank name. The others appear only at
+the top, counted over the 136 windows: V5.M6.AUX.2 (36,524), V6.M7.AUX.2 (3,306), M5.S.5 (2,056), M4.S.2 (48),
+M6.W.5 (8), M3.A.1 (4), M5.W.5 (2), GATE.ACTIVE.S.4 (2), M2.S.2 (1) and M2.S.6 (1). Which of them the check
+judges was not read from it; the first two are of the same kind as the lane's via rules on M5 and M3.
