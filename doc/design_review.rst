@@ -190,6 +190,19 @@ lane's cache to two entries, and both protocol models passed in their own run.
        report and flat timing read the same extraction.
      - ``slack``; runs T25, T28, K12 and K13
      - in place
+   * - DR-21
+     - Found by the routed runs, not by the reviews. The top's port buffers were delay cells (HB1xp67, 139 ps
+       at SS), a repair stage took one port's buffer away, and the hold ECO sized delay chains shared by the
+       two registers of a port pair for the worse of them, which routing then made cost the other more
+       setup than the ECO's margin: T28 missed setup by 5.3 ps on 35 controller inputs at sign-off (K13) and
+       T29 by 9.9 ps on 29 endpoints in the flow, with up to 46 ps of hold slack at FF on the same paths.
+     - serious
+     - Plain BUFx2 port buffers on dont_touch port nets. A setup ECO stage after the routed hold ECO, on
+       OpenRCX's extraction: setup repair in place with a hold margin, the delay cells on paths short of
+       10 ps of setup stepped down while 10 ps of hold slack remains, and one clock buffer of useful skew on
+       the register that takes lane 7's status across the die.
+     - ``slack``, ``electrical``; runs T29 to T32, K15 and K19
+     - in place
 
 Mutant survivors
 ----------------

@@ -138,6 +138,20 @@ K13   top      T28    slack: every hold item passes (+0.8 ps at FF), setup -5.3 
                       alone (`Top sign-off`_)
 K14   top      T28    lvs: no short and no open; passes but for the pending row,     cbc2e97
                       now removed (`Top sign-off`_)
+K15   top      T29    slack and electrical: electrical passes (every port has its      --
+                      buffer), every hold item passes (+2.8 ps at FF), setup -1.0 ps
+                      on 10 controller inputs (`Top setup ECO`_)
+K16   top      T29    routing: passes, 0 violations, shorts or opens                   --
+                      (`Top setup ECO`_)
+K17   top      T31    slack, electrical and routing: stopped after a few minutes when  ff48190
+                      the SRAM clock lead was found over its limit
+K18   top      T31    drc: stopped after 136 of 531 windows, nothing judged            ff48190
+                      (`Top setup ECO`_)
+K19   top      T32    slack and electrical pass in all three modes (setup +6.4 ps,   b85f5de
+                      hold +2.6 ps at FF); routing passes (`Top setup ECO`_)
+K20   top      T32    lvs: passes, no short and no open (`Top setup ECO`_)            b85f5de
+K21   top      T32    clocks, a retry of the tool row: stopped in its timing sessions  b85f5de
+                      before the audit began, for the machine's memory
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

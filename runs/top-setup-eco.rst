@@ -28,10 +28,11 @@ both registers of the port pair (``entry0`` and ``entry1``) for a hold miss of t
 slack at FF. The hold ECO's own setup repair, which only resizes, had left the setup misses as they were.
 
 A first setup ECO stage (``9_setup``: OpenRCX extraction of the routed hold ECO, ``repair_timing -setup
--setup_margin 10 -hold_margin 3`` with no cell moved, and the changed nets routed again) took T29 to +0.04 ps
-on OpenRCX, with the controller inputs at +0.87 ps and worse; the repair stopped there on its own measure of
-area against slack. A second round of the same repair on its result changed one cell, and one with a larger
-area allowance ended at -1.6 ps. This is the T29 that sign-off judged.
+-setup_margin 10 -hold_margin 3`` with no cell moved, and the changed nets routed again) took T29 to +0.04 ps on
+OpenRCX, with the worst controller input at +0.87 ps; the repair stopped there on its own measure of area
+against slack. A second round of the same repair on its result changed one cell, and one with a larger area
+allowance ended at -1.6 ps. This is the T29 that sign-off judged. Its stage was not committed as it ran: commit
+ff48190 holds it with T31's two further steps.
 
 Sign-off on T29 (K15, K16)
 --------------------------
@@ -182,3 +183,40 @@ GCUT.AUX.1, M4.S.4, ACTIVE.AUX.1, V1.M2.EN.2, M2.A.1 and a rule with a blank nam
 the top, counted over the 136 windows: V5.M6.AUX.2 (36,524), V6.M7.AUX.2 (3,306), M5.S.5 (2,056), M4.S.2 (48),
 M6.W.5 (8), M3.A.1 (4), M5.W.5 (2), GATE.ACTIVE.S.4 (2), M2.S.2 (1) and M2.S.6 (1). Which of them the check
 judges was not read from it; the first two are of the same kind as the lane's via rules on M5 and M3.
+
+Sign-off on T32 (K19, K20)
+--------------------------
+
+``signoff run signoff/pinto_ecc.toml -D top=build/t32 --only slack,electrical,routing -j 6 --out
+build/signoff/pinto_ecc.K19`` on T32, from 02:43, with other runs beside it for most of its time::
+
+    FAIL  electrical   19 of 20 items passed, 5936 s
+            fail pending/*: nothing fails under the pending row pinto_ecc:electrical: remove the row
+    FAIL  slack        54 of 55 items passed, 5939 s
+            fail pending/*: nothing fails under the pending row pinto_ecc:slack: remove the row
+    FAIL  routing      6 of 7 items passed, 7571 s
+            fail pending/*: nothing fails under the pending row pinto_ecc:routing: remove the row
+    figures: wire_length_um=2.2473e+06 period_ns=0.8889 setup_slack_ns=0.006399 hold_slack_ns=0.00258
+
+All three checks pass on their merits, and their rows are removed. Routing read 240 markers with tiles of
+17 um and 107 with tiles of 21 um, none in common: 0 rule violations, 0 shorts, 0 opens of 115,375 signal
+nets. Worst slack of each session's reports, in ps:
+
+======== ================ ================ ================
+mode     SS setup / hold  TT setup / hold  FF setup / hold
+======== ================ ================ ================
+func     +6.4 / +38.3     +106.5 / +20.1   +152.2 / +2.6
+shift    +814.8 / +38.3   +841.9 / +20.1   +853.6 / +6.3
+capture  +814.8 / +38.3   +841.9 / +20.1   +853.6 / +6.3
+======== ================ ================ ================
+
+Sign-off read setup 1.0 ps worse and hold 0.2 ps better than the flow's +7.4 and +2.4 ps; flat timing read
++7.0 and +2.7 ps.
+``signoff run signoff/pinto_ecc.toml -D top=build/t32 --only lvs -j 2 --out build/signoff/pinto_ecc.K20`` on the
+same layout, from 04:08 to 04:42::
+
+    PASS  lvs          7 of 7 items passed, 2041 s
+    lvs  gds/wires, gds/cells, wells, devices, ports (0 of 7671 lack their label on their pin), shorts (0 shorts),
+         opens (0 of 115377 nets open): pass
+
+As with T28, the SRAMs are black boxes taken as their LEF pins and the lanes are traced to their pins.
