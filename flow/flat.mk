@@ -2,7 +2,7 @@
 # The assembled block is timed as one design: the top's routed netlist with each lane's routed netlist in place
 # of its view, each with its own parasitics, in one session for each mode and corner. The functional sessions
 # also measure the clock trees. The lane timed alone gives its own trees and hold beside them.
-.PHONY: flat-timing clock-report clock-report-lane
+.PHONY: flat-timing clock-report clock-report-lane clock-regions
 
 FLAT := build/flat
 FLAT_CORNERS := SS TT FF
@@ -10,7 +10,7 @@ FLAT_TOP_NETLIST ?= build/top/final.v
 FLAT_LANE_NETLIST ?= build/ecc_lane/final.v
 FLAT_LANE_SPEF ?= build/ecc_lane/final.spef
 FLAT_LANE_DB ?= build/ecc_lane/final.odb
-FLAT_COMMON := flow/flat/measure.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl
+FLAT_COMMON := flow/flat/load.tcl flow/flat/measure.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl
 
 # The top's parasitics for one corner: $(call flat_top_spef,CORNER). The kit has one set of extraction rules, so
 # one file serves every corner. It is OpenRCX's extraction of the final DEF, which reads the top's clock trunk
@@ -53,6 +53,20 @@ $(eval $(call flat_session,func,FF,$(FLAT)/func_TT.tsv))
 $(eval $(call flat_session,shift,SS,$(FLAT)/func_FF.tsv))
 $(eval $(call flat_session,shift,TT,$(FLAT)/shift_SS.tsv))
 $(eval $(call flat_session,shift,FF,$(FLAT)/shift_TT.tsv))
+
+# REGIONS
+# The top's registers by the trunk's gate copy that feeds them, with the copy's pads and the spread of arrivals
+# at SS, which shows where the top's skew comes from.
+$(FLAT)/regions_SS.tsv: $(FLAT)/pinto_ecc.v $(FLAT)/ecc_lane.v $(FLAT_LANE_SPEF) $(call flat_top_spef,SS) \
+		constraints/pinto_ecc.func.sdc flow/flat/lanes.func.sdc flow/flat/regions.tcl $(FLAT_COMMON)
+	@mkdir -p $(FLAT)/logs
+	FLAT_CORNER=SS FLAT_OUT=$(FLAT) FLAT_TOP_NETLIST=$(FLAT)/pinto_ecc.v FLAT_LANE_NETLIST=$(FLAT)/ecc_lane.v \
+		FLAT_TOP_SPEF=$(call flat_top_spef,SS) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+		FLAT_SDC=constraints/pinto_ecc.func.sdc FLAT_LANE_SDC=flow/flat/lanes.func.sdc \
+		$(PNR) flow/flat/regions.tcl > $(FLAT)/logs/regions_SS.log 2>&1 || { tail -20 $(FLAT)/logs/regions_SS.log; exit 1; }
+
+clock-regions: $(FLAT)/regions_SS.tsv
+	cat $<
 
 $(FLAT)/lane/func_%.tsv $(FLAT)/lane/func_%.paths.rpt &: $(FLAT_LANE_DB) $(FLAT_LANE_SPEF) \
 		constraints/ecc_lane.func.sdc flow/flat/lane.tcl $(FLAT_COMMON)
