@@ -157,9 +157,39 @@ skew between top and lane registers     100 ps           64.8 ps at most (u_lane
 SRAM clock lead over input registers    40 ps            33.1 ps (bank 2, macro 0; 23.0 ps at FF)
 ======================================= ================ =========================================================
 
-The top's skew grew from 43.8 to 69.5 ps with T29's new clock tree stage, within its 80 ps; why the same
-tree scripts gave 26 ps more with the new port buffers was not traced. On T31, before the SRAM step, the same
-report read 53.1 ps of SRAM lead. The two insertion figures stay open (design review DR-19).
+The top's skew grew from 43.8 to 69.5 ps with T29's new clock tree stage, within its 80 ps (traced in
+`Top skew by region`_ below). On T31, before the SRAM step, the same report read 53.1 ps of SRAM lead. The
+two insertion figures stay open (design review DR-19).
+
+Top skew by region
+~~~~~~~~~~~~~~~~~~
+
+``make clock-regions`` traces each of the top's 17,202 clk_core registers up its clock net to the trunk's gate
+copy that feeds it, and lists each region's pads and arrivals at SS in the flat session. It was run on T32 and,
+with ``FLAT=build/flat_t28 FLAT_TOP_NETLIST=build/t28/final.v flat_top_spef=build/t28/final.rcx.spef``, on
+T28:
+
+====== ========= ============ ================== ============ ==================
+region registers pads T28/T32 mean ps T28        mean ps T32  spread ps T28/T32
+====== ========= ============ ================== ============ ==================
+0      1,259     5 / 4        832.0              800.8        13.8 / 20.9
+1      1,536     5 / 5        811.6              804.3        11.4 / 15.0
+2      1,446     6 / 6        825.7              833.6        18.0 / 15.9
+3      4,788     5 / 5        817.0              825.9        19.6 / 19.2
+4      4,075     5 / 6        825.9              851.0        20.3 / 22.1
+5      1,384     6 / 6        841.1              842.6        14.2 / 11.6
+6      1,553     6 / 5        827.9              823.0        16.1 / 22.4
+7      1,161     6 / 6        818.8              825.6        14.2 / 17.1
+all    17,202                 823.5              829.8        43.8 / 69.5
+====== ========= ============ ================== ============ ==================
+
+The spread inside each region stayed near 20 ps. What grew is the spread of the region means, from 29.5 to
+50.2 ps: the balancing step pads each gate copy in whole BUFx4 stages of about 26 ps, from arrivals on the
+placement estimate, and after T29's port buffers three regions rounded the other way (region 0 lost a pad,
+regions 4 and 6 changed by one). Region 0, now a pad short, holds the earliest registers (channel 0's
+response stage, 794.8 ps), and region 4, a pad long, the latest (bank 2's write data, 864.2 ps). Pads of
+half the step, or a second balancing pass on extracted arrivals after routing, would take most of it back;
+neither has been tried.
 
 ``make scan-shift SCAN_TOP_DB=build/top/final.odb`` on T32 and L15 shifted a pattern through all 140 chains
 of the block on the routed netlists and found every bit at its ``scan_out``::
