@@ -212,7 +212,8 @@ block. We read every survivor against "Pinto-ECC interface" and either added a t
 within the interface can tell the mutant from the design. The lane's survivors are those of the full sign-off
 run of L10 and the block's those of M1, numbered as in each run's ``mutants.csv``. The two killed mutants were
 shown failing by running the bench on the lane as that run mutated it. The block's mutants check, run again on
-the new tests, left the same four survivors. The lane's own check has not been run again yet.
+the new tests, left the same four survivors. The lane's own check, run again on L15 in the whole sign-off runs S10
+and S11, left the same six survivors (6, 24, 92, 102, 108 and 109) at the same lines.
 
 .. list-table::
    :header-rows: 1

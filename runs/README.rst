@@ -101,6 +101,9 @@ S9    lane     L15    FAIL: 22 checks passed; clocks, sdc, constrained and      
 S10   lane     L15    no verdict: 22 checks passed, then the command was stopped by   32dd63a
                       the machine's memory at 01:16 while top checks ran beside it;
                       its orphaned audits ended by 03:20 unjudged (`Top sign-off`_)
+S11   lane     L15    FAIL only through the four audit checks' pending rows with      320451f
+                      nothing under them: every check passed on its own items, the
+                      audits included (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 Constraint runs
@@ -152,6 +155,8 @@ K19   top      T32    slack and electrical pass in all three modes (setup +6.4 p
 K20   top      T32    lvs: passes, no short and no open (`Top setup ECO`_)            b85f5de
 K21   top      T32    clocks, a retry of the tool row: stopped in its timing sessions  b85f5de
                       before the audit began, for the machine's memory
+K23   top      T32    drc: no judged marker in the 531 windows drawn; fails only       320451f
+                      through its pending row (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

@@ -173,3 +173,65 @@ to judge them, and the run gave no verdict and recorded nothing. Runs S6a and S6
 shown the risk; the top's checks should not have been started beside it. The audits' pace shows that on this
 machine and sign-off version they end within about 3 h 15 min, within the lane's 300-minute time-out. The four
 audit checks stay pending rows.
+
+Both levels rebuilt on a new machine
+------------------------------------
+
+The machine was replaced during the session after S10, with a first start of S11 and a DRC run on T32 (K22) in
+flight; both were lost unjudged, and the next session began with an empty build folder. ``make lane
+lane-equiv`` (four threads) and then ``make top-gds top-route THREADS=6`` (the routing stages pin eight) rebuilt both levels from
+commit 320451f, whose flow and constraints are those of L15 and T32. The rebuilt lane's final report reads what
+L15's did (clk_core +57.6 ps, clk_dfi +5.0 ps, hold +6.1 ps, cell area 13,078.9 um2), and the rebuilt top's
+OpenRCX report what T32's did (clk_core +7.4 ps, clk_cfg +60.2 ps, hold +2.4 ps), so the runs below name them
+L15 and T32. The top took 13 minutes from synthesis to GDS on this machine, which also ran sign-off's checks
+about twice as fast as the last one. A byte-for-byte comparison with the earlier databases was not possible,
+since those were on the replaced machine.
+
+The lane's whole run on L15 (S11)
+---------------------------------
+
+``signoff run signoff/ecc_lane.toml --record -j 6`` (patience 5) on L15 at commit 320451f, from 11:29 to 13:36,
+with the top's build and the top's DRC run (K23) beside it. In 29 minutes it passed 22 checks, the same as S10,
+and its three constraint audits then ran side by side and ended within the run::
+
+    PASS  lock, placement, size, structure, design, grid, equiv, lvs, parasitics, electrical, slack (45 of 45),
+          corners, crossings, routing, coverage, rtl, power, bench, ir, drc (41 of 204 windows), gatesim (24 of
+          24), mutants
+    FAIL  exceptions   3 of 4 items passed, 7594 s
+            fail pending/*: nothing fails under the pending row ecc_lane:exceptions: remove the row
+    FAIL  constrained  26 of 27 items passed, 7595 s
+            fail pending/*: nothing fails under the pending row ecc_lane:constrained: remove the row
+            note: timed by set_max_delay alone, with no port budget: rst_dfi_n
+    FAIL  clocks       24 of 25 items passed, 7595 s
+            fail pending/*: nothing fails under the pending row ecc_lane:clocks: remove the row
+    FAIL  sdc          30 of 31 items passed, 7596 s
+            fail pending/*: nothing fails under the pending row ecc_lane:sdc: remove the row
+    N/A   frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL ecc_lane (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions
+
+Every check of the lane passed on its own items, the audits included, for the first time since S3 on L10. The
+verdict is FAIL only because the four audit checks still stood as pending rows when the run started, and a row
+with nothing failing under it fails its check. The rows are now removed; the run has not been repeated without
+them, so the lane has no SIGNOFF PASS on record yet. The mutants check left the same six survivors as S10, and
+the run wrote its figures to ``runs/signoff.csv`` (setup 5.722 ps, hold 5.018 ps, 150,827 timed endpoints, 21
+exceptions).
+
+The top's DRC on T32 (K23)
+--------------------------
+
+``signoff run signoff/pinto_ecc.toml --only drc -j 6 --out build/signoff/pinto_ecc.K23`` on T32, from 11:54 to
+13:06, beside S11. The deck ran in 72 minutes, cutting the GDS took about ten of them::
+
+    FAIL  drc          3 of 4 items passed, 4308 s
+            pass gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 258 rules
+            fail pending/*: nothing fails under the pending row pinto_ecc:drc: remove the row
+            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+            note: the deck ran on 531 of the die's 2652 windows; --seed draws others
+            note: 265586 markers lie in 17 rules that stock blocks break too, and are not judged
+
+No judged rule has a marker in the 531 windows drawn, and the row is removed. The deck covers a fifth of the
+die's windows, as the check draws them; the other four fifths were not run. The M4.S.2 markers at the SRAMs'
+pin edges that run K18 had shown on T31 (24 nm between the abstract's signal pins and its own supply rails)
+fall among the stock rules here, as do the V5.M6.AUX.2 and V6.M7.AUX.2 markers of the grid.
