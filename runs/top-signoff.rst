@@ -235,3 +235,23 @@ No judged rule has a marker in the 531 windows drawn, and the row is removed. Th
 die's windows, as the check draws them; the other four fifths were not run. The M4.S.2 markers at the SRAMs'
 pin edges that run K18 had shown on T31 (24 nm between the abstract's signal pins and its own supply rails)
 fall among the stock rules here, as do the V5.M6.AUX.2 and V6.M7.AUX.2 markers of the grid.
+
+The top's other checks on T32 (K24)
+-----------------------------------
+
+``signoff run signoff/pinto_ecc.toml --only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,
+crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,electrical,rebuilt,
+goals,faults -j 4 --out build/signoff/pinto_ecc.K24`` on T32 at commit 5aec038, started at 14:10 beside a CI
+check, to judge on T32 every check but drc (K23), levels (which needs the lane's SIGNOFF PASS) and the four
+audit checks. By 15:11 it had given::
+
+    PASS  lock, structure (7 of 7), design (14 of 14), equiv (6 of 6), bench (24 of 24), coverage, gatesim
+          (24 of 24), rtl (7 of 7), placement, mutants, grid (7 of 7), crossings (9 of 9), macros (11 of 11),
+          power (12 of 12)
+    OPEN  size         1 of 2 items passed
+            fail cells: 56983 cells (at most 51000), buffers and ties aside; 34000 planned [open: ...]
+    N/A   frozen, rebuilt, antenna
+
+Routing, ir, lvs, corners, parasitics, slack and electrical had not ended when this record was written, and the
+run stops with the session. Slack, electrical, routing and lvs passed on T32 in K19 and K20; ir, corners and
+parasitics were last judged on T24 (K11). Size is the pending row ``pinto_ecc:size``, now with T32's figure.
