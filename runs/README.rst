@@ -157,9 +157,9 @@ K21   top      T32    clocks, a retry of the tool row: stopped in its timing ses
                       before the audit began, for the machine's memory
 K23   top      T32    drc: no judged marker in the 531 windows drawn; fails only       320451f
                       through its pending row (`Top sign-off`_)
-K24   top      T32    every check but drc, levels and the audits: 14 passed and size  5aec038
-                      open by 15:11; seven layout and timing checks unfinished at
-                      the session's end (`Top sign-off`_)
+K24   top      T32    every check but drc, levels and the audits: 19 passed and size  5aec038
+                      open by 15:30; routing and ir unfinished at the session's end
+                      (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

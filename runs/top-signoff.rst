@@ -247,11 +247,11 @@ audit checks. By 15:11 it had given::
 
     PASS  lock, structure (7 of 7), design (14 of 14), equiv (6 of 6), bench (24 of 24), coverage, gatesim
           (24 of 24), rtl (7 of 7), placement, mutants, grid (7 of 7), crossings (9 of 9), macros (11 of 11),
-          power (12 of 12)
+          power (12 of 12), and by 15:30 lvs (7 of 7), parasitics, electrical (19 of 19), slack (54 of 54) and
+          corners (14 of 14)
     OPEN  size         1 of 2 items passed
             fail cells: 56983 cells (at most 51000), buffers and ties aside; 34000 planned [open: ...]
     N/A   frozen, rebuilt, antenna
 
-Routing, ir, lvs, corners, parasitics, slack and electrical had not ended when this record was written, and the
-run stops with the session. Slack, electrical, routing and lvs passed on T32 in K19 and K20; ir, corners and
-parasitics were last judged on T24 (K11). Size is the pending row ``pinto_ecc:size``, now with T32's figure.
+Routing and ir had not ended at 15:30, when this record was written, and the run stops with the session.
+Routing passed on T32 in K19; ir was last judged on T24 (K11). Size is the pending row ``pinto_ecc:size``, now with T32's figure.
