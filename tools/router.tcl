@@ -25,6 +25,12 @@ proc fanin_startpoints {pins} {
     get_fanin -to $pins -startpoints_only
 }
 
+# Register data pins, output ports and other endpoints in the fan-out of some pins; OpenROAD's
+# all_fanout -endpoints_only
+proc fanout_endpoints {pins} {
+    get_fanout -from $pins -endpoints_only
+}
+
 # Closing passes after the detailed route, which the router keeps apart from detailed_route
 proc finish_detailed_route {} {
     finish_route
