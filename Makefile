@@ -164,6 +164,7 @@ signoff-scripts:
 	status=0; \
 	$(MAKE) scan-shift SCAN_TOP_DB=build/top/final.odb || status=1; \
 	$(MAKE) -k flat-timing clock-report clock-report-lane || status=1; \
+	$(MAKE) top-port-clocks || status=1; \
 	python3 scripts/cell_mix.py --level ecc_lane --def $(LANE)/final.def || status=1; \
 	python3 scripts/cell_mix.py --level pinto_ecc --def build/top/final.def --lef $(TOP_LANE_LEF) || status=1; \
 	python3 scripts/check_floorplan.py --level ecc_lane --def $(LANE)/final.def --settings flow/lane/floorplan.tcl \

@@ -1,7 +1,7 @@
 # TOP
 # The lanes enter as hard macros through their views. TOP_LANE_LEF and TOP_LANE_LIB may point at other views
 # of the same ports, such as an outline abstract while the lane is not yet placed.
-.PHONY: top top-synth top-floorplan top-gpl top-place top-image top-early top-cts top-route top-gds
+.PHONY: top top-synth top-floorplan top-gpl top-place top-image top-early top-cts top-route top-gds top-port-clocks
 
 TOP := build/top
 TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v))
@@ -123,6 +123,18 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_s
 $(TOP)/reports/final_rcx.rpt: $(TOP)/final.odb $(TOP)/final.rcx.spef $(TOP_FUNC_SDC) flow/top/final_rcx.tcl $(TOP_CORNERS)
 	$(TOP_ENV) TOP_RCX_SPEF=$(TOP)/final.rcx.spef $(PNR) flow/top/final_rcx.tcl > $(TOP)/logs/10_final_rcx.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/10_final_rcx.log; exit 1; }
+
+# PORT REGISTERS AND CLOCK SLEW
+# The top's registers on controller and configuration port paths against the mean arrival that the port budgets
+# count from, and the slew at every register and SRAM clock pin, one corner a session; the judge holds them to
+# the specification's limits (make top-port-clocks).
+$(TOP)/reports/ports_%.tsv: $(TOP)/final.odb $(TOP)/final.rcx.spef $(TOP_FUNC_SDC) flow/top/ports.tcl \
+		flow/flat/measure.tcl flow/common/setup.tcl tools/router.tcl $(TOP_LANE_LIB)
+	$(TOP_ENV) TOP_CORNER=$* TOP_RCX_SPEF=$(TOP)/final.rcx.spef $(PNR) flow/top/ports.tcl \
+		> $(TOP)/logs/ports_$*.log 2>&1 || { tail -20 $(TOP)/logs/ports_$*.log; exit 1; }
+
+top-port-clocks: $(foreach corner,SS TT FF,$(TOP)/reports/ports_$(corner).tsv)
+	python3 scripts/port_clocks.py --report $(TOP)/reports/ports.rpt $^
 
 # The shift mode on the final layout, for the record; the flow repairs the functional mode only.
 $(TOP)/reports/final_shift.rpt: $(TOP)/final.odb $(TOP_SHIFT_SDC) flow/top/shift_timing.tcl $(TOP_CORNERS)

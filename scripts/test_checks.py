@@ -117,6 +117,7 @@ def timing_judge_runs():
     flat = ["scripts/flat_report.py", "--modes", "func", "--corners", "SS", "--lanes", "1"]
     clock = ["scripts/clock_report.py", "--corners", "SS", "--lanes", "1"]
     lane = ["scripts/clock_report.py", "--level", "lane", "--corners", "SS"]
+    ports = ["scripts/port_clocks.py", "--corners", "SS", "--slew-corner", "SS"]
     return [
         ("flat timing good", flat + [f"{CASES}/flat_good.tsv"], 0, "flat_report: PASS"),
         ("flat timing hold", flat + [f"{CASES}/flat_bad_hold.tsv"], 1,
@@ -140,6 +141,15 @@ def timing_judge_runs():
         ("clock tree lane DFI insertion", lane + [f"{CASES}/clock_lane_bad_dfi.tsv"], 1,
          "clock_insertion_dfi  ecc_lane insertion_dfi 356.1 ps at SS against 350 ps"),
         ("clock tree unparsed figure", lane + [f"{CASES}/clock_unparsed.tsv"], 2, "value '32O.7' is not a number"),
+        ("port clocks good", ports + [f"{CASES}/ports_good.tsv"], 0, "port_clocks: PASS"),
+        ("port clocks offset", ports + [f"{CASES}/ports_bad_offset.tsv"], 1,
+         "port_clock_offset_top  ctl0_rsp_data[1]: +50.0 ps from the mean at SS against 44.4 ps"),
+        ("port clocks SRAM slew", ports + [f"{CASES}/ports_bad_slew.tsv"], 1,
+         "clock_slew_top  top_macros clock pin slew 71.2 ps at SS against 60 ps"),
+        ("port clocks count", ports + [f"{CASES}/ports_bad_count.tsv"], 2, "not the 5 judged"),
+        ("port clocks missing mean", ports + [f"{CASES}/ports_missing_mean.tsv"], 2, "no mean row for clk_cfg"),
+        ("port clocks missing corner", ["scripts/port_clocks.py", f"{CASES}/ports_good.tsv"], 2,
+         "no session for func at TT"),
     ]
 
 
