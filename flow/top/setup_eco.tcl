@@ -51,14 +51,20 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins {u_scrub_cont
 # bank 0 led its registers by up to 53.1 ps at SS on OpenRCX (flat clock report). Each SRAM that leads by more
 # than 36 ps here gets one buffer in front of its two clock pins, and hold repair then mends what the later
 # clock costs at its inputs, which need 50 ps of hold, keeping the setup margin.
+# Each buffer is a BUFx12f, which keeps the SRAM clock pins well under the 60 ps clock slew limit at TT. In run
+# T32 a BUFx4f drove each pair of pins in 70.6 to 71.2 ps at TT (make top-port-clocks) and delayed the SRAM by
+# 50 to 60 ps, where 15 to 20 were looked for, and hold repair then added 766 buffers, most at those SRAMs'
+# inputs; with BUFx12f the pins switch in at most 31.1 ps (run T33). The stage's own estimate of the new nets
+# cannot choose the size: it read 53 to 55 ps at SS for every size from BUFx4f to BUFx12f.
 set lead_buffers 0
 foreach line [sram_leads] {
     if {[llength $line] < 4 || [lindex $line 2] <= 36.0} {
         continue
     }
     incr lead_buffers
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins [lindex $line 0]/?clk] \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins [lindex $line 0]/?clk] \
         -buffer_name sram_lead_$lead_buffers -net_name sram_lead_${lead_buffers}_clock
+    puts [format "SRAM clock lead: %s led by %.1f ps" [lindex $line 0] [lindex $line 2]]
 }
 puts "SRAM clock lead: $lead_buffers SRAM clocks delayed by a buffer"
 report_sram_leads 9_setup_sram_lead $out/reports/9_setup_sram.rpt
