@@ -250,3 +250,56 @@ same layout, from 04:08 to 04:42::
          opens (0 of 115377 nets open): pass
 
 As with T28, the SRAMs are black boxes taken as their LEF pins and the lanes are traced to their pins.
+
+T33: SRAM lead buffers of BUFx12f
+---------------------------------
+
+``make top-port-clocks`` (``runs/top-signoff.rst``, section "Port registers and clock slew at the top") found on
+T32 that the ten clock pins of the five SRAMs behind the setup ECO's lead buffers switch in 70.6 to 71.2 ps at
+TT, against the 60 ps clock slew limit; every other clock pin of the top switches within 24.8 ps. Each BUFx4f
+drove the SRAM's two clock pins (25 fF each in the SRAM's view) and delayed it by 50 to 60 ps. The stage now
+inserts a BUFx12f (commit 86ee428). A first try that picked the size from the stage's own slew estimate read
+53 to 55 ps at SS for every size from BUFx4f to BUFx12f and so always ended on BUFx12f; the estimate cannot
+choose, and the fixed cell replaced it. T33 is T32 with that change, built again from the routed hold ECO by
+``make top-gds top-route`` (in build/top33, moved to build/top afterwards). On OpenRCX's extraction of the
+final layout:
+
+======================== ============================================
+setup, func, SS          +7.4 ps; clk_cfg +60.2 ps
+hold at FF / SS          +2.4 ps / +38.3 ps
+cells                    105,219 (13,984.8 um2), SLVT 19.8% (``scripts/cell_mix.py``)
+setup ECO                259 cells added (T32: 773), 554 new, resized or moved, 1,012 nets routed again
+hold cells               15,888, 1,227.0 um2, 8.77% of cell area (macro 6,219, scan 1,136, same-domain
+                         8,533, cross-domain 0; ``scripts/cell_mix.py``)
+SRAM clock lead          at most 33.8 ps after the stage's insertion (router's extraction); the five
+                         delayed SRAMs now lead by 18.4 to 33.8 ps
+SRAM clock pin slew, TT  at most 31.1 ps (``make top-port-clocks``)
+top clk_core registers   794.7 to 864.2 ps at SS, skew 69.5 ps (OpenRCX)
+router violations        0; antenna violations 0
+======================== ============================================
+
+``make -k flat-timing clock-report clock-report-lane`` on T33 with L15::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS
+    func   SS            7.8          0.0       25.6          0.0
+    func   TT          107.5          0.0       14.2          0.0
+    func   FF          152.9          0.0        3.4          0.0
+    shift  SS          287.9          0.0       25.6          0.0
+    shift  TT          457.2          0.0       14.2          0.0
+    shift  FF          541.4          0.0        6.1          0.0
+    Worst hold path: 3.4 ps in func at FF, ports>top: ctl4_req_data[7] -> g_channel[4].u_request_stage.entry0[7]$_DFF_P_/D
+    SRAM clock pins ahead of their input registers (ps), largest lead
+      SS: 34.6 at g_bank[0].u_bank.u_ram.g_macro[0].u_macro/wclk (pin at 791.7, g_bank[0].u_bank.read_enable_q$_DFF_P_; least lead 12.6), 32 pins
+    flat_report: PASS
+    clock_insertion_top  top insertion_core 864.2 ps at SS against 350 ps
+    clock_insertion_lane  u_lane5 insertion_core 831.9 ps at SS against 600 ps
+    clock_report: FAIL (2 items)
+
+Against T32, flat setup gains 0.8 ps and hold at FF 0.7 ps, the largest SRAM lead is 34.6 ps (T32: 33.1, limit
+40), and the two insertion rows stay as they were. The project's floorplan check passes on T33's final DEF.
+
+``make scan-shift-top SCAN_TOP_DB=build/top/final.odb`` on T33 and L15 shifted a pattern through all 140
+chains and found every bit at its ``scan_out``::
+
+    scan_shift: PASS 140 chains, 2109 shift cycles
+    scan_shift: build/scan/top simulated in 110 s, exit status 0

@@ -255,3 +255,73 @@ audit checks. By 15:11 it had given::
 
 Routing and ir had not ended at 15:30, when this record was written, and the run stops with the session.
 Routing passed on T32 in K19; ir was last judged on T24 (K11). Size is the pending row ``pinto_ecc:size``, now with T32's figure.
+
+Both levels rebuilt again, and flat timing through its shared loader
+-------------------------------------------------------------------
+
+The machine was replaced again before the next session. ``make lane lane-equiv`` and ``make top-gds top-route
+THREADS=6`` rebuilt L15 and T32 from commit 6a8f067 with the recorded figures (lane 13,078.9 um2; top on
+OpenRCX setup +7.4 ps, clk_cfg +60.2 ps, hold +2.4 ps at FF). ``make flat-timing clock-report
+clock-report-lane`` then ran for the first time since the flat sessions share ``flow/flat/load.tcl`` (commit
+616e6c4) and gave T32's recorded figures: setup +7.0 ps in func at SS, hold +2.7 ps at FF, flat_report PASS,
+and clock_report failing on the two insertion rows only.
+
+Port registers and clock slew at the top
+----------------------------------------
+
+The constraint audit that gives the clocks check its port-skew and clock-slew items cannot finish at the top
+(``pinto_ecc:clocks``), so ``make top-port-clocks`` stands in for those two items. It reads the top as sign-off
+does, the final database with the lanes and SRAMs by their Liberty views and OpenRCX's extraction, one corner a
+session in the functional mode, and writes ``build/top/reports/ports_CORNER.tsv``; ``scripts/port_clocks.py``
+judges them:
+
+- each of the top's registers on a path from or to a controller port (``ctl*``, ``scr_*``, ``cfg_phase``,
+  against clk_core) or a configuration port (``axi_*``, ``irq``, against clk_cfg) must be clocked within 5% of
+  its clock's period of the mean arrival that the constraints' ``at_mean_arrival`` gives, every latency taken
+  midway between its early and late arrival as that mean takes it, at SS, TT and FF;
+- every register clock pin and every SRAM clock pin must switch within 60 ps at TT.
+
+These are the ASAP7 figures of the clocks check as the lane's whole runs apply them (port skew within 44.4 ps,
+5% of 888.9). What the stand-in leaves out: the DFI ports, whose budgets count from their clock's edge at the
+port and which reach the lanes' registers only (the lane's own run judges those against the lane's mean);
+the test, reset and clock ports; the 137 controller address bits that reach no register of the top; the
+clocks check's other items. Its six cases in ``scripts/test_checks.py`` show it failing on an offset, an SRAM
+slew, a count, a missing row and a missing corner.
+
+A first version compared late arrivals with the constraints' mean, which is a midpoint, and read every port
+register 17 to 85 ps after it; taking each register's latency as the same midpoint gave the figures below.
+
+On T32::
+
+    corner clock         mean   limit  ports   latest  earliest  over
+    SS     clk_core     777.4    44.4   4934    +30.3     -33.6     0
+    SS     clk_cfg      735.7    88.9     95     +2.9      -3.9     0
+    TT     clk_core     635.9    44.4   4934    +21.7     -24.4     0
+    FF     clk_core     558.1    44.4   4934    +17.5     -22.1     0
+    Clock pin slew at TT (ps); limit 60
+      top             24.8  over 17295 pins
+      top_macros      71.2  over 32 pins, at g_bank[3].u_bank.u_ram.g_macro[0].u_macro/wclk
+      SRAM clock pins over 60 ps: 10 of 32
+    clock_slew_top  top_macros clock pin slew 71.2 ps at TT against 60 ps ...; 10 of 32 SRAM clock pins over
+    port_clocks: FAIL (1 item)
+
+The useful-skew register ``u_scrub_control.scr_req_ready`` lies 13.7 ps before the mean at SS, 7.0 at TT and
+3.1 at FF. The ten slow pins are those of the five SRAMs behind the setup ECO's BUFx4f lead buffers; T33
+(``runs/top-setup-eco.rst``) drives them with BUFx12f, and on T33 the same run passes: port registers within
+-33.6 and +30.3 ps of the mean at SS, every SRAM clock pin within 31.1 ps at TT::
+
+    port_clocks: PASS
+
+The top's whole run on T32 (S13), stopped by the machine's memory
+-----------------------------------------------------------------
+
+``signoff run signoff/pinto_ecc.toml --record -j 4`` was started on T32 at 16:55, at commit 6a8f067, beside
+the lane's whole run S12. While it ran, T33 was built and timed beside both (a layout stage, six flat timing
+sessions and the port sessions), and at 17:33 the kernel stopped the command's own process, which then held
+31.8 GB::
+
+    Out of memory: Killed process 9643 (python3) total-vm:36007788kB, anon-rss:31787536kB, ... oom_score_adj:0
+
+By then it had passed lock, structure, design, bench, equiv, coverage, gatesim, placement, rtl and mutants, and
+left size open (56,983 cells). T33 replaces T32 as the layout that ``make`` builds, so the top's whole run
+was started again on T33, with the machine kept for it.
