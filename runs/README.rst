@@ -54,6 +54,7 @@ T29         top      routed, GDS  +0.04            0            +2.4      766   
 T30         top      routed, GDS  -0.01            -0.01        +2.4      766       0       13,969         `Top setup ECO`_
 T31         top      routed, GDS  +9.4             0            +2.4      766       0       13,969         `Top setup ECO`_
 T32         top      routed, GDS  +7.4             0            +2.4      766       0       14,014         `Top setup ECO`_
+T33         top      routed, GDS  +7.4             0            +2.4      766       0       13,985         `Top setup ECO`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,
@@ -104,6 +105,11 @@ S10   lane     L15    no verdict: 22 checks passed, then the command was stopped
 S11   lane     L15    FAIL only through the four audit checks' pending rows with      320451f
                       nothing under them: every check passed on its own items, the
                       audits included (`Top sign-off`_)
+S12   lane     L15    SIGNOFF PASS: 26 checks passed, the four audit checks among      6a8f067
+                      them (`Top sign-off`_)
+S13   top      T32    stopped by the machine's memory after 38 min (31.8 GB), with     6a8f067
+                      a layout run and timing sessions beside it; ten checks passed
+                      and size open before it (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 Constraint runs

@@ -325,3 +325,24 @@ sessions and the port sessions), and at 17:33 the kernel stopped the command's o
 By then it had passed lock, structure, design, bench, equiv, coverage, gatesim, placement, rtl and mutants, and
 left size open (56,983 cells). T33 replaces T32 as the layout that ``make`` builds, so the top's whole run
 was started again on T33, with the machine kept for it.
+
+The lane's whole run on L15 (S12): SIGNOFF PASS
+-----------------------------------------------
+
+``signoff run signoff/ecc_lane.toml --record -j 6`` on L15 at commit 6a8f067, the first whole run since the
+four audit rows left ``signoff/pending``, from 16:29 to 19:02 (9,130 s; the top's run S13, T33's layout stages
+and timing sessions ran beside it for part of the time)::
+
+    PASS  lvs (7 of 7), equiv (5 of 5), parasitics, electrical (19 of 19), slack (45 of 45), corners (14 of 14),
+          crossings (10 of 10), grid, coverage, power, routing, ir, bench (16 of 16), drc, rtl, gatesim
+          (24 of 24), mutants, lock, placement, size, structure, design
+    PASS  exceptions   3 of 3 items passed, 9128 s
+    PASS  clocks       24 of 24 items passed, 9129 s
+    PASS  constrained  26 of 26 items passed, 9129 s
+    PASS  sdc          30 of 30 items passed, 9130 s
+    SIGNOFF PASS ecc_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal S11's, so ``runs/signoff.csv`` is unchanged: setup +5.7 ps, hold +5.0 ps, power 17.08 mW,
+clock insertion 259.2 ps, skew 17.9 ps, port skew 9.7 ps and clock slew 34.6 ps at TT. The top's port clock
+session reads the lane's registers in the assembled block at 34.8 ps of clock slew at TT, against the 34.6 ps
+that sign-off reads for the lane alone.
