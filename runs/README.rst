@@ -152,15 +152,15 @@ K15   top      T29    slack and electrical: electrical passes (every port has it
                       on 10 controller inputs (`Top setup ECO`_)
 K16   top      T29    routing: passes, 0 violations, shorts or opens                   --
                       (`Top setup ECO`_)
-K17   top      T31    slack, electrical and routing: stopped after a few minutes when  ff48190
-                      the SRAM clock lead was found over its limit
+K17   top      T31    slack, electrical and routing: stopped after a few             ff48190
+                      minutes when the SRAM clock lead was found over its limit
 K18   top      T31    drc: stopped after 136 of 531 windows, nothing judged            ff48190
                       (`Top setup ECO`_)
 K19   top      T32    slack and electrical pass in all three modes (setup +6.4 ps,   b85f5de
                       hold +2.6 ps at FF); routing passes (`Top setup ECO`_)
 K20   top      T32    lvs: passes, no short and no open (`Top setup ECO`_)            b85f5de
-K21   top      T32    clocks, a retry of the tool row: stopped in its timing sessions  b85f5de
-                      before the audit began, for the machine's memory
+K21   top      T32    clocks, a retry of the tool row: stopped in its timing         b85f5de
+                      sessions before the audit began, for the machine's memory
 K23   top      T32    drc: no judged marker in the 531 windows drawn; fails only       320451f
                       through its pending row (`Top sign-off`_)
 K24   top      T32    every check but drc, levels and the audits: 19 passed and size  5aec038

@@ -257,7 +257,7 @@ Routing and ir had not ended at 15:30, when this record was written, and the run
 Routing passed on T32 in K19; ir was last judged on T24 (K11). Size is the pending row ``pinto_ecc:size``, now with T32's figure.
 
 Both levels rebuilt again, and flat timing through its shared loader
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 The machine was replaced again before the next session. ``make lane lane-equiv`` and ``make top-gds top-route
 THREADS=6`` rebuilt L15 and T32 from commit 6a8f067 with the recorded figures (lane 13,078.9 um2; top on
