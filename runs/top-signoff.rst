@@ -346,3 +346,18 @@ Its figures equal S11's, so ``runs/signoff.csv`` is unchanged: setup +5.7 ps, ho
 clock insertion 259.2 ps, skew 17.9 ps, port skew 9.7 ps and clock slew 34.6 ps at TT. The top's port clock
 session reads the lane's registers in the assembled block at 34.8 ps of clock slew at TT, against the 34.6 ps
 that sign-off reads for the lane alone.
+
+The top's whole run on T33 (S14)
+--------------------------------
+
+``signoff run signoff/pinto_ecc.toml --record -j 5`` on T33 at commit f98f253 (the layout and constraints of
+every later commit up to this record are the same), started at 18:59 with nothing else on the machine but the
+last audit of the lane's run S12 (until 19:02) and a CI check (19:57 to 20:12). By 20:41 it had given::
+
+    PASS  lock, structure (7 of 7), design (14 of 14), bench (24 of 24), equiv (6 of 6), coverage, gatesim
+          (24 of 24), rtl (7 of 7), placement (4 of 4), mutants, grid (7 of 7), lvs (7 of 7, 3400 s),
+          crossings (9 of 9), power (12 of 12), parasitics (3 of 3), electrical (19 of 19), slack (54 of 54),
+          corners (14 of 14), ir (2 of 2, 5414 s)
+    OPEN  size         1 of 2 items passed (56,983 cells against 51,000)
+
+Its DRC had drawn 308 of its 531 windows, and the constraint audit of the functional mode had begun at 20:29.
