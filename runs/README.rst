@@ -110,6 +110,10 @@ S12   lane     L15    SIGNOFF PASS: 26 checks passed, the four audit checks amon
 S13   top      T32    stopped by the machine's memory after 38 min (31.8 GB), with     6a8f067
                       a layout run and timing sessions beside it; ten checks passed
                       and size open before it (`Top sign-off`_)
+S14   top      T33    no verdict: 20 checks passed (drc, lvs, slack 54 of 54 among     f98f253
+                      them), size open, the functional audit stopped at its time-out
+                      (1,430 of 7,584 port steps); the session ended in the shift
+                      audit, before routing and record reported (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 Constraint runs
@@ -166,6 +170,9 @@ K23   top      T32    drc: no judged marker in the 531 windows drawn; fails only
 K24   top      T32    every check but drc, levels and the audits: 19 passed and size  5aec038
                       open by 15:30; routing and ir unfinished at the session's end
                       (`Top sign-off`_)
+K25   top      T33    levels: passes on the lane's SIGNOFF PASS of S12                 1a77044
+                      (`Top sign-off`_)
+K26   top      T33    routing: started beside S14 at 21:49 (`Top sign-off`_)           1a77044
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

@@ -360,4 +360,34 @@ last audit of the lane's run S12 (until 19:02) and a CI check (19:57 to 20:12). 
           corners (14 of 14), ir (2 of 2, 5414 s)
     OPEN  size         1 of 2 items passed (56,983 cells against 51,000)
 
-Its DRC had drawn 308 of its 531 windows, and the constraint audit of the functional mode had begun at 20:29.
+Its DRC had drawn 308 of its 531 windows then, and the constraint audit of the functional mode had begun at
+20:29. Later::
+
+    PASS  drc          3 of 3 items passed, 8761 s
+
+The worst slack of each timing session (``timing/MODE/CORNER/sta.tsv``), in ps:
+
+======== ================ ================ ================
+mode     SS setup / hold  TT setup / hold  FF setup / hold
+======== ================ ================ ================
+func     +5.6 / +38.3     +106.7 / +20.1   +152.2 / +2.6
+shift    +812.4 / +38.3   +841.0 / +20.1   +852.6 / +7.9
+capture  +812.4 / +38.3   +841.0 / +20.1   +852.6 / +7.9
+======== ================ ================ ================
+
+Setup at SS reads 0.8 ps worse than T32's +6.4 (K19), hold at FF the same +2.6 ps. The run takes its
+sessions one at a time, so the three modes' audits follow each other. The functional mode's audit stopped at
+its 75-minute time-out at 21:44 with 1,430 of its 7,584 port steps done (``timing/func/SS/audit.tsv``), about
+19 a minute, which puts one mode's audit near 6 h 40 min and the three near 20 hours; the shift mode's audit
+began at 21:46. The run's routing, record and level checks had not reported when the session had to end,
+and the run stops with it, so S14 gives no verdict.
+
+Two checks were run on their own on T33 beside it:
+
+- ``signoff run signoff/pinto_ecc.toml --only levels -j 1 --out build/signoff/pinto_ecc.K25`` at 21:48 (K25)::
+
+      PASS  levels       1 of 1 items passed, 65 s
+
+  It reads the lane's SIGNOFF PASS of S12 on the same GDS and RTL.
+- ``signoff run signoff/pinto_ecc.toml --only routing -j 2 --out build/signoff/pinto_ecc.K26`` from 21:49
+  (K26), whose result is below if it ended within the session.
