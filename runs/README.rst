@@ -172,7 +172,8 @@ K24   top      T32    every check but drc, levels and the audits: 19 passed and 
                       (`Top sign-off`_)
 K25   top      T33    levels: passes on the lane's SIGNOFF PASS of S12                 1a77044
                       (`Top sign-off`_)
-K26   top      T33    routing: started beside S14 at 21:49 (`Top sign-off`_)           1a77044
+K26   top      T33    routing: started beside S14 at 21:49, not ended when the       1a77044
+                      session had to end (`Top sign-off`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

@@ -390,4 +390,5 @@ Two checks were run on their own on T33 beside it:
 
   It reads the lane's SIGNOFF PASS of S12 on the same GDS and RTL.
 - ``signoff run signoff/pinto_ecc.toml --only routing -j 2 --out build/signoff/pinto_ecc.K26`` from 21:49
-  (K26), whose result is below if it ended within the session.
+  (K26), which had not reported by 22:18, when the session had to end; routing on T33 is therefore not
+  judged (it passed on T32 in K19, and T33's router reports 0 violations).
