@@ -150,7 +150,7 @@ lane-early: $(LANE)/6_detail_place.def
 # run, and the project's own checks on the routed levels. Every step runs whatever the one before it gave, and
 # the target fails if any of them failed.
 .PHONY: signoff signoff-scripts
-signoff: lane top-gds
+signoff: lane top-gds top-views
 	status=0; \
 	signoff run signoff/ecc_lane.toml || status=1; \
 	signoff run signoff/pinto_ecc.toml || status=1; \

@@ -140,6 +140,25 @@ top-port-clocks: $(foreach corner,SS TT FF,$(TOP)/reports/ports_$(corner).tsv)
 $(TOP)/reports/final_shift.rpt: $(TOP)/final.odb $(TOP_SHIFT_SDC) flow/top/shift_timing.tcl $(TOP_CORNERS)
 	$(TOP_ENV) $(PNR) flow/top/shift_timing.tcl > $(TOP)/logs/10_shift_timing.log 2>&1 || { tail -20 $(TOP)/logs/10_shift_timing.log; exit 1; }
 
+# VIEWS
+# The hand-off views of the routed top, as the lane's are made: Liberty from the functional constraints without
+# driving cells, one corner a session on OpenRCX's extraction, and an abstract that closes the top's layers.
+.PHONY: top-views
+TOP_VIEWS_SDC := $(TOP)/views/pinto_ecc.views.sdc
+top-views: $(TOP)/views/pinto_ecc.lef $(foreach corner,SS TT FF,$(TOP)/views/pinto_ecc_$(corner).lib)
+
+$(TOP_VIEWS_SDC): $(TOP_FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP)/views/pinto_ecc_%.lib: $(TOP)/final.odb $(TOP)/final.rcx.spef $(TOP_VIEWS_SDC) flow/top/views.tcl flow/common/setup.tcl \
+		tools/router.tcl $(TOP_LANE_LIB)
+	$(TOP_ENV) VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEWS_SDC) TOP_RCX_SPEF=$(TOP)/final.rcx.spef $(PNR) flow/top/views.tcl \
+		> $(TOP)/logs/views_$*.log 2>&1 || { tail -20 $(TOP)/logs/views_$*.log; exit 1; }
+
+$(TOP)/views/pinto_ecc.lef: $(TOP)/final.odb flow/top/abstract.tcl flow/common/setup.tcl
+	$(TOP_ENV) $(PNR) flow/top/abstract.tcl > $(TOP)/logs/abstract.log 2>&1 || { tail -20 $(TOP)/logs/abstract.log; exit 1; }
+
 # GDS
 # As for the lane, KLayout streams the final DEF and merges in the cells' layouts and the routed lane's.
 # The staging SRAM has an abstract only, so its cell stays empty.
