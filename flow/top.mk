@@ -136,6 +136,17 @@ $(TOP)/reports/ports_%.tsv: $(TOP)/final.odb $(TOP)/final.rcx.spef $(TOP_FUNC_SD
 top-port-clocks: $(foreach corner,SS TT FF,$(TOP)/reports/ports_$(corner).tsv)
 	python3 scripts/port_clocks.py --report $(TOP)/reports/ports.rpt $^
 
+# TEST WINDOW
+# The mean scan_clk arrival that the tester's window counts from, at each corner (make top-scan-arrival).
+.PHONY: top-scan-arrival
+top-scan-arrival: $(foreach corner,SS TT FF,$(TOP)/reports/scan_arrival_$(corner).rpt)
+	cat $^
+
+$(TOP)/reports/scan_arrival_%.rpt: $(TOP)/final.odb $(TOP)/final.rcx.spef $(TOP_SHIFT_SDC) flow/top/scan_arrival.tcl \
+		flow/common/setup.tcl $(TOP_LANE_LIB)
+	$(TOP_ENV) TOP_CORNER=$* TOP_RCX_SPEF=$(TOP)/final.rcx.spef $(PNR) flow/top/scan_arrival.tcl \
+		> $(TOP)/logs/scan_arrival_$*.log 2>&1 || { tail -20 $(TOP)/logs/scan_arrival_$*.log; exit 1; }
+
 # The shift mode on the final layout, for the record; the flow repairs the functional mode only.
 $(TOP)/reports/final_shift.rpt: $(TOP)/final.odb $(TOP_SHIFT_SDC) flow/top/shift_timing.tcl $(TOP_CORNERS)
 	$(TOP_ENV) $(PNR) flow/top/shift_timing.tcl > $(TOP)/logs/10_shift_timing.log 2>&1 || { tail -20 $(TOP)/logs/10_shift_timing.log; exit 1; }
