@@ -27,8 +27,10 @@ wire         data_clock;
 reg  [127:0] data_q;
 
 // The halves are picked one cycle early, so the wide data select starts from flops
-wire [13:0] command_tap = {command_delay, wrcmd_q};
-wire [13:0] line_tap = {line_delay, claim};
+// Taps 14 and 15 are never picked, because WRLAT 0 and 1 are loaded as 2. They read zero so that
+// every value of early_tap selects a defined bit.
+wire [15:0] command_tap = {2'b00, command_delay, wrcmd_q};
+wire [15:0] line_tap = {2'b00, line_delay, claim};
 wire [3:0]  early_tap = wrlat - 4'd2;
 wire        drive = first_half | second_half;
 
