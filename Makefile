@@ -10,6 +10,7 @@ all: lane
 .DEFAULT_GOAL := all
 
 include tests/scan/scan.mk
+include tests/formal/formal.mk
 include flow/flat.mk
 
 model:

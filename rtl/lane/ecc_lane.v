@@ -185,19 +185,28 @@ lane_link_dfi u_link_dfi (
 );
 
 // WRITE LATENCY
+// A new value closes the request port until every write taken before it has been driven, so that it
+// cannot wait for ever behind steady write traffic. Pushes stop while the hand-off is under way.
 wire [3:0] wrlat;
 wire       drive_idle;
+wire       wrlat_closed;
+wire       wrlat_push_stop;
+wire       write_quiet;
 
 lane_wrlat_sync u_wrlat (
-    .clk_core   (core_clock),
-    .core_rst_n (core_rst_n),
-    .cfg_wrlat  (wrlat_setting),
-    .resend     (sts_dfi_reset),
-    .idle       (wrlat_idle),
-    .clk_dfi    (dfi_clock),
-    .dfi_rst_n  (dfi_rst_n),
-    .load_ok    (drive_idle),
-    .wrlat      (wrlat)
+    .clk_core    (core_clock),
+    .core_rst_n  (core_rst_n),
+    .cfg_wrlat   (wrlat_setting),
+    .resend      (sts_dfi_reset),
+    .dfi_reset   (~dfi_rst_core_n),
+    .write_quiet (write_quiet),
+    .idle        (wrlat_idle),
+    .closed      (wrlat_closed),
+    .push_stop   (wrlat_push_stop),
+    .clk_dfi     (dfi_clock),
+    .dfi_rst_n   (dfi_rst_n),
+    .load_ok     (drive_idle),
+    .wrlat       (wrlat)
 );
 
 // DFI READ PATH
@@ -291,6 +300,7 @@ wire [3:0]   head_wmask;
 wire [5:0]   head_tag;
 wire         head_error;
 wire         write_waiting;
+wire         request_ready;
 
 lane_request u_request (
     .clk           (core_clock),
@@ -298,8 +308,8 @@ lane_request u_request (
     .run           (run),
     .run_ending    (run_ending),
     .cfg_ready     (chan_ready),
-    .req_valid     (req_valid),
-    .req_ready     (req_ready),
+    .req_valid     (req_valid & ~wrlat_closed),
+    .req_ready     (request_ready),
     .req_kind      (req_kind),
     .req_addr      (req_addr),
     .req_data      (req_data),
@@ -316,6 +326,8 @@ lane_request u_request (
     .write_waiting (write_waiting),
     .scan_en       (scan_en)
 );
+
+assign req_ready = request_ready & ~wrlat_closed;
 
 // CHECK-LINE CACHE
 wire [25:0]                 lookup_group;
@@ -416,7 +428,7 @@ lane_issue #(.ENTRIES(CACHE_ENTRIES)) u_issue (
     .merge_valid      (merge_valid),
     .any_dirty        (any_dirty),
     .command_space    (command_space),
-    .write_space      (write_space),
+    .write_space      (write_space & ~wrlat_push_stop),
     .slot_free        (slot_free),
     .command_push     (command_push),
     .command_write    (command_write),
@@ -504,6 +516,9 @@ lane_return u_return (
     .evt_addr         (evt_addr),
     .scan_en          (scan_en)
 );
+
+// A line pushed on the core side counts as waiting until the DFI side has driven it and the pop is seen back
+assign write_quiet = ~write_waiting & write_empty & ~write_push;
 
 // STATUS
 assign quiet = ~head_valid & ~write_waiting & expect_empty & ~return_busy;
