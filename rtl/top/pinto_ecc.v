@@ -437,6 +437,7 @@ generate
         wire [1:0]   fg_entry_write;
         wire [57:0]  fg_entry_line;
         wire         fg_taken;
+        wire         fg_port_waiting;
         wire         read_valid;
         wire         read_check;
         wire [28:0]  read_line;
@@ -471,6 +472,7 @@ generate
             .head_line   (fg_head_line),
             .head_data   (fg_head_data),
             .head_taken  (fg_taken),
+            .port_waiting (fg_port_waiting),
             .entry_write (fg_entry_write),
             .entry_line  (fg_entry_line)
         );
@@ -576,6 +578,7 @@ generate
             .lock_close                 (lock_close[channel]),
             .cancel_bits                (cancel[64*channel +: 64]),
             .fg_valid                   (fg_valid[channel]),
+            .fg_port_waiting            (fg_port_waiting),
             .fg_write                   (fg_entry_write[0]),
             .fg_line                    (fg_entry_line[28:0]),
             .fg_spare_write             (fg_entry_write[1]),

@@ -19,6 +19,7 @@ module request_stage (
     output wire [28:0]  head_line,
     output wire [255:0] head_data,
     input  wire         head_taken,
+    output wire         port_waiting,  // port valid of the cycle before
 
     // both entries, in either order, for the address compares
     output wire [1:0]   entry_write,
@@ -57,6 +58,7 @@ assign head_valid = |full;
 assign head_write = head_entry[285];
 assign head_line = head_entry[284:256];
 assign head_data = head_entry[255:0];
+assign port_waiting = port_seen;
 
 // A write still held here when its channel's DFI side is reset is never driven, so it is
 // discarded like the writes inside the lane. Reads stay and are answered in order.

@@ -29,6 +29,7 @@ module scrub_channel (
 
     // foreground request stage
     input  wire        fg_valid,
+    input  wire        fg_port_waiting,
     input  wire        fg_write,
     input  wire [28:0] fg_line,
     input  wire        fg_spare_write,
@@ -205,9 +206,16 @@ always @(posedge clk) begin
         end
 
         case (window_state)
+            // A DFI reset clears CHAN_READY, so a command with no window open at the reset
+            // would wait for software instead of ending. It ends here, as does a command
+            // whose window closes in the cycle of the reset.
             WINDOW_IDLE: begin
                 window_abort <= 1'b0;
-                if (start_ok && (command_window || patrol_window)) begin
+                if (lane_dfi_reset && (command_active || command_start)) begin
+                    command_done <= 1'b1;
+                    command_status <= STATUS_RESET;
+                    command_active <= 1'b0;
+                end else if (start_ok && (command_window || patrol_window)) begin
                     window_state <= WINDOW_PREPARE;
                     window_from_command <= command_window;
                 end else if (patrol_wrap) begin
@@ -233,7 +241,7 @@ always @(posedge clk) begin
                 if (window_close) begin
                     window_state <= WINDOW_IDLE;
                     if (window_from_command) begin
-                        if (close_abort) begin
+                        if (close_abort || lane_dfi_reset) begin
                             command_done <= 1'b1;
                             command_status <= STATUS_RESET;
                             command_active <= 1'b0;
@@ -280,9 +288,11 @@ always @(posedge clk) begin
 end
 
 // ISSUE
+// A request held at the pins needs two cycles or more to reach an entry after the multiplexer
+// has taken the last one, so the registered port valid keeps the gap closed as well.
 wire gap_open;
 
-assign gap_open = (gap_count == 8'd0) | ~fg_valid;
+assign gap_open = (gap_count == 8'd0) | ~(fg_valid | fg_port_waiting);
 assign read_valid = window_run & ~window_abort & (issue_index != window_count) & gap_open;
 assign read_check = issue_check;
 assign read_line = issue_line;
