@@ -396,6 +396,8 @@ class bench_model;
     int  write_limit   [CHANNELS];  // core cycles, command accepted to dfi_wrcmd
     int  read_offset   [CHANNELS];  // DFI cycles, command slot to last read beat
     int  cmd_ready_pct [CHANNELS];
+    int  cmd_limit     [CHANNELS];  // commands still to take, or -1 for no limit
+    bit  cmd_at_once   [CHANNELS];  // take every command at once, even past the loop share
     int  rsp_ready_pct [CHANNELS];
     bit  rsp_hold      [CHANNELS];
     int  req_valid_pct [CHANNELS];
@@ -475,6 +477,9 @@ class bench_model;
     bit          wrlat_changing;
     bit          wrlat_switched [CHANNELS];
     real         wrlat_change_ns;
+    bit          log_bursts;                 // keep the latency and wrcmd edge of every write burst
+    int          burst_latency [CHANNELS][$];
+    int          burst_edge    [CHANNELS][$];
     int          drain_now;
     bit          core_in_reset;
     bit          models_paused;              // controller and PHY models neither drive nor judge
@@ -491,6 +496,12 @@ class bench_model;
     real         scr_accept_ns [$];
     real         scr_done_ns [$];
     int          scr_dones;
+
+    // Scrub reads taken at ctl_cmd
+    real         scrub_cmd_ns    [CHANNELS][$];
+    logic [28:0] scrub_cmd_line  [CHANNELS][$];
+    bit          scrub_cmd_check [CHANNELS][$];
+    real         port_idle_ns    [CHANNELS];  // last edge with no request offered on ctl_req
 
     // AXI
     bit          axi_random;
@@ -547,6 +558,12 @@ class bench_model;
         end
     endfunction
 
+    function automatic void scrub_read_seen(int channel, logic [28:0] line, bit check, real edge_ns);
+        scrub_cmd_ns[channel].push_back(edge_ns);
+        scrub_cmd_line[channel].push_back(line);
+        scrub_cmd_check[channel].push_back(check);
+    endfunction
+
     function automatic void accept_command(int channel, logic write, logic check, logic [33:0] addr,
                                            int slot, real accept_ns);
         command_t command;
@@ -586,6 +603,7 @@ class bench_model;
                 fill_return_ns[line_key(channel, group)] = edge_time(channel, command.data_edge);
             end else begin
                 scrub_check_reads[line_key(channel, group)]++;
+                scrub_read_seen(channel, line, 1'b1, accept_ns);
                 if (writeback_group[channel] == int'(group)) begin
                     if (!(last_command[channel].check && last_command[channel].write
                           && last_command[channel].line == line)) begin
@@ -646,6 +664,7 @@ class bench_model;
                 end else begin
                     scrub_reads[key]++;
                     scrub_read_ns[key] = edge_time(channel, command.data_edge);
+                    scrub_read_seen(channel, line, 1'b0, accept_ns);
                 end
             end else begin
                 fail($sformatf("ch%0d unexpected %s command for line %h", channel,
@@ -869,10 +888,10 @@ class bench_model;
             end
             ctl_rsp_ready[channel] = !rsp_hold[channel] && ($urandom_range(99) < rsp_ready_pct[channel]);
             ctl_cmd_ready[channel] = 1'b0;
-            if (ctl_cmd_valid[channel] === 1'b1 && edge_ns >= judge_from
+            if (ctl_cmd_valid[channel] === 1'b1 && edge_ns >= judge_from && cmd_limit[channel] != 0
                 && $urandom_range(99) < cmd_ready_pct[channel]) begin
                 ctl_cmd_ready[channel] = command_slot(channel, ctl_cmd_write[channel], edge_ns,
-                                                           cycle_slot[channel]);
+                                                           cycle_slot[channel]) || cmd_at_once[channel];
             end
         end
         if (scr_taken || !scr_req_valid) begin
@@ -905,6 +924,9 @@ class bench_model;
             if (quiet && ctl_cmd_valid[channel] === 1'b1) begin
                 fail($sformatf("ch%0d ctl_cmd_valid high in reset or drain", channel));
             end
+            if (!ctl_req_valid[channel]) begin
+                port_idle_ns[channel] = edge_ns;
+            end
             if (ctl_req_valid[channel] && ctl_req_ready[channel] === 1'b1) begin
                 accept_request(channel, req_shown[channel], edge_ns);
                 req_taken[channel] = 1'b1;
@@ -922,6 +944,9 @@ class bench_model;
             if (ctl_cmd_valid[channel] === 1'b1 && ctl_cmd_ready[channel]) begin
                 accept_command(channel, ctl_cmd_write[channel], ctl_cmd_check[channel],
                                ctl_cmd_addr[channel], cycle_slot[channel], edge_ns);
+                if (cmd_limit[channel] > 0) begin
+                    cmd_limit[channel]--;
+                end
                 lat_fraction[channel] = $urandom_range(1000) / 1000.0;
             end
         end
@@ -1119,6 +1144,10 @@ class bench_model;
                         wrlat_switched[channel] = 1'b1;
                     end
                     wr_wait[channel][0].latency = latency;
+                    if (log_bursts) begin
+                        burst_latency[channel].push_back(latency);
+                        burst_edge[channel].push_back(wr_wait[channel][0].wrcmd_edge);
+                    end
                     wr_wait[channel][0].beats = 1;
                     wr_wait[channel][0].captured[127:0] = dfi_wrdata[channel];
                     wr_wait[channel][0].captured_mask[15:0] = dfi_wrdata_mask[channel];
@@ -1764,6 +1793,7 @@ class bench_model;
         wrlat_now = 8;
         wrlat_old = 8;
         wrlat_changing = 1'b0;
+        log_bursts = 1'b0;
         drain_now = 256;
         judge_from = 1.0e12;
         models_paused = 1'b0;
@@ -1795,6 +1825,8 @@ class bench_model;
             write_limit[channel] = WRITE_LOOP;
             read_offset[channel] = 16 + $urandom_range(10);
             cmd_ready_pct[channel] = 100;
+            cmd_limit[channel] = -1;
+            cmd_at_once[channel] = 1'b0;
             rsp_ready_pct[channel] = 100;
             rsp_hold[channel] = 1'b0;
             req_valid_pct[channel] = 100;
@@ -1824,6 +1856,7 @@ class bench_model;
             disturbed_until[channel] = 0.0;
             tolerant_until[channel] = 0.0;
             writeback_group[channel] = -1;
+            port_idle_ns[channel] = 0.0;
             last_command[channel].check = 1'b0;
             last_command[channel].write = 1'b0;
             last_command[channel].line = '0;
@@ -2532,6 +2565,188 @@ class bench_model;
         clean_and_check();
     endtask
 
+    // While requests wait, the multiplexer lets a channel's scrub reads through at least SCRUB_GAP + 1
+    // cycles apart. The lane's delay to ctl_cmd varies from read to read, so one pair can arrive closer
+    // than SCRUB_GAP. The span from the first read to the last is checked instead, and the extra cycle
+    // of every gap covers that variation.
+    task automatic scrub_under_load(int channel, logic [28:0] first, int lines, int gap);
+        int reads = lines + ((first + lines - 1) >> 3) - (first >> 3) + 1;
+        int stalls_before = req_stalls[channel];
+        real start_ns = $realtime;
+        scrub_cmd_ns[channel].delete();
+        scrub_cmd_line[channel].delete();
+        scrub_cmd_check[channel].delete();
+        scrub(channel, first, lines);
+        wait_scrubs(2 * reads * gap + 500);
+        scrubbed_once(channel, first, lines);
+        if (scrub_cmd_ns[channel].size() != reads) begin
+            fail($sformatf("ch%0d %0d scrub reads at ctl_cmd, expected %0d", channel,
+                           scrub_cmd_ns[channel].size(), reads));
+        end else begin
+            real first_ns = scrub_cmd_ns[channel][0];
+            real last_ns = scrub_cmd_ns[channel][reads - 1];
+            int span = $rtoi((last_ns - first_ns) / core_period + 0.5);
+            int closest = span;
+            int stalls = req_stalls[channel] - stalls_before;
+            for (int index = 1; index < reads; index++) begin
+                int spacing = $rtoi((scrub_cmd_ns[channel][index] - scrub_cmd_ns[channel][index - 1])
+                                    / core_period + 0.5);
+                if (spacing < closest) begin
+                    closest = spacing;
+                end
+            end
+            note($sformatf("ch%0d SCRUB_GAP %0d: %0d scrub reads at ctl_cmd over %0d cycles, closest pair %0d",
+                           channel, gap, reads, span, closest));
+            note($sformatf("ch%0d request stalled at the port in %0d of those cycles", channel, stalls));
+            if (span < (reads - 1) * gap) begin
+                fail($sformatf("ch%0d %0d scrub reads under load within %0d cycles, expected at least %0d",
+                               channel, reads, span, (reads - 1) * gap));
+            end
+            // the rule holds only while requests wait, so the load itself is checked too
+            if (port_idle_ns[channel] >= start_ns) begin
+                fail($sformatf("ch%0d no request offered at %0.3f ns, during the scrub", channel,
+                               port_idle_ns[channel]));
+            end
+            if (2 * stalls < span) begin
+                fail($sformatf("ch%0d request stalled in only %0d of %0d cycles", channel, stalls, span));
+            end
+        end
+    endtask
+
+    task automatic test_scrub_gap_load();
+        int channel = 6;
+        logic [28:0] far_line = 29'h0008_0000;
+        logic [28:0] second_line = 29'h0009_0000;
+        configure();
+        wait_ready();
+        set_latencies(1'b1);
+        cmd_at_once[channel] = 1'b1;
+
+        // sixteen hot lines cached
+        preload_groups(channel, hot_base(channel) >> 3, 2);
+        for (int offset = 0; offset < 16; offset++) begin
+            send(channel, 1'b0, hot_base(channel) + offset);
+        end
+        wait_idle(1000);
+
+        // back-to-back requests, 30% writes, and scrubs far from them
+        preload_groups(channel, far_line >> 3, 5);
+        preload_groups(channel, second_line >> 3, 4);
+        axi_write(REG_SCRUB_GAP, 30);
+        mixed_traffic(channel, 2500, hot_base(channel), 2, 0, 1, 0, 70);
+        wait_core(60);
+        scrub_under_load(channel, far_line, 40, 30);
+        axi_write(REG_SCRUB_GAP, 24);
+        wait_core(8);
+        scrub_under_load(channel, second_line, 32, 24);
+
+        // the rest of the stream is dropped to keep the run short
+        req_q[channel].delete();
+        axi_write(REG_SCRUB_GAP, 16);
+        wait_idle(3000);
+        check_counters();
+        clean_and_check();
+    endtask
+
+    // Offers a scrub command so that it is taken on a fixed phase of the DFI clocks against
+    // clk_core (45 core cycles are 32 DFI cycles), which keeps the run's timing repeatable.
+    task automatic scrub_aligned(int channel, logic [28:0] first, int lines, output real accepted_ns);
+        int taken = scr_accept_ns.size();
+        int cycles = 0;
+        while ($rtoi($realtime / core_period) % 45 != 0) begin
+            wait_core(1);
+        end
+        scrub(channel, first, lines);
+        while (scr_accept_ns.size() == taken && cycles < 600) begin
+            wait_core(1);
+            cycles++;
+        end
+        if (scr_accept_ns.size() == taken) begin
+            fail($sformatf("ch%0d scrub command not taken", channel));
+            accepted_ns = $realtime;
+        end else begin
+            accepted_ns = scr_accept_ns[taken];
+        end
+    endtask
+
+    // After a DFI reset the command ends with status 3, its remaining lines are never read, and the
+    // done of a later command on another channel follows it
+    task automatic reset_ends_scrub(int channel);
+        int reads;
+        reset_dfi(channel, 7);
+        wait_scrubs(drain_now + 300);
+        reads = scrub_cmd_ns[channel].size();
+        wait_idle(drain_now + 600);
+        axi_write(REG_CHAN_READY, 32'hFF);
+        chan_ready_model = 8'hFF;
+        wait_scrubs(2000);
+        wait_idle(1000);
+        if (scrub_cmd_ns[channel].size() != reads) begin
+            fail($sformatf("ch%0d %0d scrub reads after the reset", channel,
+                           scrub_cmd_ns[channel].size() - reads));
+        end
+        scrub_cmd_ns[channel].delete();
+        scrub_cmd_line[channel].delete();
+        scrub_cmd_check[channel].delete();
+    endtask
+
+    task automatic test_scrub_reset_idle();
+        int channel = 5;
+        int other = 2;
+        logic [28:0] first = 29'h0004_0000;
+        logic [28:0] other_line = 29'h0005_0000;
+        logic [28:0] second_check = check_line_of((first >> 3) + 7);
+        int leads [] = '{11, 12, 13, 14};
+        int boundary = 0;
+        real accepted_ns;
+        configure();
+        wait_ready();
+        set_latencies(1'b1);
+        axi_write(REG_DRAIN, 160);
+        drain_now = 160;
+        preload_groups(channel, first >> 3, 8);
+        preload_groups(other, other_line >> 3, 1);
+
+        // a 62-line command (windows of 56 and 6 lines) without a reset, to time its second window
+        scrub_aligned(channel, first, 62, accepted_ns);
+        wait_scrubs(3000);
+        foreach (scrub_cmd_line[channel][index]) begin
+            if (scrub_cmd_check[channel][index] && scrub_cmd_line[channel][index] == second_check) begin
+                boundary = $rtoi((scrub_cmd_ns[channel][index] - accepted_ns) / core_period + 0.5);
+            end
+        end
+        if (boundary == 0) begin
+            fail($sformatf("ch%0d second scrub window never reached ctl_cmd", channel));
+        end
+        note($sformatf("ch%0d second window's first read at ctl_cmd %0d cycles after the command", channel,
+                       boundary));
+        scrub_cmd_ns[channel].delete();
+        scrub_cmd_line[channel].delete();
+        scrub_cmd_check[channel].delete();
+
+        // A: reset a few cycles either side of the gap between the two windows
+        foreach (leads[index]) begin
+            scrub_aligned(channel, first, 62, accepted_ns);
+            scrub(other, other_line, 8);
+            wait_core(boundary - leads[index] - $rtoi(($realtime - accepted_ns) / core_period + 0.5));
+            note($sformatf("ch%0d DFI reset %0d cycles ahead of the second window", channel, leads[index]));
+            reset_ends_scrub(channel);
+        end
+
+        // B: reset while the command waits for CHAN_READY
+        axi_write(REG_CHAN_READY, 32'hFF & ~(32'h1 << channel));
+        chan_ready_model[channel] = 1'b0;
+        scrub_aligned(channel, first, 20, accepted_ns);
+        scrub(other, other_line, 8);
+        wait_core(100);
+        if (scrub_cmd_ns[channel].size() != 0) begin
+            fail($sformatf("ch%0d scrub read with CHAN_READY clear", channel));
+        end
+        reset_ends_scrub(channel);
+        check_counters();
+        clean_and_check();
+    endtask
+
     task automatic test_wrlat_change();
         int values [5] = '{12, 3, 15, 2, 8};
         configure();
@@ -2557,6 +2772,102 @@ class bench_model;
         end
         for (int channel = 0; channel < CHANNELS; channel++) begin
             mixed_traffic(channel, 30, hot_base(channel), 2, hot_base(channel) + 29'h200, 4, 10, 30);
+        end
+        check_counters();
+        clean_and_check();
+    endtask
+
+    // The controller takes five write commands of a stream and holds their wrcmd pulses back while
+    // WRLAT changes. Every write taken before the change keeps the old value, the new one follows
+    // only once the last old burst has been driven, and it must come while the stream still runs.
+    task automatic test_wrlat_waiting();
+        int values [4] = '{12, 13, 14, 15};
+        int channel = 3;
+        configure();
+        wait_ready();
+        for (int step = 0; step < 4; step++) begin
+            logic [28:0] first = hot_base(channel) + 29'h100 * step;
+            int base = commands[channel];
+            int taken;
+            int held_edge;
+            int first_new = -1;
+            int old_end;
+
+            // stream, five commands, pulses held
+            burst_latency[channel].delete();
+            burst_edge[channel].delete();
+            log_bursts = 1'b1;
+            cmd_limit[channel] = 5;
+            dfi_hold[channel] = 1'b1;
+            for (int index = 0; index < 30; index++) begin
+                send(channel, 1'b1, first + index, random_line());
+            end
+            for (int cycles = 0; commands[channel] - base < 5 && cycles < 400; cycles++) begin
+                wait_core(1);
+            end
+            if (commands[channel] - base < 5) begin
+                fail($sformatf("ch%0d took %0d of five write commands", channel, commands[channel] - base));
+            end
+            held_edge = edge_floor(channel, $realtime) + 24;
+
+            // new value before the first pulse
+            wrlat_old = wrlat_now;
+            wrlat_now = values[step];
+            wrlat_switched[channel] = 1'b0;
+            wrlat_change_ns = $realtime;
+            wrlat_changing = 1'b1;
+            axi_write(REG_WRLAT, values[step]);
+            taken = commands[channel] - base;
+            while (edge_floor(channel, $realtime) < held_edge) begin
+                wait_core(1);
+            end
+            if (wr_wait[channel].size() != 0 || burst_latency[channel].size() != 0) begin
+                fail($sformatf("ch%0d write pulsed while the model held it", channel));
+            end
+
+            // pulses in order, two DFI cycles apart at least
+            cmd_limit[channel] = -1;
+            dfi_resume(channel, edge_floor(channel, $realtime) + 2);
+            wait_idle(3000, 8'h01 << channel);
+            wait_core(40);
+            wrlat_changing = 1'b0;
+            log_bursts = 1'b0;
+
+            // order of latencies
+            foreach (burst_latency[channel][index]) begin
+                int latency = burst_latency[channel][index];
+                if (latency == wrlat_now && first_new < 0) begin
+                    first_new = index;
+                end
+                if (index < taken && latency != wrlat_old) begin
+                    fail($sformatf("ch%0d burst %0d of %0d taken before WRLAT %0d came %0d cycles after its pulse, expected %0d",
+                                   channel, index, taken, wrlat_now, latency, wrlat_old));
+                end else if (first_new >= 0 && latency != wrlat_now) begin
+                    fail($sformatf("ch%0d burst %0d came %0d cycles after its pulse, after WRLAT %0d was in use",
+                                   channel, index, latency, wrlat_now));
+                end
+            end
+            if (first_new < 0) begin
+                fail($sformatf("ch%0d WRLAT %0d not in use by the end of %0d bursts", channel, wrlat_now,
+                               burst_latency[channel].size()));
+            end else if (first_new > 0) begin
+                old_end = burst_edge[channel][first_new - 1] + wrlat_old + 1;
+                if (burst_edge[channel][first_new] <= old_end) begin
+                    fail($sformatf("ch%0d first pulse at WRLAT %0d on edge %0d, last old burst ends on edge %0d",
+                                   channel, wrlat_now, burst_edge[channel][first_new], old_end));
+                end
+            end
+            note($sformatf("ch%0d WRLAT %0d to %0d: %0d commands taken before, %0d bursts at the old value, %0d in all",
+                           channel, wrlat_old, wrlat_now, taken, first_new, burst_latency[channel].size()));
+
+            // back to 8 while idle
+            wrlat_old = wrlat_now;
+            wrlat_now = 8;
+            wrlat_change_ns = $realtime;
+            wrlat_changing = 1'b1;
+            axi_write(REG_WRLAT, 8);
+            wait_core(60);
+            wrlat_changing = 1'b0;
         end
         check_counters();
         clean_and_check();
@@ -3034,8 +3345,21 @@ class bench_model;
     endtask
 
     function automatic real watchdog_ns(string name);
-        return 12000.0 * core_period;
+        case (name)
+            "scrub":        return 36000.0 * core_period;
+            "wrlat_change": return 24000.0 * core_period;
+            default:        return 12000.0 * core_period;
+        endcase
     endfunction
+
+    // Sign-off takes twelve runs at most, so some runs go on into further tests after a reset of both
+    // domains, keeping the errors counted so far.
+    task automatic restart();
+        int kept_errors = errors;
+        init_state();
+        errors = kept_errors;
+        power_on();
+    endtask
 
     task automatic run_test(string name);
         case (name)
@@ -3046,8 +3370,21 @@ class bench_model;
             "reset_dfi":    test_reset_dfi();
             "collisions":   test_collisions();
             "errors":       test_errors();
-            "scrub":        test_scrub();
-            "wrlat_change": test_wrlat_change();
+            "scrub": begin
+                test_scrub();
+                restart();
+                test_scrub_gap_load();
+                restart();
+                test_scrub_reset_idle();
+            end
+            "scrub_gap_load":   test_scrub_gap_load();
+            "scrub_reset_idle": test_scrub_reset_idle();
+            "wrlat_change": begin
+                test_wrlat_change();
+                restart();
+                test_wrlat_waiting();
+            end
+            "wrlat_waiting": test_wrlat_waiting();
             "registers":    test_registers();
             "full":         test_full();
             "model_cases":  test_model_cases();
