@@ -78,8 +78,8 @@ lane's cache to two entries, and both protocol models passed in their own run.
      - ``WRLAT`` crosses by handshake and loads only with no write waiting. Counters and the error log run on
        ``clk_core`` and are read over the synchronous ``clk_cfg`` path. Each configuration field has its
        clock and time of effect in the interface.
-     - ``crossings``, ``errors``, ``wrlat_change``, ``registers``
-     - in place; ``crossings`` not yet run
+     - ``crossings``, ``errors``, ``wrlat_change`` (with ``wrlat_waiting``), ``registers``, ``make proof-wrlat``
+     - in place
    * - DR-8
      - The lane's own storage in scan flops takes most of the area first planned for it, leaving almost
        nothing for its logic.
@@ -131,7 +131,8 @@ lane's cache to two entries, and both protocol models passed in their own run.
      - After a DFI reset alone, read data and write-data requests of commands issued before the reset are
        paired with new requests.
      - serious
-     - After either reset the lane issues nothing for ``DRAIN`` cycles, discards read data and answers each
+     - After either reset, once every read that it hit has been answered, the lane issues nothing for ``DRAIN``
+       cycles, discards read data and answers each
        ``dfi_wrcmd`` with fully masked data. A ``dfi_wrcmd`` with no line waiting is always answered masked.
      - ``reset_dfi``
      - in place

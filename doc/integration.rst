@@ -65,15 +65,21 @@ pulse ``WRLAT`` DFI cycles ahead of the cycle in which the PHY expects write dat
 
 ``WRLAT`` is 2 to 15 (8 after reset). A new value reaches a lane only while it has no write waiting, so it
 should be written while the controller is idle, for example right after reset and before ``CHAN_READY`` is
-set. A pulse for which no line waits is answered with two cycles of fully masked data.
+set. Until the lane has loaded a new value, ``ctl<n>_req_ready`` stays low. The controller must go on pulsing
+``dfi<n>_wrcmd`` for the write commands that it has taken, and the change completes once their data has been
+driven. A pulse for which no line waits is answered with two cycles of fully masked data.
 
 Resets and DRAIN
 ~~~~~~~~~~~~~~~~
 
-``rst_core_n`` and ``rst_dfi<n>_n`` may be asserted and released at any time. While either half of a channel is
-in reset, and for ``DRAIN`` core cycles after, the channel accepts no request and issues no command
-(``STATUS.CHAN_BUSY``). During the drain the block discards read data and answers each ``dfi<n>_wrcmd`` with
-fully masked data, so commands that the controller accepted before the reset can run out harmlessly.
+Both resets are synchronized inside the block, so each must stay low for the least time that "Pinto-ECC
+interface" gives under Conventions, and a transfer made in the first core cycles after a reset pin falls counts
+as made before the reset. While either half of a channel is in reset, and until its drain has ended, the
+channel accepts no request and issues no command (``STATUS.CHAN_BUSY``). The drain starts once the reset has
+ended and every read that it hit has been answered, and it lasts ``DRAIN`` core cycles. A controller that
+holds ``ctl<n>_rsp_ready`` low therefore keeps the channel busy for longer. During the drain the block
+discards read data and answers each ``dfi<n>_wrcmd`` with fully masked data, so commands that the controller
+accepted before the reset can run out harmlessly.
 
 - ``DRAIN`` must cover the time from the reset to the last data beat or ``dfi<n>_wrcmd`` pulse of any command
   accepted before it. The default of 256 core cycles (228 ns) covers the 76-cycle read share plus about 60
@@ -87,8 +93,8 @@ Software procedures
 -------------------
 
 Check bytes held dirty in a lane's cache are lost by any reset, and so are writes not yet driven on the DFI.
-``CHAN_READY`` is clear after any reset, and while a channel's bit is clear every read of it is answered with
-ERROR. Writes are carried out as usual.
+``CHAN_READY`` is clear after any reset, and every read that a lane takes while its channel's bit is clear is
+answered with ERROR. Writes are carried out as usual.
 
 Planned reset
 ~~~~~~~~~~~~~
@@ -110,9 +116,9 @@ For a core reset, or a DFI reset of some channels:
 Unplanned reset and power-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A DFI reset that software did not plan sets ``IRQ_STATUS.CHAN_RESET``. The channel's open scrub command ends
-with ``scr_done_status`` 3. After a core reset, or at power-up, every channel is in the same state. The check
-region of such a channel may not match its data, so:
+A DFI reset that software did not plan sets ``IRQ_STATUS.CHAN_RESET``. The channel's scrub command, open or
+waiting, ends with ``scr_done_status`` 3. After a core reset, or at power-up, every channel is in the same
+state. The check region of such a channel may not match its data, so:
 
 1. Keep ``CTRL.PATROL_EN`` clear and send no scrub command for the channel.
 2. Rewrite all of the channel's memory that is in use, in whole groups (aligned runs of eight lines). A group
@@ -127,7 +133,8 @@ Configuration port and cfg_phase
 
 The AXI4-Lite port and ``irq`` run on ``clk_cfg``, which the block makes from ``clk_core`` by dividing by two.
 The SoC does not see ``clk_cfg``. Instead the block gives ``cfg_phase`` on ``clk_core``, which is high in the core
-cycle that ends on a ``clk_cfg`` rising edge.
+cycle that ends on a ``clk_cfg`` rising edge. ``rst_core_n`` is the port's reset. The SoC's master is reset
+with it, and a transfer outstanding at the reset is lost.
 
 The SoC's side of the port runs on ``clk_core`` with ``cfg_phase`` as its clock enable. It changes its AXI
 outputs and samples the block's AXI outputs and ``irq`` only on a core edge that ends a cycle with ``cfg_phase``
@@ -139,13 +146,37 @@ runs at the core rate, so that its domain resets from a known phase, and ``cfg_p
 Clocks
 ------
 
-- ``clk_core`` enters at the southwest corner, where the SoC's clock spine ends. The block's own trunk carries
-  it east along the row of lanes. Its registers are clocked 290 to 390 ps after the pin at SS, and the port
-  budgets count from the mean arrival at the port registers. The SoC balances the controller's registers to
-  that arrival, which the block's timing views give.
-- ``clk_dfi<n>`` comes from PHY slice ``n`` at lane ``n``'s north edge. The lane's DFI registers are clocked at
-  most 200 ps after the pin, and the 450 ps budgets count from their mean arrival.
-- ``scan_clk`` enters on the west edge and is used only in test.
+``clk_core`` enters at the southwest corner, where the SoC's clock spine ends, and the block's own trunk
+carries it east along the row of lanes. The budgets of the controller links, the scrub port and ``cfg_phase``
+count from the mean clock arrival at the top's registers on ``clk_core``, and those of the AXI port and ``irq``
+from the mean arrival at the top's registers on ``clk_cfg``. The SoC balances the controller's registers to
+that arrival.
+
+``clk_dfi<n>`` comes from PHY slice ``n`` at lane ``n``'s north edge. No register of the top is on it, and the
+block is signed off with its 450 ps DFI budgets counted from the ``clk_dfi<n>`` edge at the block's pin, so the
+PHY's budget is counted at the block's ports. The lane's own sign-off counts the same 450 ps from the mean
+clock arrival at its DFI registers, which its constraints measure on the lane's layout. The two references
+differ by the lane's DFI insertion, and the PHY keeps to the block's.
+
+``scan_clk`` enters on the west edge and is used only in test.
+
+The arrivals below were measured on routed run T33 at SS, on extracted parasitics, from the block's clock pin.
+They change with each layout.
+
+================================ ============== ====================== =====
+registers                        clock pin      arrival at SS          run
+================================ ============== ====================== =====
+top, on ``clk_core``             ``clk_core``   up to 864.2 ps         T33
+lanes, on ``clk_core``           ``clk_core``   779.6 to 831.9 ps      T33
+lanes' DFI registers             ``clk_dfi<n>`` up to 268.8 ps         T33
+top, on ``scan_clk`` (test)      ``scan_clk``   815.2 ps (mean)        T33
+================================ ============== ====================== =====
+
+The hand-off views give the arcs from the clock pins with these arrivals inside them, so the SoC times its
+side against them rather than against the table. For the block they are ``build/top/views/pinto_ecc.lef`` and
+``pinto_ecc_SS.lib``, ``pinto_ecc_TT.lib`` and ``pinto_ecc_FF.lib`` in the same folder, which ``make top-views``
+builds from the routed top. For the lane they are ``build/ecc_lane/views/ecc_lane.lef`` and
+``ecc_lane_SS.lib``, ``ecc_lane_TT.lib`` and ``ecc_lane_FF.lib``.
 
 Power
 -----
@@ -177,9 +208,22 @@ DFI logic, so the ``clk_dfi<n>`` inputs are not used. ``scan_mode`` must be set 
 kept steady, because it switches the clock roots. Every flop is on a chain of at most 2,000 flops, so one load
 takes at most 20 us at 100 MHz. A chain port with no chain behind it reads low.
 
-The test program sets only one bit of ``scan_cap_en`` in each capture, because capturing both domains at once
-can race between the DFI and core trees. The block's capture constraints check that case, and the hold they
-ask for is not yet met inside the lanes nor checked at the top.
+The tester drives every input and strobes every output on ``scan_clk``. The test constraints count its window
+from the mean ``scan_clk`` arrival at the top's registers, which run T33 puts 815.2 ps after the pin edge at SS,
+661.1 ps at TT and 576.4 ps at FF (``make top-scan-arrival``). Counted from the ``scan_clk`` edge at the
+block's pin, at the 10 ns period, a window that holds at every corner is:
+
+- the controller, scrub, AXI and DFI inputs, ``scan_in``, ``scan_cap_en`` and ``clk_core`` change between
+  1.82 ns and 2.57 ns after the pin edge (1 to 2 ns after the mean arrival at each corner),
+- every output is strobed between 8.82 ns and 10.57 ns after the pin edge (valid 2 ns before the next mean
+  arrival at SS, and held until the next arrival at FF),
+- ``scan_mode`` and ``scan_en`` are steady within each mode, and the resets are asynchronous.
+
+The hold results of the test modes rest on a tester that keeps to this window. The capture constraints time a
+capture with both bits of ``scan_cap_en`` set, in which one ``scan_clk`` pulse clocks the DFI and core trees
+together and the paths between them can race. The lanes (run L15) and the top (run T33) meet that hold at
+every corner, but the assembled block has not been timed flat in capture, so the test program sets only one
+bit of ``scan_cap_en`` in each capture.
 
 In functional operation ``scan_mode``, ``scan_en`` and ``scan_cap_en`` are tied low. ``scan_in`` is ignored and
 ``scan_out`` may be left open.
@@ -195,7 +239,7 @@ ports                           clock      budget outside the block    driver   
 ``cfg_phase``                   clk_core   400 ps of 888.9 ps                         10 fF
 ``axi_*``                       clk_cfg    980 ps of 1777.8 ps         BUFx4f_ASAP7   10 fF
 ``irq``                         clk_cfg    980 ps of 1777.8 ps                        10 fF
-``scan_in``, ``scan_out``       scan_clk   timed in shift and capture  BUFx4f_ASAP7   10 fF
+``scan_in``, ``scan_out``       scan_clk   tester window, Test mode    BUFx4f_ASAP7   10 fF
 ``scan_mode``, ``scan_en``      none       steady within each mode     BUFx4f_ASAP7
 ``scan_cap_en``                 none       steady within each mode     BUFx4f_ASAP7
 ``rst_core_n``                  none       asynchronous                BUFx4f_ASAP7
@@ -204,6 +248,7 @@ clock pins                                                             BUFx4f_AS
 =============================== ========== =========================== ============== =====
 
 Every input is assumed driven by a ``BUFx4f_ASAP7_75t_R``. Every output is loaded with 10 fF, except the DFI
-outputs, which drive the abutting PHY and are loaded with 4 fF. A budget is the time used outside the block,
-counted from the mean clock arrival at the block's port registers. The block keeps the rest of the period
-less the uncertainty, for example 888.9 - 400 - 25 = 463.9 ps on a controller link.
+outputs, which drive the abutting PHY and are loaded with 4 fF. A budget is the time used outside the block.
+It counts from the mean clock arrival at the top's registers on ``clk_core`` or ``clk_cfg``, and on the DFI
+ports from the ``clk_dfi<n>`` edge at the block's pin (see Clocks). The block keeps the rest of the period less
+the uncertainty, for example 888.9 - 400 - 25 = 463.9 ps on a controller link.

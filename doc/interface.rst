@@ -10,8 +10,14 @@ Conventions
 
 - Every valid/ready link transfers on a rising edge of its clock where both are high. A source never withdraws
   valid or changes the payload while valid is high and ready is low. Ready may depend on valid.
-- Resets are active low. ``rst_core_n`` and ``rst_dfi<n>_n`` may be asserted and released at any time; the block
-  synchronizes each of them into every domain that it resets.
+- Resets are active low. The block synchronizes each reset into every domain that it resets and uses it
+  synchronously, so the clocks of those domains must run while it is low. ``rst_core_n`` must stay low for at
+  least four core cycles (3.6 ns, which also covers two ``clk_dfi<n>`` cycles), and ``rst_dfi<n>_n`` for at least
+  two ``clk_dfi<n>`` cycles (2.5 ns, which also covers two core cycles). When both are low together,
+  ``rst_core_n`` stays low for at least 20 core cycles after the later of the two falls, so that a ``WRLAT``
+  hand-off under way is cleared in both domains. Otherwise a reset may fall and rise at any time.
+- A reset takes effect at the ports up to 6 core cycles after ``rst_core_n`` falls, and up to 8 core cycles
+  after ``rst_dfi<n>_n`` falls. A transfer made in that time counts as made before the reset.
 - All addresses are byte addresses of 34 bits. A line is 32 bytes, so bits 4 to 0 of every address input are
   ignored and every address output has them at zero. The line index of an address is ``addr[33:5]``.
 - A 256-bit line holds four 64-bit words. Word ``w`` is ``data[64*w+63 : 64*w]``, byte ``b`` is
@@ -27,7 +33,7 @@ Conventions
   2      UNCORRECTABLE  at least one word had an uncorrectable error; its data is returned as read,
                         while the other words are corrected
   3      ERROR          no checked data: the channel was reset with the request outstanding, or its
-                        ``CHAN_READY`` bit was clear when the read was accepted; data is undefined
+                        ``CHAN_READY`` bit was clear when the lane took the read; data is undefined
   ====== ============== =========================================================================
 
 Error-correcting code
@@ -104,10 +110,12 @@ port                      dir width description
 ``scr_req_ready``         out 1
 ``scr_req_channel``       in  3
 ``scr_req_addr``          in  34    first data line
-``scr_req_lines``         in  16    number of data lines, 1 to 65535 (0 is taken as 1)
+``scr_req_lines``         in  16    number of data lines, 1 to 65535 (0 is taken as 1), ending at or before
+                                    the last line of the address space
 ``scr_done_valid``        out 1     one-cycle pulse, one per accepted command, in acceptance order
 ``scr_done_status``       out 2     0 no error, 1 corrected errors found, 2 uncorrectable errors found,
-                                    3 ended early by a reset of the channel
+                                    3 ended early by a reset of the channel or by a line
+                                    answered with ERROR
 ========================= === ===== =========================================================================
 
 AXI4-Lite, configuration (west edge, clock ``clk_cfg``)
@@ -193,33 +201,49 @@ Address lock and patrol scrub
 A scrub command covers ``scr_req_lines`` data lines of one channel from ``scr_req_addr``. The block splits it
 into windows that end on group boundaries: a window runs from the command's next unscrubbed line to the end
 of the seventh group that it touches, or to the command's last line, so it covers at most seven groups and 56
-lines. At most one command per channel is active; ``scr_req_ready`` is low while the addressed
-channel has one. A window holds one of the eight address locks while its lines are read, decoded and written
-back. When ``CTRL.PATROL_EN`` is set, a channel with no command walks its own data lines from 0 to
-``PATROL_LINES - 1`` and wraps, in the same windows; patrol windows report no ``scr_done``.
+lines. A window holds one of the eight address locks while its lines are read, decoded and written back. The
+lock's line range does not wrap, so a command must end at or before the last line of the address space (line
+index 2^29 - 1).
+
+At most one command per channel is active. Once a command is accepted, ``scr_req_ready`` stays low for its
+channel until the command's ``scr_done_valid``. That pulse comes once the command's last write-back or merge
+has won the multiplexer, so a later request of the channel is ordered behind it.
+
+When ``CTRL.PATROL_EN`` is set, a channel with no command walks its own data lines from 0 to
+``PATROL_LINES - 1`` and wraps, in the same windows. Patrol windows report no ``scr_done``.
+
+- The patrol resumes on a channel when its command's last window closes.
+- After a command, a ``CHAN_READY`` clear or a reset, the patrol resumes at the first line of the window it had
+  not finished (line 0 after a core reset).
+- A new ``PATROL_LINES`` is used when the open window closes. The walk then wraps to line 0 if it has reached
+  the new value, and 0 opens no window.
+- Clearing ``PATROL_EN`` opens no new patrol window. The open one finishes.
 
 For each group of a window the block reads the check line first, then the group's data lines. It decodes
 each data line against its check bytes and then:
 
-- writes a corrected data line back, re-encoded, with the data bytes of every uncorrectable word masked and
-  their check bytes left as they were in DRAM,
-- sends a merge of the corrected check byte for a line whose only error was in a check bit,
-- writes nothing for a clean line.
+- writes a line with a corrected data bit back, re-encoded, with the data bytes of every uncorrectable word
+  masked and their check bytes left as they were in DRAM,
+- sends a merge of the corrected check bytes for a line whose corrected words all had their error in a check
+  bit, with or without uncorrectable words,
+- writes nothing for a line with no corrected word, whether it is clean or has only uncorrectable words.
 
 Every foreground write to a line of an open window cancels the scrub of that line, in the cycle that the
 write is registered and in every cycle that it waits. A cancelled line's write-back or merge is dropped,
-its decode result is not counted or logged, and it is scrubbed again on the next pass. A foreground write that
-reaches the lane before a scrub write-back of the same line is not overwritten by it: the write-back is
-dropped. A write-back that reached the lane first is overwritten in DRAM by the foreground write.
+its decode result is not counted, logged or reported in ``scr_done_status``, and it is scrubbed again on the
+next pass. A foreground write that reaches the lane before a scrub write-back of the same line is not
+overwritten by it, because the write-back is dropped. A write-back that reached the lane first is overwritten
+in DRAM by the foreground write.
 
 When the lane holds the window's check line with dirty bytes, it writes that line back (masked) directly ahead
 of the scrub's check-line read, so the scrub reads the newest check bytes.
 
 A window opens only while ``CHAN_READY`` is set for its channel; a command for a channel whose bit is clear waits.
 A scrub line answered with ERROR ends its command with ``scr_done_status`` 3. A scrub read is issued only while
-the channel's staging space has a free line. After a scrub read of a channel
-wins the channel's request multiplexer, that channel issues no other scrub read for ``SCRUB_GAP`` cycles while
-foreground requests wait; with no foreground request waiting, scrub reads may go every cycle.
+the channel's staging space has a free line. After a scrub read of a channel wins the channel's request
+multiplexer, the channel issues no other scrub read for ``SCRUB_GAP`` cycles while a foreground request waits,
+either at the channel's port (``ctl<n>_req_valid`` high) or in its request stage. With no foreground request
+waiting, scrub reads may go every cycle.
 
 Resets
 ------
@@ -231,20 +255,26 @@ controller link to its idle state. ``rst_dfi<n>_n`` resets the DFI-domain logic 
   for the channel) while either half of the channel is in reset, and until a drain time has passed.
 - Both asynchronous FIFOs of the lane are emptied as a whole, and both of their pointers leave reset together.
 - After a DFI reset, every read of the channel still outstanding is answered on ``ctl<n>_rsp`` with ERROR, in
-  order, every write not yet driven on the DFI is dropped, the lane's check-line cache is invalidated, the
-  channel's open scrub window is closed with ``scr_done_status`` 3, and ``CHAN_READY[n]`` is cleared.
+  order, every write not yet driven on the DFI is dropped, the lane's check-line cache is invalidated, and
+  ``CHAN_READY[n]`` is cleared.
+- A DFI reset ends the channel's scrub command, open or waiting (for ``CHAN_READY`` or between two windows),
+  with ``scr_done_status`` 3. An open window issues no new read. A read that the top already holds for the lane
+  goes to the lane after the drain and is answered with ERROR, and the window then closes.
 - After a core reset, all state of the core domain is lost, including the cache and ``CHAN_READY``.
-- After either reset ends, the lane issues no command for ``DRAIN`` core cycles. During that time DFI read data
-  is discarded, and each ``dfi<n>_wrcmd`` pulse is answered with two cycles of fully masked write data. After the
-  drain, read data that arrives with no read outstanding is discarded, and a ``dfi<n>_wrcmd`` pulse with no line
-  waiting is answered with fully masked data.
+- The drain starts once the reset has ended and every read that it hit has been answered. For the ``DRAIN``
+  core cycles that follow, the lane issues no command, DFI read data is discarded, and each ``dfi<n>_wrcmd``
+  pulse is answered with two cycles of fully masked write data. After the drain, read data that arrives with
+  no read outstanding is discarded, and a ``dfi<n>_wrcmd`` pulse with no line waiting is answered with fully
+  masked data.
 
 Check bytes held dirty in a lane's cache are lost by a reset. Before a planned reset, software sets
-``CTRL.CLEAN`` and waits for ``STATUS.CLEAN_DONE``. After any reset ``CHAN_READY`` is clear, and every read of a
-channel whose bit is clear is answered with ERROR, in order with the channel's other reads (writes are carried
-out). Whether such a read also issues its DRAM read is free, and its data is never used. Software sets the bit once the
-channel's check bytes are known good: at once after a planned reset, or after it has rewritten the channel's
-memory after any other reset.
+``CTRL.CLEAN`` and waits for ``STATUS.CLEAN_DONE``. After any reset ``CHAN_READY`` is clear, and every read that
+the lane takes while its channel's bit is clear is answered with ERROR, in order with the channel's other reads
+(writes are carried out). Whether such a read also issues its DRAM read is free, and its data is never used. A
+read follows the ``CHAN_READY`` value that its lane sees when it takes the read. Every read accepted more than
+four core cycles after the write of the register completes follows the new value. Software sets the bit once
+the channel's check bytes are known good: at once after a planned reset, or after it has rewritten the
+channel's memory after any other reset.
 
 Collisions
 ----------
@@ -275,10 +305,14 @@ two scrub commands for one channel                the second waits for the first
 Registers
 ---------
 
-Registers are 32 bits, at the byte offsets below, on ``clk_cfg``. Unlisted offsets read as 0 and ignore writes.
-``axi_wstrb`` is ignored: every write takes the whole word. Fields that reach a lane take effect within four
-core cycles after the write completes, because they are registered on their way along the block; ``WRLAT`` reaches the DFI domain through a handshake and is loaded only while
-the lane has no write waiting to be driven.
+Registers are 32 bits, at the byte offsets below, on ``clk_cfg``. Address bits 1 and 0 are ignored. Unlisted
+offsets read as 0 and ignore writes. ``axi_wstrb`` is ignored, so every write takes the whole word. Fields that
+reach a lane take effect within four core cycles after the write completes (the B handshake), because they are
+registered on their way along the block. ``WRLAT`` reaches the DFI domain through a handshake and is loaded
+only while the lane has no write waiting. A write waits from the cycle in which the lane takes it on
+``ctl<n>_req`` until its data has been driven. While a new value waits, ``ctl<n>_req_ready`` stays low, so every
+write taken before the register write completes is driven with the old value, and every write taken more than
+four core cycles after it with the new one.
 
 ========= =============== ====== ============ ==============================================================
 offset    name            access reset        fields
@@ -286,7 +320,8 @@ offset    name            access reset        fields
 0x000     ID              RO     0x5045_0001  constant
 0x004     CTRL            RW     0            [0] PATROL_EN, [1] CLEAN (write back every dirty check line)
 0x008     STATUS          RO     none         [7:0] CLEAN_DONE, [15:8] CHAN_BUSY (reset or drain),
-                                              [23:16] SCRUB_ACTIVE
+                                              [23:16] SCRUB_ACTIVE (channel n has a scrub command that has
+                                              not closed its last window, or an open patrol window)
 0x00C     CHAN_READY      RW     0            [7:0] check bytes of channel n are good; cleared by
                                               hardware on a DFI reset of the channel
 0x010     CHECK_BASE_LO   RW     0            [31:5] bits 31 to 5 of the check region's base
@@ -297,16 +332,30 @@ offset    name            access reset        fields
 0x024     PATROL_LINES    RW     0            [28:0] data lines per channel walked by the patrol
 0x030     IRQ_STATUS      W1C    0            [0] CE, [1] UE, [2] SCRUB_DONE, [3] CHAN_RESET, [4] LOG_OVERFLOW
 0x034     IRQ_ENABLE      RW     0            same bits
-0x040+4n  CE_COUNT<n>     WC     0            corrected words of channel n, saturating; a write clears it
-0x060+4n  UE_COUNT<n>     WC     0            uncorrectable words of channel n, saturating; a write clears it
-0x080     LOG_STATUS      RW     0            [0] VALID, [1] OVERFLOW, [3:2] status, [6:4] channel,
+0x040+4n  CE_COUNT<n>     WC     0            [31:0] corrected words of channel n, saturating at 2^32 - 1
+0x060+4n  UE_COUNT<n>     WC     0            [31:0] uncorrectable words of channel n, saturating at
+                                              2^32 - 1
+0x080     LOG_STATUS      RO     0            [0] VALID, [1] OVERFLOW, [3:2] the line's status, [6:4] channel,
                                               [7] source (0 foreground, 1 scrub), [9:8] word,
-                                              [23:16] syndrome; writing 1 to bit 0 clears VALID and OVERFLOW
+                                              [23:16] syndrome; writing 1 to bit 0 clears VALID and
+                                              OVERFLOW
 0x084     LOG_ADDR_LO     RO     0            [31:5] address of the logged line
 0x088     LOG_ADDR_HI     RO     0            [1:0]
 ========= =============== ====== ============ ==============================================================
 
-Access WC means read-only, with any write clearing the register.
+Access WC means read-only, with any write clearing the register. ``LOG_STATUS`` is read-only but for bit 0,
+and writing 0 to bit 0 changes nothing. The log's status field is the status code of the whole line, so a
+line with corrected and uncorrectable words logs 2.
+
+Some fields need care when they are written while the block runs:
+
+- A DFI reset that clears a ``CHAN_READY`` bit and a write of the register are applied in their order, and
+  the later one wins (in the same core cycle, the clear). A read-modify-write that sets one channel's bit can
+  therefore set again a bit that a DFI reset has just cleared. Software that sets bits this way reads
+  ``IRQ_STATUS.CHAN_RESET`` after the write.
+- The lane forms check-line addresses from ``CHECK_BASE`` when it issues them. ``CHECK_BASE`` is therefore
+  written only while the channels are idle and no check byte is dirty.
+- ``DRAIN`` applies to the next drain. A drain already under way keeps its count.
 
 Counting and logging:
 

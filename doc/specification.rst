@@ -255,17 +255,18 @@ The outcome of each reset alone is given under "Resets" in "Pinto-ECC interface"
   DFI reset into clk_core.
 - Each asynchronous FIFO is reset as a whole when either side is, and both pointers leave reset together by a
   handshake.
-- After either reset the lane issues no command for ``DRAIN`` core cycles, discards DFI read data, and answers
-  each ``dfi_wrcmd`` with two cycles of fully masked write data. A ``dfi_wrcmd`` with no line waiting is always
-  answered with fully masked data, and read data with no read outstanding is discarded.
+- Once either reset has ended and every read that it hit has been answered, the lane drains for ``DRAIN`` core
+  cycles. It then issues no command, discards DFI read data, and answers each ``dfi_wrcmd`` with two cycles of
+  fully masked write data. A ``dfi_wrcmd`` with no line waiting is always answered with fully masked data,
+  and read data with no read outstanding is discarded.
 - While either half of a channel is in reset or draining, ``sts_busy`` is high and no port of the channel
   accepts a transfer.
 
 Dirty check bytes in a lane's cache are lost by any reset. Before a planned reset, software sets
 ``CTRL.CLEAN`` and waits for ``STATUS.CLEAN_DONE``. ``CHAN_READY`` (the lane's ``cfg_ready``) is cleared by any
-reset of the channel. A read accepted while it is clear is answered with status ERROR in its turn among the
-channel's responses, and its data is never used; whether it issues its DRAM read is left to the lane. Writes are carried out as usual. The software procedures are
-given in "Pinto-ECC integration notes".
+reset of the channel. A read that the lane takes while it is clear is answered with status ERROR in its turn
+among the channel's responses, and its data is never used. Whether it issues its DRAM read is left to the lane.
+Writes are carried out as usual. The software procedures are given in "Pinto-ECC integration notes".
 
 Scan capture control
 ~~~~~~~~~~~~~~~~~~~~
@@ -512,11 +513,13 @@ as the locked limits expect. Times are in ps and loads in fF, the units of the A
   hold it is 10 ps on every clock.
 - A 5% derate, early and late, is set on cells and nets. The SRAM instances get 10%, because they have only a
   typical view.
-- Port budgets are counted from the mean clock arrival at the port registers: DFI ports 450 ps at each lane's
-  north edge (both levels), ``ctl*`` and ``scr_*`` 400 ps and ``axi_*`` 980 ps at the top. ``cfg_phase`` is given
-  400 ps on clk_core and ``irq`` 980 ps on clk_cfg. The lane's south-edge ports start at half the core
-  period (444.4 ps) on each side, because both sides are registered at their pins, and are replaced by
-  figures taken from the placed top.
+- Port budgets are counted from the mean clock arrival at the registers of the level on that clock, with
+  ``ctl*`` and ``scr_*`` 400 ps and ``axi_*`` 980 ps at the top, ``cfg_phase`` 400 ps on clk_core and ``irq``
+  980 ps on clk_cfg. The DFI ports have 450 ps at each lane's north edge. The lane counts them from the mean
+  arrival at its DFI registers, and the top, which has no register on a DFI clock, from the ``clk_dfi<n>`` edge
+  at its pin. The top's reference is the one that the PHY's budget rests on. The lane's south-edge ports start
+  at half the core period (444.4 ps) on each side, because both sides are registered at their pins, and are
+  replaced by figures taken from the placed top.
 - Every input is driven by a ``BUFx4f_ASAP7_75t_R``, clocks included. Outputs are loaded with 4 fF at the
   lane and on the DFI ports of the top, and with 10 fF on the other ports of the top.
 - Each crossing between clk_dfi and clk_core (buffer entries, Gray pointers, reset synchronizers, the
