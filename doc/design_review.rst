@@ -213,10 +213,12 @@ Mutant survivors
 The sign-off mutants check runs the bench on each drawn mutant, with the lane tested where it stands in the
 block. We read every survivor against "Pinto-ECC interface" and either added a test or found that no stimulus
 within the interface can tell the mutant from the design. The lane's survivors are those of the full sign-off
-run of L10 and the block's those of M1, numbered as in each run's ``mutants.csv``. The two killed mutants were
-shown failing by running the bench on the lane as that run mutated it. The block's mutants check, run again on
-the new tests, left the same four survivors. The lane's own check, run again on L15 in the whole sign-off runs S10
-and S11, left the same six survivors (6, 24, 92, 102, 108 and 109) at the same lines.
+run of L10 and the block's those of M1 and of B3, the block's mutants check after the change to the lane's
+``WRLAT`` hand-off, numbered as in each run's ``mutants.csv``. L10 25 and L10 94 were shown failing by running
+the bench on the lane as that run mutated it, and B3 104 by running it on a copy of the RTL with the mutant
+applied to lane 5 by hand. The block's mutants check, run again on the new tests, left the four survivors of M1
+(M1 105 is now numbered 106). The lane's own check, run again on L15 in the whole sign-off runs S10 and S11,
+left the same six survivors (6, 24, 92, 102, 108 and 109) at the same lines.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +293,13 @@ and S11, left the same six survivors (6, 24, 92, 102, 108 and 109) at the same l
      - The reader takes an entry only after the write pointer has passed it. The pointer would come round
        to an unread entry only with 32 lines in the buffer, but while the reader is held the line stage and
        the response register keep two of the 32 read slots, so the buffer holds at most 30.
+   * - B3 104
+     - lane 5's ``dfi_reset`` into ``lane_wrlat_sync`` held at 0, so a core reset and a DFI reset that
+       overlap no longer clear ``request``
+     - killed by ``wrlat_change``
+     - A new ``WRLAT`` of 12 was kept waiting by ``dfi5_wrcmd`` pulses with no line, and both resets then
+       fell together. The DFI half loaded the stale 12 as it left reset, and the pulses of the drain were
+       answered late where the reset value 8 is required.
 
 The fill case showed that the design keeps only the last two fills usable. A read that lacks bytes of a
 cached group whose fill is older than the last two issues another fill, although the specification's cache

@@ -1005,7 +1005,9 @@ class bench_model;
                            write.kind, write.captured_mask, write.captured));
         end
         if (!complete) begin
-            if (!write.tolerant) begin
+            if (!write.tolerant && write.kind == CMD_ORPHAN) begin
+                fail($sformatf("ch%0d wrcmd with no line waiting not answered at WRLAT %0d", channel, wrlat_now));
+            end else if (!write.tolerant) begin
                 fail($sformatf("ch%0d write of line %h not answered on the DFI", channel, write.line));
             end
         end else if (all_masked) begin
@@ -2873,6 +2875,121 @@ class bench_model;
         clean_and_check();
     endtask
 
+    // A WRLAT change waits in channel 5 while the controller keeps pulsing wrcmd with no line waiting,
+    // so the DFI half never gets an idle cycle to load it. Core and DFI resets then fall together, and
+    // every pulse answered after the core reset must use the reset value 8, not the value left waiting.
+    // The lane pairs pulses with lines in order, so the stream starts only after the last write's pulse.
+    task automatic test_wrlat_reset();
+        int channel = 5;
+        int spacing = 6;                // DFI cycles between pulses, short enough to keep the drive busy
+        logic [28:0] first = hot_base(channel) + 29'h400;
+        int base = requests_taken[channel];
+        bit streaming = 1'b0;
+        bit stream_done = 1'b0;
+        int checked = 0;
+        int before_reset;
+        real release_ns;
+        configure();
+        wait_ready();
+        log_bursts = 1'b1;
+        burst_latency[channel].delete();
+        burst_edge[channel].delete();
+        fork
+            // pulses with no line waiting
+            // Each pulse takes a command slot, so the model's own write commands keep two cycles away.
+            // Pulses made during the core reset may go unanswered, so they are not judged.
+            begin
+                int pulse_edge = -100;
+                while (!streaming) begin
+                    @(negedge clk_dfi[channel]);
+                end
+                while (!stream_done) begin
+                    int now_edge;
+                    @(negedge clk_dfi[channel]);
+                    now_edge = edge_floor(channel, $realtime);
+                    if (!dfi_hold[channel] && orphan_wrcmd_edge[channel] < now_edge) begin
+                        pulse_edge = pulse_edge + spacing;
+                        if (pulse_edge < now_edge + 2) begin
+                            pulse_edge = now_edge + 2;
+                        end
+                        if (pulse_edge < last_slot[channel] + 2) begin
+                            pulse_edge = last_slot[channel] + 2;
+                        end
+                        last_slot[channel] = pulse_edge;
+                        orphan_wrcmd_edge[channel] = pulse_edge;
+                        orphan_tolerant[channel] = core_in_reset;
+                        if (!core_in_reset) begin
+                            checked++;
+                        end
+                    end
+                end
+            end
+
+            begin
+                // writes taken, then the new value while they drain
+                for (int index = 0; index < 4; index++) begin
+                    send(channel, 1'b1, first + index, random_line());
+                end
+                for (int cycles = 0; requests_taken[channel] - base < 4 && cycles < 400; cycles++) begin
+                    wait_core(1);
+                end
+                wrlat_old = 8;
+                wrlat_now = 12;
+                wrlat_switched[channel] = 1'b0;
+                wrlat_change_ns = $realtime;
+                wrlat_changing = 1'b1;
+                axi_write(REG_WRLAT, 12);
+                for (int cycles = 0; (fg_q[channel].size() != 0 || wr_sched[channel].size() != 0)
+                                     && cycles < 600; cycles++) begin
+                    wait_core(1);
+                end
+                if (fg_q[channel].size() != 0 || wr_sched[channel].size() != 0) begin
+                    fail($sformatf("ch%0d writes taken before the WRLAT change not pulsed", channel));
+                end
+                streaming = 1'b1;
+                wait_core(60);
+                if (order_q[channel].size() != 0) begin
+                    fail($sformatf("ch%0d writes taken before the WRLAT change not driven", channel));
+                end
+                before_reset = burst_latency[channel].size();
+                foreach (burst_latency[channel][index]) begin
+                    if (burst_latency[channel][index] != 8) begin
+                        note($sformatf("ch%0d WRLAT 12 loaded before the resets, so the case is not reached",
+                                       channel));
+                        break;
+                    end
+                end
+                burst_latency[channel].delete();
+                burst_edge[channel].delete();
+
+                // both resets, the core's 24 cycles and the DFI's 8
+                wrlat_changing = 1'b0;
+                wrlat_old = 8;
+                wrlat_now = 8;
+                checked = 0;
+                fork
+                    reset_core(24);
+                    reset_dfi(channel, 8);
+                join
+                release_ns = $realtime;
+
+                // pulses go on into the drain, then stop well within DRAIN
+                configure();
+                while ($realtime < release_ns + 200 * core_period) begin
+                    wait_core(1);
+                end
+                stream_done = 1'b1;
+            end
+        join
+        wait_idle(2000);
+        log_bursts = 1'b0;
+        note($sformatf("ch%0d WRLAT 12 pending at the resets: %0d bursts before, then %0d pulses with no line, %0d bursts at 8",
+                       channel, before_reset, checked, burst_latency[channel].size()));
+        expect_register(REG_WRLAT, 8);
+        check_counters();
+        clean_and_check();
+    endtask
+
     task automatic test_registers();
         logic [31:0] value;
         logic [28:0] line = 29'h0005_0000;
@@ -3383,8 +3500,11 @@ class bench_model;
                 test_wrlat_change();
                 restart();
                 test_wrlat_waiting();
+                restart();
+                test_wrlat_reset();
             end
             "wrlat_waiting": test_wrlat_waiting();
+            "wrlat_reset":   test_wrlat_reset();
             "registers":    test_registers();
             "full":         test_full();
             "model_cases":  test_model_cases();
