@@ -12,11 +12,14 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # Every switching port meets a buffer and nothing else. The mode inputs are under case analysis, which
-# buffer_ports passes over, so they get theirs by hand.
+# buffer_ports passes over, so they get theirs by hand. It also passed over the DFI reset in run L16, whose pin
+# feeds the first stages of synchronizers on both clocks. Its buffer is kept from the timing repair, which
+# removed it in L17 where nothing held it.
 buffer_ports -inputs -outputs
-foreach port {scan_mode scan_en} {
+foreach port {scan_mode scan_en rst_dfi_n} {
     insert_buffer -net $port -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+set_dont_touch [get_cells rst_dfi_n_buffer*]
 
 # CLOCK ROOTS
 # The core root gate sits at the clk_core pin. Clock cells are SLVT: the same tree in LVT came out 60 ps later
