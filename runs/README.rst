@@ -55,6 +55,10 @@ T30         top      routed, GDS  -0.01            -0.01        +2.4      766   
 T31         top      routed, GDS  +9.4             0            +2.4      766       0       13,969         `Top setup ECO`_
 T32         top      routed, GDS  +7.4             0            +2.4      766       0       14,014         `Top setup ECO`_
 T33         top      routed, GDS  +7.4             0            +2.4      766       0       13,985         `Top setup ECO`_
+L16         lane     routed, GDS  +62.2            0            +8.8      0         1       13,122         `RTL mends`_
+L17         lane     routed, GDS  +70.1            0            +8.7      0         0       --             `RTL mends`_
+L18         lane     routed, GDS  +71.6            0            +7.6      0         0       13,130         `RTL mends`_
+T34         top      detail route -42.2            -88.0        -8.2      --        --      13,850         `RTL mends`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,
@@ -174,6 +178,12 @@ K25   top      T33    levels: passes on the lane's SIGNOFF PASS of S12          
                       (`Top sign-off`_)
 K26   top      T33    routing: started beside S14 at 21:49, not ended when the       1a77044
                       session had to end (`Top sign-off`_)
+K27   lane     L16    routing: fails on one corner spacing marker on M1 at net8989     75bfcd3
+                      (`RTL mends`_)
+K28   lane     L16    structure, equiv, crossings and slack pass; electrical fails     75bfcd3
+                      on rst_dfi_n with no port buffer (`RTL mends`_)
+K29   lane     L18    routing, slack and electrical pass; routing fails only on the  4903651
+                      pending row left for L16's marker, now removed (`RTL mends`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst
@@ -190,6 +200,7 @@ K26   top      T33    routing: started beside S14 at 21:49, not ended when the  
 .. _Top sign-off: top-signoff.rst
 .. _Top hold ECO: top-hold-eco.rst
 .. _Top setup ECO: top-setup-eco.rst
+.. _RTL mends: rtl-mends.rst
 
 Bench runs
 ----------
@@ -205,6 +216,12 @@ M1    sign-off mutants check on the block        28 of 30 caught (bar 26), 18 of
 B2    sign-off bench, coverage and mutants       24 of 24 items, 102.4 GB/s, 5.41 cycles; lines   aa70249
       checks on the block, strengthened bench    98.9%, branches 97.9%; 28 of 30 and 18 of 20
                                                  mutants caught, the same four survivors
+B3    sign-off bench, coverage and mutants       24 of 24 items, 102.4 GB/s, 5.41 cycles; lines   bd9f33e
+      checks on the block, RTL mends             99.3%, branches 98.3%; 28 of 30 and 17 of 20
+                                                 mutants caught, survivor 104 new (`RTL mends`_)
+B4    sign-off mutants check on the block with   28 of 30 and 18 of 20 caught, survivor 104       --
+      the reset-overlap test                     killed, the four survivors of M1 left
+                                                 (`RTL mends`_)
 ===== ========================================== ================================================ ==========
 
 The pictures in ``images/`` are the flow's own (``flow/common/image.tcl`` and ``flow/top/image.tcl``), reduced
