@@ -114,8 +114,14 @@ $(TOP)/9_setup.odb $(TOP)/9_setup.def &: $(TOP)/9_hold.odb $(TOP)/9_hold.rcx.spe
 	$(TOP_ENV) TOP_RCX_SPEF=$(TOP)/9_hold.rcx.spef $(PNR) flow/top/setup_eco.tcl > $(TOP)/logs/9_setup.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/9_setup.log; exit 1; }
 
+# The trim ECO steps down hold delay cells on paths that routing the setup ECO left below its setup margin.
+$(TOP)/9_trim.odb $(TOP)/9_trim.def &: $(TOP)/9_setup.odb $(TOP)/9_setup.rcx.spef $(TOP_FUNC_SDC) flow/top/trim_eco.tcl \
+		flow/top/trim_hold.tcl $(TOP_CORNERS)
+	$(TOP_ENV) TOP_RCX_SPEF=$(TOP)/9_setup.rcx.spef $(PNR) flow/top/trim_eco.tcl > $(TOP)/logs/9_trim.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/9_trim.log; exit 1; }
+
 # The final database is the routed one with every row filled; its timing is read on extracted wires.
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_setup.odb $(TOP_FUNC_SDC) \
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_trim.odb $(TOP_FUNC_SDC) \
 		flow/top/final.tcl $(TOP_CORNERS)
 	$(TOP_ENV) $(PNR) flow/top/final.tcl > $(TOP)/logs/10_final.log 2>&1 || { tail -20 $(TOP)/logs/10_final.log; exit 1; }
 

@@ -5,9 +5,14 @@
 # hold slack at FF behind three delay cells, which the timing repair, sizing for setup, left as they were.
 # Here every endpoint with less than setup_target of setup slack has the delay cells (HB*) on its worst path
 # stepped down in size, one step at a time, as long as the worst hold slack through the cell stays at or
-# above hold_keep; a step that would take it lower is taken back. Each cell keeps its threshold voltage.
-proc trim_hold_delay {setup_target hold_keep} {
+# above hold_keep; a step that would take it lower is taken back. Each cell keeps its threshold voltage. With
+# plain given, the smallest delay cell may step down once more, to that plain buffer of the same threshold
+# voltage, which drives the same pins (the trim ECO gives BUFx2).
+proc trim_hold_delay {setup_target hold_keep {plain ""}} {
     set ladder {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+    if {$plain ne ""} {
+        lappend ladder $plain
+    }
     set cells {}
     foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
             -slack_max $setup_target -sort_by_slack] {
