@@ -108,10 +108,10 @@ lane's cache to two entries, and both protocol models passed in their own run.
      - minor
      - The SRAM lead is at most 40 ps and inside the top's 80 ps band. Hold into the SRAMs at FF is met by the
        input registers' clock-to-output.
-     - ``make clock-report``, ``make top-port-clocks``, ``slack``; runs T24, T28 and T33
-     - in place: the lead was 52.1 ps at bank 3 in T24, 34.2 ps at SS in T28, and is 34.6 ps in T33, where
-       the setup ECO's lead buffers are BUFx12f and the SRAM clock pins switch within 31.1 ps at TT (T32's
-       BUFx4f: 71.2 ps, over the 60 ps clock slew limit)
+     - ``make clock-report``, ``make top-port-clocks``, ``slack``; runs T24, T28, T33 and T37
+     - in place: the lead was 52.1 ps at bank 3 in T24, 34.2 ps at SS in T28 and 34.6 ps in T33, and is
+       34.8 ps in T37 (bank 0), where the setup ECO's lead buffers are BUFx12f and the SRAM clock pins switch
+       within 29.6 ps at TT (T32's BUFx4f: 71.2 ps, over the 60 ps clock slew limit)
    * - DR-12
      - The top's power mesh was planned on M8 and M9, which the top does not route and the SoC owns.
      - minor

@@ -280,7 +280,7 @@ carries ``scan_clk``.
 
 With both bits set, one ``scan_clk`` pulse clocks both trees of a lane, and the paths between them race unless
 they meet hold. The ``capture`` constraints time that case. The lane's flow repairs this hold in a stage of its
-own after the clock tree, and the routed lane meets it at every corner (run K10 on L15: +25.3, +13.9 and +5.0
+own after the clock tree, and the routed lane meets it at every corner (whole run S15 on L18: +28.1, +14.7 and +1.9
 ps at SS, TT and FF). The top timed in capture (run K11 on T24) shows no miss of its own, only the
 hold misses inside the top that every mode shows, so a test program captures one domain at a time until those
 are closed.

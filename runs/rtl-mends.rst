@@ -70,7 +70,36 @@ buffer on ``rst_dfi_n``      yes          no           no           yes
 
 On L18 sign-off's routing, slack and electrical checks pass on their own (run K29: 45 of 45 slack items, 19
 of 19 electrical items, every routing item). The routing check failed only on the pending row for L16's marker,
-which is then removed. L18 has no whole sign-off run.
+which is then removed.
+
+The lane's whole run on L18, S15
+--------------------------------
+
+build/ had been lost, so the lane was built again from the committed files of commit e622384 (``make lane
+lane-equiv THREADS=8``). It reproduced L18's figures: setup +71.6 ps (clk_core) and +15.9 ps (clk_dfi), hold
++7.6 ps, no router marker. ``signoff run signoff/ecc_lane.toml --record -j 6`` on it, from 18:17 to 19:30
+with the top's layout stages beside it::
+
+    PASS  lock, placement, size, structure, design, lvs, equiv, crossings, grid, parasitics, electrical,
+          slack, corners, routing, coverage, drc, bench, gatesim, rtl, power, ir, mutants
+    PASS  exceptions, clocks, constrained, sdc (sdc 30 of 30 items, 2649 s)
+    SIGNOFF PASS ecc_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults,
+          record
+
+The worst slack of each timing session (``timing/MODE/CORNER/sta.tsv``), in ps:
+
+======== ================ ================ ================
+mode     SS setup / hold  TT setup / hold  FF setup / hold
+======== ================ ================ ================
+func     +15.7 / +28.1    +129.6 / +14.7   +185.8 / +6.3
+shift    +15.7 / +28.1    +129.6 / +14.7   +185.8 / +6.3
+capture  +85.1 / +28.1    +172.2 / +14.7   +218.2 / +1.9
+======== ================ ================ ================
+
+Setup at SS is the core reset's path into its DFI synchronizer (``u_core_reset_dfi.stage[0]``), and the least
+hold is the same path in capture at FF. ``runs/signoff.csv`` holds its figures (power 18.40 mW at TT against
+17.08 mW on L15). The mutants check left the six survivors of S10 to S12 at the same lines, numbered 6, 24,
+92, 101, 107 and 108 in this run's ``mutants.csv`` (L10's 102, 108 and 109 are its 101, 107 and 108).
 
 Top, run T34
 ------------
@@ -100,3 +129,76 @@ port register within -33.6 and +30.3 ps of it at SS, and the hold repair has to 
 rows. The next top run starts from the clock tree stage, with the western region taps balanced to the port
 registers' mean. T33 stays the last routed top, built from commit 6d945d6. T34 was built on L16's views, and
 no top has been built on L18's.
+
+Top, runs T35 to T37
+--------------------
+
+T35 is the top built from synthesis on the views of L18 as built again here (``make top-cts``, then ``make
+top-route top-gds``, ``THREADS=8``), with the stages of commit e622384. Its clock tree balanced the eight
+region means to 650.4 to 667.9 ps at SS on the placed estimate and to 742.4 to 767.8 ps after the global
+route's second balance; after detailed routing, on the router's extraction, they read 735.8 to 762.7 ps, so
+the western port registers do not trail the mean as in T34. The routing stage read setup +0.5 ps and hold +5.7
+ps, and the ECO route left no violation. The hold ECO changed 2,534 cells and the setup ECO 471. On OpenRCX's
+extraction of the final layout one endpoint missed setup:
+
+.. code-block:: text
+
+   Startpoint: ctl0_req_data[107] (input port clocked by clk_core)
+   Endpoint: g_channel[0].u_request_stage.entry0[107]$_DFF_P_
+     802.31 ^ g_channel[3].u_request_mux.req_data[218]$_DFF_P_/CLK   (reference of the input delay)
+     input48671 HB1xp67 85.90, hold67620 HB4xp67 128.45, hold67621, hold83533, hold85050 HB1xp67 29 to 40 each
+      -0.79   slack (VIOLATED), SS
+      49.35   slack (MET), hold at FF
+
+The same port feeds entry1[107] through the first three cells, with 24.2 ps of hold at FF. T35 read hold +3.1
+ps at FF, and its router extraction -3.9 ps of setup on four endpoints.
+
+A probe of T35's routed stage with the fast corner loaded alone, against the slow and fast corners together as
+the flow loads them, gave the same hold slack on every clk_cfg path and 1.0 ps more on the controller inputs
+at FF, where the reference register of the input delays differs; the flow's two-corner sessions do not hide or
+invent hold misses on this layout.
+
+The trim ECO (``flow/top/trim_eco.tcl``, a stage between the setup ECO and fill) reads OpenRCX's extraction of
+the routed setup ECO and steps down the delay cells on paths below 10 ps of setup:
+
+- T36, its first form, kept 10 ps of hold: 71 delay cells, 37 steps down, then routed. Setup read +9.9 ps and
+  hold +0.5 ps at FF, on entry1[107], since the HB4xp67 that both registers share went to HB3xp67 where the
+  stage read 13.3 ps of hold left; once routed, the port buffer's net and the cell's own were lighter, and the
+  two cells 13.7 ps faster at FF.
+- T37 keeps 20 ps of hold and may take the smallest delay cell to a plain BUFx2 of its threshold voltage: 71
+  delay cells, 56 steps down, 60 cells resized or moved and 102 nets routed again, with no router violation.
+
+T37 is the top's layout of commit c1e1e0f:
+
+============================== ==================================================================
+setup, func, SS, OpenRCX       clk_core +10.0 ps, clk_cfg +140.5 ps, clk_dfi +64.0 ps
+hold at FF / SS, OpenRCX       +3.1 ps / +41.7 ps
+router and antenna violations  0 and 0; global route overflow 866 tracks (0 edges short)
+cells                          107,317 (14,170.2 um2), SLVT 19.5%; hold cells 16,606, 9.05% of cell area
+                               (macro 3.60%, scan 0.65%, same-domain 4.80%; ``scripts/cell_mix.py``)
+SRAM clock lead                34.8 ps at SS (bank 0, flat clock report)
+port registers from the mean   -23.6 to +14.9 ps at SS (``make top-port-clocks``, limit 44.4 ps)
+clock pin slew, TT             top 29.8 ps, SRAM pins 29.6 ps
+scan_clk mean arrival          787.9, 638.8 and 556.9 ps at SS, TT and FF (``make top-scan-arrival``)
+views                          ``make top-views``: LEF and Liberty at SS, TT and FF, one corner a session
+============================== ==================================================================
+
+``make signoff-scripts THREADS=4`` with L18 gives the flat timing of the assembled block, the clock report, the
+scan shift simulation and the cell and floorplan checks. Flat timing (``build/flat/timing.rpt``), in ps:
+
+======== ================ ================ ================
+mode     SS setup / hold  TT setup / hold  FF setup / hold
+======== ================ ================ ================
+func     +8.7 / +28.7     +139.3 / +15.1   +182.8 / +2.4
+shift    +278.6 / +28.7   +465.8 / +15.1   +547.7 / +7.6
+======== ================ ================ ================
+
+The worst hold is a controller input into the top (ports>top, +2.4 ps at FF); within the lanes it is +7.6 ps,
+as for the lane alone. The clock report (``build/flat/clocks.rpt``) puts the top's registers at up to 820.2 ps
+at SS with 42.6 ps of skew, the lanes' at 752.2 to 798.4 ps (u_lane5 latest) with 16.5 ps, the lanes' DFI
+registers at up to 286.1 ps, and the worst skew between a top register and a lane register at 74.1 ps (u_lane1).
+Its insertion items fail against 350 and 600 ps, as the pending rows clock_insertion_top and
+clock_insertion_lane state (design review DR-19). Lanes 0 and 1 sit 50 to 60 ps earlier than the top's mean at
+SS: the global route's balance found lane 0's pin the latest on its estimate and gave the six other lane taps
+one pad each, and after detailed routing the pins of lanes 0 and 1 read 25 to 47 ps earlier than the others'
+on both the router's extraction and OpenRCX's (``final_clocks.rpt``, ``final_rcx_clocks.rpt``).

@@ -25,13 +25,9 @@ set block [ord::get_db_block]
 # cell down to a plain BUFx2 of its threshold voltage; it adds no cell, and the nets of the cells that it
 # resizes, or that legalization moves, are routed again.
 # The hold slack to keep is 20 ps, not the setup ECO's 10, because routing the resized cells again read faster
-# than the extraction that the step was judged on: in T35's first trim, the shared HB4xp67 of that input, taken
-# to HB3xp67 where this stage read 13.3 ps of hold left on its other register at FF, left 0.5 ps once routed
-# (the port buffer's net and the cell's own net both came out lighter).
-read_spef $::env(TOP_RCX_SPEF)
-read_sdc $::env(TOP_SDC)
-report_top_stage 9_trim_before_repair $out/reports/9_trim_before_repair.rpt
-report_hold_corners 9_trim_before_repair $out/reports/9_trim_before_repair_hold_corners.rpt
+# than the extraction that the step was judged on: in run T36, this stage's first form, the shared HB4xp67 of
+# that input, taken to HB3xp67 where the stage read 13.3 ps of hold left on its other register at FF, left
+# 0.5 ps once routed (the port buffer's net and the cell's own net both came out lighter).
 
 set before {}
 foreach inst [$block getInsts] {
