@@ -221,7 +221,7 @@ block's pin, at the 10 ns period, a window that holds at every corner is:
 
 The hold results of the test modes rest on a tester that keeps to this window. The capture constraints time a
 capture with both bits of ``scan_cap_en`` set, in which one ``scan_clk`` pulse clocks the DFI and core trees
-together and the paths between them can race. The lanes (run L15) and the top (run T33) meet that hold at
+together and the paths between them can race. The lanes (run S15 on L18) and the top (run K32 on T37) meet that hold at
 every corner, but the assembled block has not been timed flat in capture, so the test program sets only one
 bit of ``scan_cap_en`` in each capture.
 

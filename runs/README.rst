@@ -59,6 +59,9 @@ L16         lane     routed, GDS  +62.2            0            +8.8      0     
 L17         lane     routed, GDS  +70.1            0            +8.7      0         0       --             `RTL mends`_
 L18         lane     routed, GDS  +71.6            0            +7.6      0         0       13,130         `RTL mends`_
 T34         top      detail route -42.2            -88.0        -8.2      --        --      13,850         `RTL mends`_
+T35         top      routed, GDS  -0.8             -0.8         +3.1      866       0       14,170         `RTL mends`_
+T36         top      routed, GDS  +9.9             0            +0.5      866       0       14,170         `RTL mends`_
+T37         top      routed, GDS  +10.0            0            +3.1      866       0       14,170         `RTL mends`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,
@@ -118,6 +121,11 @@ S14   top      T33    no verdict: 20 checks passed (drc, lvs, slack 54 of 54 amo
                       them), size open, the functional audit stopped at its time-out
                       (1,430 of 7,584 port steps); the session ended in the shift
                       audit, before routing and record reported (`Top sign-off`_)
+S15   lane     L18    SIGNOFF PASS: 26 checks passed, the four audit checks among      e622384
+                      them (`RTL mends`_)
+S16   top      T37    stopped by the machine's memory in DRC at 19:44 (31.9 GB) with   c1e1e0f
+                      a routing check beside it; 15 checks passed, size open
+                      (`RTL mends`_)
 ===== ======== ====== ============================================================== ========
 
 Constraint runs
@@ -184,6 +192,12 @@ K28   lane     L16    structure, equiv, crossings and slack pass; electrical fai
                       on rst_dfi_n with no port buffer (`RTL mends`_)
 K29   lane     L18    routing, slack and electrical pass; routing fails only on the  4903651
                       pending row left for L16's marker, now removed (`RTL mends`_)
+K30   top      T37    levels: passes on the lane's SIGNOFF PASS of S15                 c1e1e0f
+                      (`RTL mends`_)
+K31   top      T37    routing: 6 of 6 items pass (`RTL mends`_)                      c1e1e0f
+K32   top      T37    slack (54 of 54), electrical, corners and parasitics pass       c1e1e0f
+                      (`RTL mends`_)
+K33   top      T37    lvs passes; drc: see `RTL mends`_                              c1e1e0f
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

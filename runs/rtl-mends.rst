@@ -202,3 +202,38 @@ clock_insertion_lane state (design review DR-19). Lanes 0 and 1 sit 50 to 60 ps 
 SS: the global route's balance found lane 0's pin the latest on its estimate and gave the six other lane taps
 one pad each, and after detailed routing the pins of lanes 0 and 1 read 25 to 47 ps earlier than the others'
 on both the router's extraction and OpenRCX's (``final_clocks.rpt``, ``final_rcx_clocks.rpt``).
+
+The top's sign-off on T37: S16 and K30 to K34
+---------------------------------------------
+
+``signoff run signoff/pinto_ecc.toml --record -j 4`` on T37 at commit c1e1e0f (S16) started at 19:01, beside
+the lane's S15 until 19:30. By 19:42 it had given::
+
+    PASS  lock, design (14 of 14), structure (7 of 7), equiv (6 of 6), coverage, bench (24 of 24), rtl (7 of 7),
+          grid (7 of 7), gatesim (24 of 24), crossings (9 of 9), placement (4 of 4), mutants, macros (11 of 11),
+          power (12 of 12), ir (2 of 2, 2454 s)
+    OPEN  size         1 of 2 items passed (59,344 cells against 51,000)
+
+At 19:44, in DRC, with the single routing check K31 started beside it at 19:37, the kernel stopped the
+command's process for want of memory (31.9 GB resident), so S16 has no verdict. Its IR drop reads 1.48% on VDD
+against the top's 2.0%.
+
+The other checks were then run on their own, each with its own output folder, at commit 8b40a19 (the layout and
+constraints of c1e1e0f):
+
+- K30, ``--only levels -j 1``: passes on the lane's SIGNOFF PASS of S15 (39 s).
+- K31, ``--only routing -j 2``: 6 of 6 items pass (1159 s).
+- K32, ``--only slack,electrical,corners,parasitics,antenna -j 3``: slack 54 of 54, electrical 19 of 19,
+  corners 14 of 14 and parasitics 3 of 3 pass; antenna has nothing to judge (the kit has no antenna rules).
+- K33, ``--only lvs,drc -j 4``: lvs 7 of 7 items pass (884 s).
+- K34, ``--only sdc -j 2``: the tool row's retry.
+
+The worst slack of each timing session of K32 (``timing/MODE/CORNER/sta.tsv``), in ps:
+
+======== ================ ================ ================
+mode     SS setup / hold  TT setup / hold  FF setup / hold
+======== ================ ================ ================
+func     +9.1 / +41.7     +137.1 / +19.9   +182.8 / +3.3
+shift    +815.6 / +41.7   +842.3 / +21.8   +855.6 / +8.5
+capture  +815.6 / +41.7   +842.3 / +21.8   +855.6 / +8.5
+======== ================ ================ ================
