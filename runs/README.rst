@@ -195,9 +195,9 @@ K29   lane     L18    routing, slack and electrical pass; routing fails only on 
 K30   top      T37    levels: passes on the lane's SIGNOFF PASS of S15                 c1e1e0f
                       (`RTL mends`_)
 K31   top      T37    routing: 6 of 6 items pass (`RTL mends`_)                      c1e1e0f
-K32   top      T37    slack (54 of 54), electrical, corners and parasitics pass       c1e1e0f
+K32   top      T37    slack (54 of 54), electrical, corners and parasitics pass       8b40a19
                       (`RTL mends`_)
-K33   top      T37    lvs passes; drc: see `RTL mends`_                              c1e1e0f
+K33   top      T37    lvs passes; drc: see `RTL mends`_                              8b40a19
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

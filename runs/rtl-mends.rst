@@ -218,8 +218,8 @@ At 19:44, in DRC, with the single routing check K31 started beside it at 19:37, 
 command's process for want of memory (31.9 GB resident), so S16 has no verdict. Its IR drop reads 1.48% on VDD
 against the top's 2.0%.
 
-The other checks were then run on their own, each with its own output folder, at commit 8b40a19 (the layout and
-constraints of c1e1e0f):
+The other checks were run on their own, each with its own output folder, at commits c1e1e0f (K30, K31) and
+8b40a19 (K32 to K34), which hold the same layout and constraints:
 
 - K30, ``--only levels -j 1``: passes on the lane's SIGNOFF PASS of S15 (39 s).
 - K31, ``--only routing -j 2``: 6 of 6 items pass (1159 s).
