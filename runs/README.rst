@@ -197,7 +197,10 @@ K30   top      T37    levels: passes on the lane's SIGNOFF PASS of S15          
 K31   top      T37    routing: 6 of 6 items pass (`RTL mends`_)                      c1e1e0f
 K32   top      T37    slack (54 of 54), electrical, corners and parasitics pass       8b40a19
                       (`RTL mends`_)
-K33   top      T37    lvs passes; drc: see `RTL mends`_                              8b40a19
+K33   top      T37    lvs passes; drc fails on one V0.M1.AUX.3 marker inside lane 5,  8b40a19
+                      from the lane's router (`RTL mends`_)
+K34   top      T37    sdc, the audit's retry: the functional audit stopped at its      8b40a19
+                      time-out after 11,001 of 15,168 port steps (`RTL mends`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

@@ -225,8 +225,26 @@ The other checks were run on their own, each with its own output folder, at comm
 - K31, ``--only routing -j 2``: 6 of 6 items pass (1159 s).
 - K32, ``--only slack,electrical,corners,parasitics,antenna -j 3``: slack 54 of 54, electrical 19 of 19,
   corners 14 of 14 and parasitics 3 of 3 pass; antenna has nothing to judge (the kit has no antenna rules).
-- K33, ``--only lvs,drc -j 4``: lvs 7 of 7 items pass (884 s).
-- K34, ``--only sdc -j 2``: the tool row's retry.
+- K33, ``--only lvs,drc -j 4``: lvs 7 of 7 items pass (884 s); drc fails (5464 s, 531 of the die's 2652
+  windows drawn) on one marker, described below.
+- K34, ``--only sdc -j 2``, the retry of the audit's ``tool:`` rows: after the nine timing sessions, the
+  functional audit began at 21:24 and made its first pass over all 7,584 ports by about 22:04 and 3,417 of the
+  7,584 steps of its second pass by 22:35, when it stopped at its 75-minute time-out and the shift mode's
+  audit began. That is some 150 port steps a minute, against about 19 in S14, so one mode needs about 100
+  minutes. The run had not ended when this record was written.
+
+K33's marker::
+
+    FAIL  drc          3 of 4 items passed, 5464 s
+          fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+          perpendicular to the M1 length' at (672.38, 111.38) in pinto_ecc; stock blocks have none
+
+The point lies inside u_lane5, at (34.32, 25.79) in the lane. There, in the lane's own GDS, pin A2 of
+AOI21xp5 ``_46939_`` (net ``_24433_``) is an M1 bar 18 nm tall from x = 34.303 to 34.380 um with the cell's V0
+at x = 34.308 to 34.326. The lane's router reached the pin through two VIA12 above and below the bar at x =
+34.308 and joined them to it with vertical M1 stubs from y = 25.722 to 25.848 um, which cross the bar on the
+V0, so that the merged M1 no longer has the V0's width across it. The marker is part of the lane's layout and
+stands in every lane copy; the lane's own DRC in S15 drew 41 of the lane's 204 windows, and not this one.
 
 The worst slack of each timing session of K32 (``timing/MODE/CORNER/sta.tsv``), in ps:
 
