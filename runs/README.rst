@@ -201,6 +201,8 @@ K33   top      T37    lvs passes; drc fails on one V0.M1.AUX.3 marker inside lan
                       from the lane's router (`RTL mends`_)
 K34   top      T37    sdc, the audit's retry: the functional audit stopped at its      8b40a19
                       time-out after 11,001 of 15,168 port steps (`RTL mends`_)
+K35   lane     L18    drc with seeds 2 to 9 (K35 to K42): seeds 3, 4 and 9 fail on     87eda98
+                      K33's marker and no other (`RTL mends`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

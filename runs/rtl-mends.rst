@@ -246,6 +246,20 @@ at x = 34.308 to 34.326. The lane's router reached the pin through two VIA12 abo
 V0, so that the merged M1 no longer has the V0's width across it. The marker is part of the lane's layout and
 stands in every lane copy; the lane's own DRC in S15 drew 41 of the lane's 204 windows, and not this one.
 
+The lane's DRC was then drawn again on L18 with other seeds, ``signoff run signoff/ecc_lane.toml --only drc
+--seed N`` for N = 2 to 9 (runs K35 to K42, 41 windows each, each with its own output folder). The draws of
+seeds 3, 4 and 9 (K36, K37, K42) fail on the same one marker at (34.32, 25.79) and no other; the other five
+pass. The draws overlap, so they do not cover all 204 windows.
+
+The lane routes from M1 (``flow/lane/detail_route.tcl``), where the top routes from M2, which lets its router
+join pins with M1 stubs. A trial in a separate checkout, with the lane's detailed route and its repair rounds
+from M2 (``-bottom_routing_layer M2`` and ``repair_on_routes $rules M5 0 M2``), routed the same placement with
+no router violation, setup +67.6 ps (clk_core) and +15.0 ps (clk_dfi) and hold +7.6 ps in the flow, and at
+the marker's place it reaches pin A2 by a VIA12 on the pin's own vertical bar, with no M1 wire of its own.
+Sign-off's DRC on the trial's GDS passes the draws of seeds 3 (which failed on L18), 10 and 11.
+That change is not in this tree: it is a new lane layout, whose views, top layout and sign-off runs are the
+next work.
+
 The worst slack of each timing session of K32 (``timing/MODE/CORNER/sta.tsv``), in ps:
 
 ======== ================ ================ ================
