@@ -10,9 +10,11 @@ read_sdc $::env(LANE_SDC)
 source flow/common/parasitics.tcl
 
 # DETAILED ROUTE
-# Six threads whatever the caller gives, so that the route repeats.
+# Six threads whatever the caller gives, so that the route repeats. Signal wires start on M2, as at the top: routed
+# from M1, the router joined an AOI21xp5's A2 pin with M1 stubs that crossed the cell's own M1 bar on its V0, which
+# the kit's rule V0.M1.AUX.3 marks. Pins are reached from M2 through V1, as the cells' pins lie on M1.
 set_thread_count 6
-detailed_route -output_drc $out/reports/9_detail_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M5 -verbose 1
+detailed_route -output_drc $out/reports/9_detail_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
 finish_detailed_route
 
 # REPAIR ON EXTRACTED WIRES
@@ -23,7 +25,7 @@ extract_wires $rules
 read_sdc $::env(LANE_SDC)
 report_stage 9_detail_route_before_repair $out/reports/9_detail_route_before_repair.rpt
 set before [cell_names]
-repair_on_routes $rules M5
+repair_on_routes $rules M5 0 M2
 report_added_cells 9_detail_route_repair $before $out/reports/9_detail_route_added.rpt
 report_stage 9_detail_route $out/reports/9_detail_route.rpt
 
