@@ -309,10 +309,9 @@ Registers are 32 bits, at the byte offsets below, on ``clk_cfg``. Address bits 1
 offsets read as 0 and ignore writes. ``axi_wstrb`` is ignored, so every write takes the whole word. Fields that
 reach a lane take effect within four core cycles after the write completes (the B handshake), because they are
 registered on their way along the block. ``WRLAT`` reaches the DFI domain through a handshake and is loaded
-only while the lane has no write waiting. A write waits from the cycle in which the lane takes it on
-``ctl<n>_req`` until its data has been driven. While a new value waits, ``ctl<n>_req_ready`` stays low, so every
-write taken before the register write completes is driven with the old value, and every write taken more than
-four core cycles after it with the new one.
+only while the lane has no write waiting. A write waits from the cycle in which ``ctl<n>_req`` takes it until
+its data has been driven. While a new value waits, ``ctl<n>_req_ready`` stays low, so every write taken up to
+the register write's B handshake is driven with the old value, and every later write with the new one.
 
 ========= =============== ====== ============ ==============================================================
 offset    name            access reset        fields

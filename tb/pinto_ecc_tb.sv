@@ -480,6 +480,7 @@ class bench_model;
     bit          log_bursts;                 // keep the latency and wrcmd edge of every write burst
     int          burst_latency [CHANNELS][$];
     int          burst_edge    [CHANNELS][$];
+    int          burst_id      [CHANNELS][$];  // request id of a foreground write burst, else -1
     int          drain_now;
     bit          core_in_reset;
     bit          models_paused;              // controller and PHY models neither drive nor judge
@@ -1149,6 +1150,8 @@ class bench_model;
                     if (log_bursts) begin
                         burst_latency[channel].push_back(latency);
                         burst_edge[channel].push_back(wr_wait[channel][0].wrcmd_edge);
+                        burst_id[channel].push_back(wr_wait[channel][0].kind == CMD_FOREGROUND
+                                                    ? wr_wait[channel][0].id : -1);
                     end
                     wr_wait[channel][0].beats = 1;
                     wr_wait[channel][0].captured[127:0] = dfi_wrdata[channel];
@@ -2798,6 +2801,7 @@ class bench_model;
             // stream, five commands, pulses held
             burst_latency[channel].delete();
             burst_edge[channel].delete();
+            burst_id[channel].delete();
             log_bursts = 1'b1;
             cmd_limit[channel] = 5;
             dfi_hold[channel] = 1'b1;
@@ -2875,6 +2879,109 @@ class bench_model;
         clean_and_check();
     endtask
 
+    // Writes stream into the block's port while WRLAT changes, with their wrcmd pulses held back. Every
+    // write that ctl<n>_req takes up to the B handshake of the register write, including those that the
+    // top still holds when the write completes, is driven at the old value, and every write taken more
+    // than four core cycles after the handshake at the new one.
+    task automatic test_wrlat_port();
+        int values [3] = '{13, 15, 12};
+        int after [3] = '{2, 3, 5};
+        int channel = 2;
+        configure();
+        wait_ready();
+        cmd_at_once[channel] = 1'b1;
+        for (int step = 0; step < 3; step++) begin
+            logic [28:0] first = hot_base(channel) + 29'h100 * step;
+            int base = commands[channel];
+            int held_edge;
+            int up_to = 0;
+            int late = 0;
+            int at_old = 0;
+            real b_edge;
+
+            // stream of writes, pulses held
+            burst_latency[channel].delete();
+            burst_edge[channel].delete();
+            burst_id[channel].delete();
+            log_bursts = 1'b1;
+            dfi_hold[channel] = 1'b1;
+            for (int index = 0; index < 30; index++) begin
+                send(channel, 1'b1, first + index, random_line());
+            end
+            for (int cycles = 0; commands[channel] - base < after[step] && cycles < 400; cycles++) begin
+                wait_core(1);
+            end
+            if (commands[channel] - base < after[step]) begin
+                fail($sformatf("ch%0d took %0d of %0d write commands", channel, commands[channel] - base,
+                               after[step]));
+            end
+
+            // register write while the stream runs; axi_write returns half a core cycle after the
+            // clk_cfg edge of the B handshake
+            wrlat_old = wrlat_now;
+            wrlat_now = values[step];
+            wrlat_switched[channel] = 1'b0;
+            wrlat_change_ns = $realtime;
+            wrlat_changing = 1'b1;
+            axi_write(REG_WRLAT, values[step]);
+            b_edge = $realtime - core_period / 2.0;
+            held_edge = edge_floor(channel, $realtime) + 24;
+            while (edge_floor(channel, $realtime) < held_edge) begin
+                wait_core(1);
+            end
+            dfi_resume(channel, edge_floor(channel, $realtime) + 2);
+            wait_idle(3000, 8'h01 << channel);
+            wait_core(40);
+            wrlat_changing = 1'b0;
+            log_bursts = 1'b0;
+
+            // each foreground write against the time that the port took it
+            foreach (burst_latency[channel][index]) begin
+                int id = burst_id[channel][index];
+                int latency = burst_latency[channel][index];
+                real taken_ns;
+                if (id < 0 || !req_accept_ns.exists(id)) begin
+                    continue;
+                end
+                taken_ns = req_accept_ns[id];
+                if (taken_ns <= b_edge + 0.001) begin
+                    up_to++;
+                    if (taken_ns > b_edge - 4.0 * core_period) begin
+                        late++;
+                    end
+                    if (latency == wrlat_old) begin
+                        at_old++;
+                    end else begin
+                        fail($sformatf("ch%0d write taken %0.1f core cycles before the B handshake of WRLAT %0d came %0d cycles after its pulse, expected %0d",
+                                       channel, (b_edge - taken_ns) / core_period, wrlat_now, latency, wrlat_old));
+                    end
+                end else if (taken_ns > b_edge + 4.0 * core_period + 0.001 && latency != wrlat_now) begin
+                    fail($sformatf("ch%0d write taken %0.1f core cycles after the B handshake of WRLAT %0d came %0d cycles after its pulse",
+                                   channel, (taken_ns - b_edge) / core_period, wrlat_now, latency));
+                end
+            end
+            // the case needs writes taken in the last cycles before the handshake
+            if (late == 0) begin
+                fail($sformatf("ch%0d no write taken in the four core cycles up to the B handshake of WRLAT %0d",
+                               channel, wrlat_now));
+            end
+            note($sformatf("ch%0d WRLAT %0d to %0d after %0d commands: %0d writes taken up to the B handshake (%0d in its last four cycles), %0d of them at the old value",
+                           channel, wrlat_old, wrlat_now, after[step], up_to, late, at_old));
+
+            // back to 8 while idle
+            wrlat_old = wrlat_now;
+            wrlat_now = 8;
+            wrlat_change_ns = $realtime;
+            wrlat_changing = 1'b1;
+            axi_write(REG_WRLAT, 8);
+            wait_core(60);
+            wrlat_changing = 1'b0;
+        end
+        cmd_at_once[channel] = 1'b0;
+        check_counters();
+        clean_and_check();
+    endtask
+
     // A WRLAT change waits in channel 5 while the controller keeps pulsing wrcmd with no line waiting,
     // so the DFI half never gets an idle cycle to load it. Core and DFI resets then fall together, and
     // every pulse answered after the core reset must use the reset value 8, not the value left waiting.
@@ -2894,6 +3001,7 @@ class bench_model;
         log_bursts = 1'b1;
         burst_latency[channel].delete();
         burst_edge[channel].delete();
+        burst_id[channel].delete();
         fork
             // pulses with no line waiting
             // Each pulse takes a command slot, so the model's own write commands keep two cycles away.
@@ -2961,6 +3069,7 @@ class bench_model;
                 end
                 burst_latency[channel].delete();
                 burst_edge[channel].delete();
+                burst_id[channel].delete();
 
                 // both resets, the core's 24 cycles and the DFI's 8
                 wrlat_changing = 1'b0;
@@ -3501,9 +3610,12 @@ class bench_model;
                 restart();
                 test_wrlat_waiting();
                 restart();
+                test_wrlat_port();
+                restart();
                 test_wrlat_reset();
             end
             "wrlat_waiting": test_wrlat_waiting();
+            "wrlat_port":    test_wrlat_port();
             "wrlat_reset":   test_wrlat_reset();
             "registers":    test_registers();
             "full":         test_full();

@@ -31,6 +31,7 @@ module config_registers (
     output reg  [7:0]      channel_ready,
     output reg  [28:0]     check_base,
     output reg  [3:0]      write_latency,
+    output reg             write_latency_written,  // WRLAT was written in the cycle before
     output reg  [9:0]      drain,
     output reg  [7:0]      scrub_gap,
     output reg  [28:0]     patrol_lines,
@@ -183,6 +184,7 @@ always @(posedge clk_core) begin
         channel_ready <= 8'd0;
         check_base <= 29'd0;
         write_latency <= 4'd8;
+        write_latency_written <= 1'b0;
         drain <= 10'd256;
         scrub_gap <= 8'd16;
         patrol_lines <= 29'd0;
@@ -206,6 +208,7 @@ always @(posedge clk_core) begin
         if (write_wrlat) begin
             write_latency <= write_data[3:0];
         end
+        write_latency_written <= write_wrlat;
         if (write_drain) begin
             drain <= write_data[9:0];
         end

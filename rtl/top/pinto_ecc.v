@@ -352,6 +352,7 @@ wire        clean;
 wire [7:0]  channel_ready;
 wire [28:0] check_base;
 wire [3:0]  write_latency;
+wire        write_latency_written;
 wire [9:0]  drain;
 wire [7:0]  scrub_gap;
 wire [28:0] patrol_lines;
@@ -438,6 +439,7 @@ generate
         wire [57:0]  fg_entry_line;
         wire         fg_taken;
         wire         fg_port_waiting;
+        wire         wrlat_port_closed;
         wire         read_valid;
         wire         read_check;
         wire [28:0]  read_line;
@@ -460,7 +462,7 @@ generate
             .clk         (clk_top),
             .rst_n       (core_rst_n),
             .scan_en     (scan_en),
-            .hold        (lane_busy[channel]),
+            .hold        (lane_busy[channel] | wrlat_port_closed),
             .drop_writes (lane_busy[channel]),
             .port_valid  (ctl_req_valid[channel]),
             .port_ready  (ctl_req_ready[channel]),
@@ -631,10 +633,55 @@ generate
         // stage does not delay the clear.
         always @(posedge clk_top) begin
             lane_check_base[29*channel +: 29] <= check_base;
-            lane_write_latency[4*channel +: 4] <= write_latency;
             lane_drain[10*channel +: 10] <= drain;
             lane_channel_ready[channel] <= channel_ready[channel] & ~lane_dfi_reset[channel];
             lane_clean[channel] <= clean;
+        end
+
+        // Write latency hand-off
+        // A WRLAT write closes the channel's port from the cycle after it is applied, before its B handshake
+        // can complete. The lane gets the new value only once no write that the port took is left in the
+        // request stage or in the multiplexer's output register, so that every such write has reached the
+        // lane, which then drives it at the old value before it loads the new one. The port stays closed until
+        // the lane, which closes its own request port while a new value waits, takes requests again.
+        localparam WRLAT_IDLE = 2'd0;
+        localparam WRLAT_DRAIN = 2'd1;
+        localparam WRLAT_SETTLE = 2'd2;
+        localparam WRLAT_LOAD = 2'd3;
+
+        reg [1:0] wrlat_state;
+        reg [1:0] wrlat_settle_count;
+        wire      top_write_held;
+        wire      wrlat_pass;
+
+        assign top_write_held = fg_valid[channel]
+                              | (lane_req_valid[channel] & (lane_req_kind[3*channel +: 3] == 3'd1));
+        assign wrlat_pass = ~write_latency_written
+                          & ((wrlat_state == WRLAT_IDLE) | ((wrlat_state == WRLAT_DRAIN) & ~top_write_held));
+        assign wrlat_port_closed = write_latency_written | (wrlat_state != WRLAT_IDLE);
+
+        // The lane registers cfg_wrlat and then its request port's closing, so its req_ready shows the new
+        // value's wait from the third cycle after the pass; the settle count waits that long before it looks.
+        always @(posedge clk_top) begin
+            if (!core_rst_n) begin
+                wrlat_state <= WRLAT_IDLE;
+            end else if (write_latency_written) begin
+                wrlat_state <= WRLAT_DRAIN;
+            end else begin
+                case (wrlat_state)
+                    WRLAT_DRAIN:  if (!top_write_held) wrlat_state <= WRLAT_SETTLE;
+                    WRLAT_SETTLE: if (wrlat_settle_count == 2'd2) wrlat_state <= WRLAT_LOAD;
+                    WRLAT_LOAD:   if (lane_req_ready[channel]) wrlat_state <= WRLAT_IDLE;
+                    default:      wrlat_state <= WRLAT_IDLE;
+                endcase
+            end
+        end
+
+        always @(posedge clk_top) begin
+            wrlat_settle_count <= (wrlat_state == WRLAT_SETTLE) ? wrlat_settle_count + 2'd1 : 2'd0;
+            if (wrlat_pass) begin
+                lane_write_latency[4*channel +: 4] <= write_latency;
+            end
         end
 
         // Lane events
@@ -777,6 +824,7 @@ config_registers u_config_registers (
     .channel_ready             (channel_ready),
     .check_base                (check_base),
     .write_latency             (write_latency),
+    .write_latency_written     (write_latency_written),
     .drain                     (drain),
     .scrub_gap                 (scrub_gap),
     .patrol_lines              (patrol_lines),
