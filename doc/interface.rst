@@ -241,9 +241,9 @@ of the scrub's check-line read, so the scrub reads the newest check bytes.
 A window opens only while ``CHAN_READY`` is set for its channel; a command for a channel whose bit is clear waits.
 A scrub line answered with ERROR ends its command with ``scr_done_status`` 3. A scrub read is issued only while
 the channel's staging space has a free line. After a scrub read of a channel wins the channel's request
-multiplexer, the channel issues no other scrub read for ``SCRUB_GAP`` cycles while a foreground request waits,
-either at the channel's port (``ctl<n>_req_valid`` high) or in its request stage. With no foreground request
-waiting, scrub reads may go every cycle.
+multiplexer, the channel issues no other scrub read for ``SCRUB_GAP`` cycles while a foreground request waits
+in the channel's request stage, or at its port from the cycle after ``ctl<n>_req_valid`` rises. With no
+foreground request waiting, scrub reads may go every cycle.
 
 Resets
 ------
