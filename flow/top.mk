@@ -120,8 +120,13 @@ $(TOP)/9_trim.odb $(TOP)/9_trim.def &: $(TOP)/9_setup.odb $(TOP)/9_setup.rcx.spe
 	$(TOP_ENV) TOP_RCX_SPEF=$(TOP)/9_setup.rcx.spef $(PNR) flow/top/trim_eco.tcl > $(TOP)/logs/9_trim.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/9_trim.log; exit 1; }
 
+# The route fix routes again, from the wires as they stand, where the ECO routes left violations.
+$(TOP)/9_route_fix.odb $(TOP)/9_route_fix.def &: $(TOP)/9_trim.odb $(TOP_FUNC_SDC) flow/top/route_fix.tcl $(TOP_CORNERS)
+	$(TOP_ENV) $(PNR) flow/top/route_fix.tcl > $(TOP)/logs/9_route_fix.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/9_route_fix.log; exit 1; }
+
 # The final database is the routed one with every row filled; its timing is read on extracted wires.
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_trim.odb $(TOP_FUNC_SDC) \
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/9_route_fix.odb $(TOP_FUNC_SDC) \
 		flow/top/final.tcl $(TOP_CORNERS)
 	$(TOP_ENV) $(PNR) flow/top/final.tcl > $(TOP)/logs/10_final.log 2>&1 || { tail -20 $(TOP)/logs/10_final.log; exit 1; }
 

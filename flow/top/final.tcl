@@ -8,7 +8,7 @@ source [file dirname [info script]]/added_cells.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_trunk.tcl
 set out $::env(TOP_OUT)
-read_db $out/9_trim.odb
+read_db $out/9_route_fix.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source flow/common/parasitics.tcl
