@@ -75,10 +75,11 @@ lane's cache to two entries, and both protocol models passed in their own run.
      - ``WRLAT`` changes while a DFI edge samples it and a burst is driven in the wrong cycle. One-cycle error
        events sampled on ``clk_cfg`` are half lost.
      - serious
-     - ``WRLAT`` crosses by handshake and loads only with no write waiting. Counters and the error log run on
-       ``clk_core`` and are read over the synchronous ``clk_cfg`` path. Each configuration field has its
-       clock and time of effect in the interface.
-     - ``crossings``, ``errors``, ``wrlat_change`` (with ``wrlat_waiting``), ``registers``, ``make proof-wrlat``
+     - ``WRLAT`` crosses by handshake and loads only with no write waiting, counting the writes that the top
+       still holds. Counters and the error log run on ``clk_core`` and are read over the synchronous
+       ``clk_cfg`` path. Each configuration field has its clock and time of effect in the interface.
+     - ``crossings``, ``errors``, ``wrlat_change`` (with ``wrlat_waiting`` and ``wrlat_port``), ``registers``,
+       ``make proof-wrlat``
      - in place
    * - DR-8
      - The lane's own storage in scan flops takes most of the area first planned for it, leaving almost
@@ -108,10 +109,10 @@ lane's cache to two entries, and both protocol models passed in their own run.
      - minor
      - The SRAM lead is at most 40 ps and inside the top's 80 ps band. Hold into the SRAMs at FF is met by the
        input registers' clock-to-output.
-     - ``make clock-report``, ``make top-port-clocks``, ``slack``; runs T24, T28, T33 and T37
-     - in place: the lead was 52.1 ps at bank 3 in T24, 34.2 ps at SS in T28 and 34.6 ps in T33, and is
-       34.8 ps in T37 (bank 0), where the setup ECO's lead buffers are BUFx12f and the SRAM clock pins switch
-       within 29.6 ps at TT (T32's BUFx4f: 71.2 ps, over the 60 ps clock slew limit)
+     - ``make clock-report``, ``make top-port-clocks``, ``slack``; runs T24, T28, T33, T37 and T38
+     - in place: the lead was 52.1 ps at bank 3 in T24, 34.2 ps at SS in T28, 34.6 ps in T33 and 34.8 ps in
+       T37, and is 37.0 ps in T38 (bank 1), where the setup ECO's lead buffers are BUFx12f and the SRAM clock
+       pins switch within 31.5 ps at TT (T32's BUFx4f: 71.2 ps, over the 60 ps clock slew limit)
    * - DR-12
      - The top's power mesh was planned on M8 and M9, which the top does not route and the SoC owns.
      - minor

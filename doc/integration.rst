@@ -160,16 +160,16 @@ differ by the lane's DFI insertion, and the PHY keeps to the block's.
 
 ``scan_clk`` enters on the west edge and is used only in test.
 
-The arrivals below were measured on routed run T37 at SS, on extracted parasitics, from the block's clock pin.
+The arrivals below were measured on routed run T38 at SS, on extracted parasitics, from the block's clock pin.
 They change with each layout.
 
 ================================ ============== ====================== =====
 registers                        clock pin      arrival at SS          run
 ================================ ============== ====================== =====
-top, on ``clk_core``             ``clk_core``   up to 820.2 ps         T37
-lanes, on ``clk_core``           ``clk_core``   752.2 to 798.4 ps      T37
-lanes' DFI registers             ``clk_dfi<n>`` up to 286.1 ps         T37
-top, on ``scan_clk`` (test)      ``scan_clk``   787.9 ps (mean)        T37
+top, on ``clk_core``             ``clk_core``   up to 856.2 ps         T38
+lanes, on ``clk_core``           ``clk_core``   763.6 to 817.1 ps      T38
+lanes' DFI registers             ``clk_dfi<n>`` up to 281.5 ps         T38
+top, on ``scan_clk`` (test)      ``scan_clk``   810.3 ps (mean)        T38
 ================================ ============== ====================== =====
 
 The hand-off views give the arcs from the clock pins with these arrivals inside them, so the SoC times its
@@ -209,19 +209,19 @@ kept steady, because it switches the clock roots. Every flop is on a chain of at
 takes at most 20 us at 100 MHz. A chain port with no chain behind it reads low.
 
 The tester drives every input and strobes every output on ``scan_clk``. The test constraints count its window
-from the mean ``scan_clk`` arrival at the top's registers, which run T37 puts 787.9 ps after the pin edge at SS,
-638.8 ps at TT and 556.9 ps at FF (``make top-scan-arrival``). Counted from the ``scan_clk`` edge at the
+from the mean ``scan_clk`` arrival at the top's registers, which run T38 puts 810.3 ps after the pin edge at SS,
+656.2 ps at TT and 571.7 ps at FF (``make top-scan-arrival``). Counted from the ``scan_clk`` edge at the
 block's pin, at the 10 ns period, a window that holds at every corner is:
 
 - the controller, scrub, AXI and DFI inputs, ``scan_in``, ``scan_cap_en`` and ``clk_core`` change between
-  1.79 ns and 2.55 ns after the pin edge (1 to 2 ns after the mean arrival at each corner),
-- every output is strobed between 8.79 ns and 10.55 ns after the pin edge (valid 2 ns before the next mean
+  1.82 ns and 2.57 ns after the pin edge (1 to 2 ns after the mean arrival at each corner),
+- every output is strobed between 8.82 ns and 10.57 ns after the pin edge (valid 2 ns before the next mean
   arrival at SS, and held until the next arrival at FF),
 - ``scan_mode`` and ``scan_en`` are steady within each mode, and the resets are asynchronous.
 
 The hold results of the test modes rest on a tester that keeps to this window. The capture constraints time a
 capture with both bits of ``scan_cap_en`` set, in which one ``scan_clk`` pulse clocks the DFI and core trees
-together and the paths between them can race. The lanes (run S15 on L18) and the top (run K32 on T37) meet that hold at
+together and the paths between them can race. The lanes (run S17 on L19) and the top (run K49 on T38) meet that hold at
 every corner, but the assembled block has not been timed flat in capture, so the test program sets only one
 bit of ``scan_cap_en`` in each capture.
 

@@ -284,10 +284,9 @@ carries ``scan_clk``.
 
 With both bits set, one ``scan_clk`` pulse clocks both trees of a lane, and the paths between them race unless
 they meet hold. The ``capture`` constraints time that case. The lane's flow repairs this hold in a stage of its
-own after the clock tree, and the routed lane meets it at every corner (whole run S15 on L18: +28.1, +14.7 and +1.9
-ps at SS, TT and FF). The top timed in capture (run K11 on T24) shows no miss of its own, only the
-hold misses inside the top that every mode shows, so a test program captures one domain at a time until those
-are closed.
+own after the clock tree, and the routed lane meets it at every corner (whole run S17 on L19: +27.2, +14.2 and +0.03
+ps at SS, TT and FF). The top meets it in single checks too (run K49 on T38: +41.0, +21.5 and +8.7 ps), but
+the assembled block has not been timed flat in capture, so a test program captures one domain at a time.
 
 Sizes and margins
 -----------------

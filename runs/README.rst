@@ -62,6 +62,8 @@ T34         top      detail route -42.2            -88.0        -8.2      --    
 T35         top      routed, GDS  -0.8             -0.8         +3.1      866       0       14,170         `RTL mends`_
 T36         top      routed, GDS  +9.9             0            +0.5      866       0       14,170         `RTL mends`_
 T37         top      routed, GDS  +10.0            0            +3.1      866       0       14,170         `RTL mends`_
+L19         lane     routed, GDS  +67.6            0            +7.6      0         0       13,129         `WRLAT at the port`_
+T38         top      routed, GDS  +5.3             0            +3.5      653       0       14,083         `WRLAT at the port`_
 =========== ======== ============ ================ ============ ========= ========= ======= ============== ===================================
 
 The overflow column is the placer's final overflow for a placed run and the global router's for a routed one,
@@ -126,6 +128,8 @@ S15   lane     L18    SIGNOFF PASS: 26 checks passed, the four audit checks amon
 S16   top      T37    stopped by the machine's memory in DRC at 19:44 (31.9 GB) with   c1e1e0f
                       a routing check beside it; 15 checks passed, size open
                       (`RTL mends`_)
+S17   lane     L19    SIGNOFF PASS: 26 checks passed, the four audit checks among      7df8a5c
+                      them (`WRLAT at the port`_)
 ===== ======== ====== ============================================================== ========
 
 Constraint runs
@@ -203,6 +207,16 @@ K34   top      T37    sdc, the audit's retry: the functional audit stopped at it
                       time-out after 11,001 of 15,168 port steps (`RTL mends`_)
 K35   lane     L18    drc with seeds 2 to 9 (K35 to K42): seeds 3, 4 and 9 fail on     87eda98
                       K33's marker and no other (`RTL mends`_)
+K43   lane     L19    drc with seeds 2 to 4 and 9 (K43 to K46) and 5 up (K60 on):      7df8a5c
+                      every draw passes (`WRLAT at the port`_)
+K47   top      T38    lvs passes; drc judges no marker in 531 windows and fails only   530511e
+                      through its pending row, now removed (`WRLAT at the port`_)
+K48   top      T38    17 front-end and physical checks pass, levels among them on      530511e
+                      S17; size open (`WRLAT at the port`_)
+K49   top      T38    slack (54 of 54), electrical, corners and parasitics pass       530511e
+                      (`WRLAT at the port`_)
+K50   top      T38    routing: 6 of 6 items pass (`WRLAT at the port`_)               530511e
+K51   top      T38    sdc, the audit's retry (`WRLAT at the port`_)                   530511e
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst
@@ -220,6 +234,7 @@ K35   lane     L18    drc with seeds 2 to 9 (K35 to K42): seeds 3, 4 and 9 fail 
 .. _Top hold ECO: top-hold-eco.rst
 .. _Top setup ECO: top-setup-eco.rst
 .. _RTL mends: rtl-mends.rst
+.. _WRLAT at the port: wrlat-port.rst
 
 Bench runs
 ----------
