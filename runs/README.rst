@@ -207,8 +207,9 @@ K34   top      T37    sdc, the audit's retry: the functional audit stopped at it
                       time-out after 11,001 of 15,168 port steps (`RTL mends`_)
 K35   lane     L18    drc with seeds 2 to 9 (K35 to K42): seeds 3, 4 and 9 fail on     87eda98
                       K33's marker and no other (`RTL mends`_)
-K43   lane     L19    drc with seeds 2 to 4 and 9 (K43 to K46) and 5 up (K60 on):      7df8a5c
-                      every draw passes (`WRLAT at the port`_)
+K43   lane     L19    drc with 57 further seeds (K43 to K46, K60 to K100, K120 to      7df8a5c
+                      K125, K140 to K145): every draw passes, and with S17 they
+                      drew all 204 windows (`WRLAT at the port`_)
 K47   top      T38    lvs passes; drc judges no marker in 531 windows and fails only   530511e
                       through its pending row, now removed (`WRLAT at the port`_)
 K48   top      T38    17 front-end and physical checks pass, levels among them on      530511e
@@ -216,7 +217,9 @@ K48   top      T38    17 front-end and physical checks pass, levels among them o
 K49   top      T38    slack (54 of 54), electrical, corners and parasitics pass       530511e
                       (`WRLAT at the port`_)
 K50   top      T38    routing: 6 of 6 items pass (`WRLAT at the port`_)               530511e
-K51   top      T38    sdc, the audit's retry (`WRLAT at the port`_)                   530511e
+K51   top      T38    sdc, the audit's retry: the functional audit stopped at its      530511e
+                      time-out after 12,204 of 15,168 port steps
+                      (`WRLAT at the port`_)
 ===== ======== ====== ============================================================== ========
 
 .. _Lane first placement: lane-first-placement.rst

@@ -37,11 +37,13 @@ Power reads 18.42 mW. Hold in capture at FF is now 0.025 ps, on the core reset's
 synchronizer, against 1.9 ps on L18. It passes, but that margin is a weakness of the layout. The
 mutants check left the same six survivors as S15 (6, 24, 92, 101, 107 and 108).
 
-The lane's DRC draws 41 of its 204 windows of 10 um on each run. S17 drew one set and passed. We drew others
-with ``--only drc --seed N -j 2``, each in its own output folder: K43 to K46 with seeds 3, 4, 9 and 2, and K60
-onward with seeds 5 up. Seeds 3, 4 and 9 had found K33's marker on L18. Every draw on L19 passed. The windows
-that the draws covered were counted from the clips that each draw writes (the tile of each clip's M1 shapes on
-an even 12 by 17 division of the die); the count stands in the table of draws below.
+The lane's DRC draws 41 of its 204 windows of 10 um on each run. S17 drew one set and passed. We drew 57 more
+with ``--only drc --seed N -j 2``, each in its own output folder: K43 to K46 with seeds 3, 4, 9 and 2 (seeds 3,
+4 and 9 had found K33's marker on L18), K60 to K100 with seeds 5 to 8 and 10 to 46, K120 to K125 with seeds 63
+to 68, and K140 to K145 with seeds 83 to 88. Every draw passed. Between them, S17 and these draws drew all 204
+windows. We counted them from the window clips that each draw leaves in its output folder, placing each clip by
+the span of its M1 shapes on an even 12 by 17 division of the die; every draw placed its 41 clips in 41
+different windows. The pending row lane_drc_windows is removed.
 
 The WRLAT hand-off at the top
 -----------------------------
@@ -156,4 +158,8 @@ ps ahead of the top's mean at SS, and the top's skew within its level rose from 
 The route fix met a congested corner that T37 did not have; the floorplan around staging bank 1 was not
 changed.
 
-The constraint audit was tried again on T38 (K51, ``--only sdc -j 2``, sign-off 1.6d).
+The constraint audit was tried again on T38 (K51, ``--only sdc -j 2``, sign-off 1.6d), beside the lane's DRC
+draws. The functional audit began at 03:31, made its first pass over all 7,584 ports by about 04:07 and 4,620
+steps of its second pass by 04:45, when it stopped at its 75-minute time-out: 12,204 of 15,168 steps, against
+11,001 in K34, at about 160 steps a minute. The shift mode's audit then began. The run had not ended when this
+record was written. The four audit checks stay ``tool:`` rows.

@@ -1,7 +1,7 @@
 include = "signoff/pinto_ecc.limits.toml"
 design = "designs/pinto_ecc.json"
-# The constraint audit times each of the top's 7,671 ports in turn; at the lane's rate (1,066 ports in about
-# 2 h 50 min) it would need most of a day, so it stops at its time-out whatever the patience. The top's database
+# The constraint audit times each of the top's 7,671 ports in turn, and one mode's audit needs about 95 minutes
+# (run K51), so the three modes, taken one after another, would take nearly 5 hours. The top's database
 # is large enough that the run takes its sessions one at a time; the longest tool besides the audit, LVS, took
 # about 55 minutes in run S4, so every time-out is lengthened by a quarter, which leaves the whole run near five hours.
 patience = 1.25
