@@ -20,7 +20,7 @@ figure                   L18 (from M1)           L19 (from M2)
 setup, flow, SS          +71.6 / +15.9 ps        +67.6 / +15.0 ps
 hold, flow               +7.6 ps                 +7.6 ps
 router violations        0                       0
-M1 wire                  some                    0 um
+M1 wire                  pin stubs               0 um
 ======================== ======================= =======================
 
 The lane's whole sign-off run S17 on L19 (``signoff run signoff/ecc_lane.toml --record -j 6``, at commit
@@ -36,6 +36,9 @@ The lane's whole sign-off run S17 on L19 (``signoff run signoff/ecc_lane.toml --
 Power reads 18.42 mW. Hold in capture at FF is now 0.025 ps, on the core reset's input into its DFI-side
 synchronizer, against 1.9 ps on L18. It passes, but that margin is a weakness of the layout. The
 mutants check left the same six survivors as S15 (6, 24, 92, 101, 107 and 108).
+
+.. image:: images/ecc_lane_routed.png
+   :width: 30%
 
 The lane's DRC draws 41 of its 204 windows of 10 um on each run. S17 drew one set and passed. We drew 57 more
 with ``--only drc --seed N -j 2``, each in its own output folder: K43 to K46 with seeds 3, 4, 9 and 2 (seeds 3,
@@ -101,6 +104,9 @@ clock pin slew, TT             top 29.8 ps, SRAM pins 31.5 ps
 scan_clk mean arrival          810.3, 656.2 and 571.7 ps at SS, TT and FF (``make top-scan-arrival``)
 views                          ``make top-views``: LEF and Liberty at SS, TT and FF, one corner a session
 ============================== ==================================================================
+
+.. image:: images/pinto_ecc_routed.png
+   :width: 100%
 
 The router's own extraction in ``final.rpt`` reads setup -19.5 ps on 30 endpoints and hold +2.3 ps. Sign-off
 and the flat timing read OpenRCX's extraction, as on T37.
