@@ -306,12 +306,14 @@ Registers
 ---------
 
 Registers are 32 bits, at the byte offsets below, on ``clk_cfg``. Address bits 1 and 0 are ignored. Unlisted
-offsets read as 0 and ignore writes. ``axi_wstrb`` is ignored, so every write takes the whole word. Fields that
-reach a lane take effect within four core cycles after the write completes (the B handshake), because they are
-registered on their way along the block. ``WRLAT`` reaches the DFI domain through a handshake and is loaded
+offsets read as 0 and ignore writes. ``axi_wstrb`` is ignored, so every write takes the whole word. A register
+write is applied at the first ``clk_cfg`` edge after its AW and W handshakes, whatever the B channel does, as
+AXI4-Lite allows. Fields that reach a lane take effect within four core cycles after that edge, because they
+are registered on their way along the block. ``WRLAT`` reaches the DFI domain through a handshake and is loaded
 only while the lane has no write waiting. A write waits from the cycle in which ``ctl<n>_req`` takes it until
 its data has been driven. While a new value waits, ``ctl<n>_req_ready`` stays low, so every write taken up to
-the register write's B handshake is driven with the old value, and every later write with the new one.
+the first ``clk_cfg`` edge after the register write's AW and W handshakes (the B handshake, when ``axi_bready``
+is high) is driven with the old value, and every later write with the new one.
 
 ========= =============== ====== ============ ==============================================================
 offset    name            access reset        fields

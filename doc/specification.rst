@@ -137,10 +137,10 @@ one. The port stages keep the other logic off those pins as follows.
   ``ctl<n>_req_ready`` is high, with the port's valid registered beside them. Ready rises only when the entry
   that it would load is already empty, so no request is lost. It does not wait for the multiplexer's
   decision, and the stage takes two requests in three cycles at most.
-- A ``WRLAT`` write closes every request stage from the cycle after it is applied, ahead of its B handshake.
-  Each channel hands the new value on to its lane once no write that its port took is left in the request
-  stage or in the multiplexer's output register, and opens its port again once the lane takes requests, which
-  it does only after it has loaded the value.
+- A ``WRLAT`` write closes every request stage from the cycle after it is applied, whether or not its B handshake
+  has come. Each channel hands the new value on to its lane once no write that its port took is left in the
+  request stage or in the multiplexer's output register, and opens its port again once the lane takes requests,
+  which it does only after it has loaded the value.
 - The response and command stages hold one entry at the pins. The lane's own output register is their
   second entry, because it keeps its line or command until the stage is empty. ``ctl<n>_rsp_ready`` and
   ``ctl<n>_cmd_ready`` then reach only the valid register of that entry, and each link carries at most one

@@ -79,6 +79,13 @@ the machine of the RTL mends, is removed. The interface now counts a write as wa
 ``ctl<n>_req`` takes it, and states that a request at the port holds ``SCRUB_GAP`` from the cycle after
 ``ctl<n>_req_valid`` rises, as the scrub sequencer sees the port's valid through the register beside the pin.
 
+The case keeps ``axi_bready`` high, so each B handshake above came at the first ``clk_cfg`` edge after the
+register write's AW and W handshakes, which is where the block applies the write. The block applies it at that
+edge whatever the B channel does, so with ``axi_bready`` held low the writes taken between that edge and a later
+B handshake are driven at the new value. The interface's Registers section therefore gives the boundary as that
+edge, naming the B handshake only for ``axi_bready`` high. That is a change of wording alone; no case or run was
+made for it.
+
 The top's layout T38
 --------------------
 
