@@ -4,7 +4,7 @@ WRLAT at the port, and the lane routed from M2
 Two changes reached both levels together. The top's DRC on T37 (run K33) had found a V0.M1.AUX.3 marker inside
 every lane copy, where the lane's router reached pin A2 of an AOI21xp5 with M1 stubs across the cell's own M1
 bar at its V0. A directed test then showed that a write taken at ``ctl<n>_req`` in the last cycles before a
-``WRLAT`` register write completes could still be driven at the new latency. We routed the lane from M2 (L19),
+``WRLAT`` register write is applied could still be driven at the new latency. We routed the lane from M2 (L19),
 mended the top's RTL, and laid the top out again on L19's views (T38).
 
 The lane routed from M2
@@ -54,7 +54,7 @@ The WRLAT hand-off at the top
 The lane loads a new ``WRLAT`` only while none of its writes waits, and it counts a write from the cycle in which
 it takes it. It closes its own request port while a new value waits. The top's request stage and the
 multiplexer's output register can still hold writes that ``ctl<n>_req`` took before the register write
-completed, and those entered the lane only after the load. Each channel of the top now closes its request stage
+was applied, and those entered the lane only after the load. Each channel of the top now closes its request stage
 from the cycle after the register write is applied, passes the new value to its lane only once neither the
 stage nor the multiplexer's output register holds a foreground write, and opens its port again once the lane
 takes requests, which the lane does only after the load (commit 3995152).
